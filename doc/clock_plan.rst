@@ -6,11 +6,14 @@ drives three kinds of branch:
 
 - Eight clock gates (``cwa_clock_gate``), one per slice. A gate stops the
   whole tree of its slice when the spine has no work for it and
-  ``st_clk_req`` is low. Its enable is
-  ``slice_clk_en | ~core_rst_async_n | test_mode``, so it is forced on during
-  reset and in test mode, and its scan enable is ``scan_en``. The enable
-  flops sit beside the root, because they are clocked about 300 ps after the
-  gate itself.
+  ``st_clk_req`` is low. Its enable comes from a flop beside the gate that
+  registers ``slice_clk_en``, is set at once by a core reset, and is ORed
+  with ``test_mode``, so the gate is open during reset and in test mode. Its
+  scan enable is ``scan_en``. The eight enable flops are clocked at the root
+  with the gates. Clocked by the spine's tree, they would launch about 500 ps
+  after the gate samples, and the enable path across the spine missed setup
+  by 400 ps at SS (placed run before this change). The flops are off the
+  scan chains with the rest of ``cwa_clock_root``.
 - An ungated branch for the spine. It serves the table, tracker, arbiter and
   AXI logic near the root and runs north up the spine to the payload banks
   and the ingress. Synthesis adds the fine-grained gates inside the spine.

@@ -373,8 +373,12 @@ park there. To keep the contexts of a side spread, a START goes only to a
 slice that holds at most one context more than every other slice of its side.
 
 Commands leave only when the slice clock is running. The enable of each root
-gate (``slice_clk_en``) is a flop, and dispatch sends a command only after it
-has been high for two cycles.
+gate (``slice_clk_en``) is a flop in dispatch and is registered once more
+beside the gate, so the gate opens for the second edge after ``slice_clk_en``
+rises. Dispatch sends a command only after ``slice_clk_en`` has been high for
+two cycles, and the spine's port register and the slice's own input register
+add two edges more, so the slice has a running clock before the command
+reaches it.
 
 Migration
 ~~~~~~~~~

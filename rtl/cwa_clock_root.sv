@@ -59,10 +59,21 @@ module cwa_clock_root
   );
 
   // SLICE CLOCK GATES
-  // Held open during a core reset, so that every slice sees its reset on a running clock.
+  // Each enable is registered beside its gate. The gates and these flops are clocked at the
+  // root, ahead of the spine's tree, so the enable would otherwise have the spine's insertion
+  // delay less than a cycle to cross the spine. Set at once by a core reset, so that every
+  // slice sees its reset on a running clock.
+  logic [SLICES-1:0] slice_enable_q;
   logic [SLICES-1:0] slice_gate_enable;
 
-  assign slice_gate_enable = slice_clk_en | {SLICES{~core_rst_async_n | test_mode}};
+  always_ff @(posedge clk or negedge core_rst_async_n) begin
+    if (!core_rst_async_n)
+      slice_enable_q <= '1;
+    else
+      slice_enable_q <= slice_clk_en;
+  end
+
+  assign slice_gate_enable = slice_enable_q | {SLICES{test_mode}};
 
   for (genvar k = 0; k < SLICES; k++) begin : g_slice_gate
     cwa_clock_gate u_gate (
