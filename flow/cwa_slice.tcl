@@ -77,15 +77,25 @@ set final_image_resolution 0.4     ;# um a pixel, the routed picture
 # CLOCK TREE
 # The platform's clock wire estimate is M2-like; the tree runs on M5.
 set clock_wire_layer M5
-set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# SLVT buffers: the third routed run's tree, in LVT, put the flops 330.8 ps
+# behind the clock pin at SS, which leaves the pool's trunks 264 ps of the
+# 595 ps limit.
+set clock_buffers {BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set sram_clock_pin clk
 # Each SRAM hangs on the tree at the buffer whose output arrives this much
 # before the mean flop, so that its inputs meet their 50 ps of hold without
 # buffer chains.
 set sram_clock_lead 60
 set clock_gate_max_sinks 128        ;# larger gates are cloned by position
-set hold_margin 10                  ;# ps, flat timing reads block hold a few ps worse
+# Sign-off read hold at +3.6 ps after a margin of 10, and flat timing reads
+# a block's hold a few ps worse than the block alone.
+set hold_margin 15                  ;# ps
+# The routed extraction read 0.369 ns of slew on a scan-enable net that the
+# global-route estimate put at 0.259 ns, 1.42 times as much, on a long net
+# of 63 loads. The electrical repair keeps this share of the 0.32 ns limit
+# in hand.
+set slew_margin 30                  ;# percent
 
 # ROUTING
 # Fill follows each flavour's implant, so every flavour gets its own.
