@@ -4,7 +4,8 @@ set sdc_file flow/sdc/cwa_pool_flow.sdc
 set macro_masters {fakeram_256x128 fakeregfile_64x64 cwa_slice}
 
 # The slice enters as its abstract, one Liberty view per corner.
-set abstract build/flow/cwa_slice/abstract
+# FLOW_SLICE_ABSTRACT names a copy while the slice is being rebuilt.
+set abstract [expr {[info exists ::env(FLOW_SLICE_ABSTRACT)] ? $::env(FLOW_SLICE_ABSTRACT) : "build/flow/cwa_slice/abstract"}]
 set block_views [dict create cwa_slice [dict create \
   lef $root/$abstract/cwa_slice.lef \
   lib [dict create SS $root/$abstract/cwa_slice_SS.lib TT $root/$abstract/cwa_slice_TT.lib FF $root/$abstract/cwa_slice_FF.lib]]]
@@ -16,9 +17,10 @@ set block_views [dict create cwa_slice [dict create \
 # buffers (2.3 fF) stand about 95 um from it, 19 fF with the M5 wire
 # estimate, and that move every arc by the slice's internal clock latency:
 # setup less, hold and clock-to-output more. The slice's clock-tree stage
-# measured a flop mean of 306.8 ps at SS and 179.9 ps at FF.
+# measured a flop mean of 252.1 ps at SS and 159.3 ps at FF with its SLVT
+# tree (306.8 and 179.9 ps with the LVT one before).
 set slice_clock_pin_load 19.0       ;# fF
-set slice_view_latency {SS 300.0 FF 180.0}
+set slice_view_latency {SS 252.0 FF 159.0}
 set slice_internal_latency [dict get $slice_view_latency SS]
 
 proc shift_slice_view {text latency} {
@@ -54,7 +56,9 @@ if {[info exists build]} {
     set text [read $file]
     close $file
     set pattern {(pin\("clk"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )([0-9.]+)}
-    if {[regexp $pattern $text -> head load] && $load > $slice_clock_pin_load} {
+    # Views from the routed slice carry its tree as clock-tree arcs, and are read as written.
+    if {[regexp $pattern $text -> head load] && $load > $slice_clock_pin_load
+        && ![string match *max_clock_tree_path* $text]} {
       set text [regsub $pattern $text "\\1$slice_clock_pin_load"]
       if {[dict exists $slice_view_latency $corner]} {
         set text [shift_slice_view $text [dict get $slice_view_latency $corner]]
@@ -64,6 +68,11 @@ if {[info exists build]} {
       puts -nonewline $file $text
       close $file
       dict set block_views cwa_slice lib $corner $copy
+    }
+    # A routed view gives the slice's own insertion delay, its latest flop
+    # on a rising clock.
+    if {$corner eq "SS" && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latest]} {
+      set slice_internal_latency $latest
     }
   }
 }
@@ -162,7 +171,9 @@ set slice_clock_pin clk
 set root_inset 3.0                  ;# root gates this far above the core's south edge
 set trunk_inset 6.0                 ;# trunks run up the strips this far from the slice edge
 set trunk_spacing 90.0              ;# um between repeaters
-set trunk_buffer BUFx16f_ASAP7_75t_L
+# SLVT repeaters: in LVT the trunks reached the slice pins at 275 to 320 ps at
+# SS, and the slice's flops stand about 300 ps behind its pin.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_delay_buffer BUFx4_ASAP7_75t_L
 set trunk_tolerance 5.0             ;# ps at SS
 set delay_line_buffer BUFx12_ASAP7_75t_L
@@ -177,6 +188,9 @@ set axi_mux_clock_pin A1
 set sram_clock_pins {fakeram_256x128 clk fakeregfile_64x64 {rclk wclk}}
 set sram_clock_lead 110             ;# ps at SS
 set hold_margin 10                  ;# ps
+set slew_margin 30                  ;# percent, as in the slice
+# Repair at global route, against the routed estimate, keeps this much setup.
+set groute_setup_margin 30          ;# ps
 
 # ROUTING
 # Fill follows each flavour's implant, so every flavour gets its own.

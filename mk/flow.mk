@@ -174,6 +174,8 @@ pool-gds: $(FLOW_BUILD)/cwa_pool/final.gds
 # The pool's own clock tree and global-route scripts replace the shared ones.
 FLOW_POOL_CLOCKS := $(FLOW_ROOT)/flow/scripts/cwa_pool/clock_report.tcl
 $(FLOW_BUILD)/cwa_pool/cts.odb: $(FLOW_ROOT)/flow/scripts/cwa_pool/cts.tcl $(FLOW_POOL_CLOCKS)
+# Its repair ran past half an hour on the first tree.
+$(FLOW_BUILD)/cwa_pool/cts.odb: FLOW_TIMEOUT := 7200
 $(FLOW_BUILD)/cwa_pool/groute.odb: $(FLOW_ROOT)/flow/scripts/cwa_pool/groute.tcl $(FLOW_POOL_CLOCKS)
 # The pool routes on the flow's six threads, not the slice's eight.
 $(FLOW_BUILD)/cwa_pool/route.odb: FLOW_THREADS := 6

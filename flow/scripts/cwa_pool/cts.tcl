@@ -61,6 +61,7 @@ set clock_bterm [$block findBTerm $clock_port]
 set root_net [$clock_bterm getNet]
 set slices [by_name [masters_of cwa_slice]]
 set gates {}
+set gate_enable_flops [dict create]
 foreach slice $slices {
   set gate [driver_of [[$slice findITerm $slice_clock_pin] getNet]]
   if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
@@ -70,6 +71,19 @@ foreach slice $slices {
     error "root gate [$gate getName] is not on the net of port $clock_port"
   }
   [$gate findITerm CLK] disconnect
+  # The gate's enable flop is clocked at the root with the gate.
+  set k [regsub -all {\D} [$slice getName] ""]
+  set enable_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
+    "u_clock_root.slice_enable_q\\\[$k\\\]*"]
+  if {[llength $enable_flops] != 1} {
+    error "[llength $enable_flops] enable flops for [$gate getName]"
+  }
+  set enable_flop [$block findInst [lindex $enable_flops 0]]
+  if {[[$enable_flop findITerm CLK] getNet] ne $root_net} {
+    error "enable flop [$enable_flop getName] is not on the net of port $clock_port"
+  }
+  [$enable_flop findITerm CLK] disconnect
+  dict set gate_enable_flops [$gate getName] $enable_flop
   # The root gates take the LVT flavour of their cell, as the clock buffers do.
   set master [[$gate getMaster] getName]
   set lvt [$db findMaster [regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_L]]
@@ -164,6 +178,9 @@ foreach slice $slices gate $gates {
 
   [$gate findITerm CLK] connect $root_net
   place_at $gate $start $root_y
+  set enable_flop [dict get $gate_enable_flops [$gate getName]]
+  [$enable_flop findITerm CLK] connect $root_net
+  place_at $enable_flop $start [expr {$root_y + 1.08}]
   set net [[$gate findITerm GCLK] getNet]
   $net setSigType CLOCK
   set k [regsub -all {\D} [$slice getName] ""]
@@ -371,9 +388,8 @@ report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 
 # SCAN ORDER
-# The reorder by clock leaf that the slice uses stopped here on an empty
-# command name in restitch.tcl, so the spine's chains keep their order from
-# placement and hold repair covers the links between leaves.
+source $root/flow/scripts/restitch.tcl
+estimate_parasitics -placement
 
 # The clock structure is kept before repair, to look at it alone.
 write_db $build/cts_tree.odb
@@ -381,7 +397,7 @@ write_db $build/cts_tree.odb
 # REPAIR
 # Setup at SS and hold at FF, against the tree's real latencies and the
 # port budgets measured from them.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_max_utilization
 report_corner_slacks $build/reports/cts_slack_setup.txt
 
@@ -392,6 +408,9 @@ set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 set_dont_use $delay_cells
+# Hold buffers went in after the electrical repair and were never checked
+# again: one BUFx2 drove 37 scan enables at 0.387 ns of slew.
+repair_design -slew_margin $slew_margin -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -29,6 +29,23 @@ global_route -allow_congestion -congestion_iterations $congestion_iterations_rou
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# REPAIR
+# As in the slice: outside incremental mode, then the route again in full.
+report_corner_slacks $build/reports/groute_slack_before.txt
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
+  set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  set_dont_use $delay_cells
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  detailed_placement
+  global_route -allow_congestion -congestion_iterations $congestion_iterations_route \
+    -congestion_report_file $build/reports/groute_congestion_repair.rpt -verbose
+  estimate_parasitics -global_routing
+}
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this is expected to find
 # nothing.
