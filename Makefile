@@ -15,13 +15,14 @@ include $(wildcard mk/*.mk)
 SIGNOFF_CORES ?= 8
 
 # CI
-# The slice's bench passes, so its mutants and coverage run too. The pool's
-# bench still misses the ingress rate, so its mutants wait for it.
+# The slice's bench passes, so its mutants and coverage run too. Coverage of
+# both levels runs from RTL freeze on. The pool's bench still misses the
+# ingress rate, so its mutants wait for it.
 test: model-test ci-function ci-flow ci-early checks-xprop-slice checks-xprop-pool checks-xprop-bad floorplan-check-bad
 
 ci-function:
 	$(SIGNOFF) run signoff/cwa_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_slice
-	$(SIGNOFF) run signoff/cwa_pool.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_pool
+	$(SIGNOFF) run signoff/cwa_pool.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_pool
 
 # The slice is judged on its globally placed database, the pool on its
 # synthesized netlist.
@@ -31,17 +32,17 @@ ci-early: ci-flow pool-synth
 
 # SIGN-OFF
 # Every level from a clean checkout: the slice to GDS and its routed views,
-# the pool on them, then the whole sign-off of both levels and our own checks.
-# The pool's clock-tree repair does not finish yet, so the pool stops after
-# placement and its run fails on the missing final database, as a check that
-# cannot run must.
+# the pool on them to GDS, then the whole sign-off of both levels, the pool's
+# idle-power run, and our own checks. Each part runs even after another has
+# failed.
 signoff: slice-gds
 	$(MAKE) slice-abstract SLICE_ABSTRACT_SOURCE=final
-	$(MAKE) pool-report
+	$(MAKE) pool-gds
 	status=0; \
 	$(SIGNOFF) run signoff/cwa_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/cwa_slice || status=1; \
 	$(SIGNOFF) run signoff/cwa_pool.toml -j $(SIGNOFF_CORES) --out build/signoff/cwa_pool || status=1; \
-	$(MAKE) checks || status=1; \
+	$(SIGNOFF) run signoff/cwa_pool_idle.toml --only power -j $(SIGNOFF_CORES) --out build/signoff/cwa_pool-idle || status=1; \
+	$(MAKE) checks-signoff || status=1; \
 	exit $$status
 
 .PHONY: help test ci-function ci-early signoff

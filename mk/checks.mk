@@ -391,13 +391,16 @@ checks-flat-clock-bad:
 
 # SIGN-OFF CHECKS
 # Every check above on the final files of both levels. Each one runs even
-# after another has failed, and a check that cannot run fails.
+# after another has failed, and a check that cannot run fails. Idle power is
+# a target of the pool: its idle run stops the slice clocks at the root gates,
+# and a slice alone has no idle run of its own.
 SIGNOFF_CHECKS = \
   "checks-flat-timing FLAT_REQUIRE_FINAL=1" \
   "checks-flat-clock FLAT_REQUIRE_FINAL=1" \
   "checks-scan SCAN_LEVEL=cwa_slice SCAN_NETLIST=build/flow/cwa_slice/final.v" \
   "checks-scan SCAN_LEVEL=cwa_pool SCAN_NETLIST=build/flow/cwa_pool/final.v SCAN_BLOCK_NETLIST=build/flow/cwa_slice/final.v" \
-  $(foreach level,cwa_slice cwa_pool,$(foreach check,hold slvt utilization idle-power,"checks-$(check) TARGET_LEVEL=$(level)"))
+  $(foreach level,cwa_slice cwa_pool,$(foreach check,hold slvt utilization,"checks-$(check) TARGET_LEVEL=$(level)")) \
+  "checks-idle-power TARGET_LEVEL=cwa_pool"
 
 checks-signoff: $(CHECKS_CELLS)
 	@failed=0; total=0; \

@@ -1450,6 +1450,9 @@ module cwa_pool_tb;
       wait_cycles(40);
     end
     $display("idle: window from %0.1f ns to %0.1f ns", real'(start) * period_ns, $realtime);
+    // The idle power run takes its window from these two figures.
+    $display("FIGURE idle_start_ns %0.1f", real'(start) * period_ns);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
     event_background = 1'b0;
     expect_register(ADDR_PARKS, 32'h0, "idle");
     expect_register(ADDR_CODEWORDS, 32'h0, "idle");
