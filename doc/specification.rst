@@ -772,7 +772,12 @@ The pool has two modes, functional and scan shift. In shift ``test_mode`` and
 ``scan_en`` are 1 and ``clk`` runs at 100 MHz. With ``test_mode`` high the AXI
 tree takes ``clk`` through the test mux, the reset synchronizers pass the
 reset pins straight through, and every clock gate is open. The flops of the
-reset synchronizers and the divider flop are on no chain.
+reset synchronizers, the divider flop and the eight slice gate enable flops
+are on no chain: the scan stage keeps every flop of the clock root off the
+chains. The enable flops therefore capture nothing in test, and the logic
+that feeds ``slice_clk_en`` is observed only through the slice clocks; this
+is a loss of test coverage that the flow's scan report lists (17 flops kept
+off the chains in ``pool-place``).
 
 There are 10 chains. Chain k runs through slice k for k = 0 to 7, and chains 8
 and 9 run through the spine. All other flops are scan flops. The scan flops of
@@ -783,7 +788,8 @@ ASAP7 have only an inverted output, so a chain may invert. In the flow runs
 Size
 ----
 
-Cell counts after the flow's synthesis:
+Cell counts after the flow's synthesis (``make slice-synth`` and
+``make pool-synth`` on the frozen RTL):
 
 .. list-table::
    :header-rows: 1
@@ -794,12 +800,14 @@ Cell counts after the flow's synthesis:
      - flops
      - against
    * - slice
-     - 27,874 (25,222 logic without buffers and ties), 21 clock gates
+     - 27,861 (25,224 logic without buffers and ties), 21 clock gates;
+       3,876 um2 of cells and 3,112 um2 of SRAMs
      - 5,799
      - estimate 23,000
    * - spine
-     - 63,958 logic (70,557 with buffers)
-     - 10,911
+     - 65,990 (60,158 logic without buffers and ties), 331 clock gates;
+       8,568 um2 of cells and 5,792 um2 of SRAMs
+     - 11,342
      - estimate 16,000, locked plan 32,000, sign-off bar 48,000
 
 The largest spine parts are the deadline tracker (about 13,900 cells), the
@@ -807,6 +815,42 @@ payload store (about 11,500), the dispatch engines (about 8,500), the arbiter
 (about 7,200), the slice port registers (about 4,700) and the channel flags
 (about 4,400). The spine size is open, since it is twice the locked plan and
 above sign-off's bar.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that registers each slice gate's enable
+beside the gate (Clocking). Later RTL changes need a reason from a report, a
+review finding or a failing test; the ingress rate (Open items) is such a
+failing test. Coverage of both levels runs in CI from the freeze on.
+
+The outlines that the utilization targets give come from the scan netlist on
+the floorplan, before placement and repair add buffers (``make
+checks-utilization`` on ``scan.odb`` of each level):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - region
+     - measured area
+     - now
+     - outline at the target
+   * - slice core
+     - 4,180.2 um2 of cells with the scan flops, 41.6 um2 of taps,
+       3,112.2 um2 of SRAMs
+     - 57.1% of 201.6 x 63.7 um
+     - 54%: 13,581 um2, 213.1 um of core at the same 63.7 um height, a die
+       of about 215.3 x 64.8 um
+   * - spine
+     - 9,016.3 um2 of cells, 160.7 um2 of taps, 5,852.0 um2 of SRAMs
+     - 53.3% of 102.4 x 275.4 um
+     - 56%: 26,838 um2, 97.5 um of width at the same 275.4 um height
+
+The slice's routed runs still use the 203.7 um die, set before the scan
+flops were swapped in, so its start utilization stands 3.1 points above the
+54% target and the band of 3 is missed. Widening it moves every slice column
+of the pool's floorplan, and is left to the next full pass.
 
 Verification
 ------------
@@ -887,7 +931,6 @@ Open items
 - The ingress rate misses 128 bits a cycle under short runs, because each
   visit costs more cycles than the budget allows (Budgets).
 - The spine is twice the locked plan (Size).
-- The placed pool misses setup and overflows the global route (Floorplan).
-- Insertion delays and port skew are unmeasured, because the clock tree has
-  not been built.
-- Neither level is routed, so static drop, DRC and LVS have not run.
+- The slice die is narrower than 54% gives (RTL freeze).
+- The sign-off state of each level is kept in the README and in the pending
+  list of the sign-off configuration.

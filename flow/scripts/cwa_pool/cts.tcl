@@ -73,12 +73,19 @@ foreach slice $slices {
   [$gate findITerm CLK] disconnect
   # The gate's enable flop is clocked at the root with the gate.
   set k [regsub -all {\D} [$slice getName] ""]
-  set enable_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
-    "u_clock_root.slice_enable_q\\\[$k\\\]*"]
+  # Database names escape their brackets; the match is on the plain name,
+  # and on cells with a clock pin, since the flop's tie cell shares it.
+  set prefix "u_clock_root.slice_enable_q\[$k\]"
+  set enable_flops {}
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+      lappend enable_flops $inst
+    }
+  }
   if {[llength $enable_flops] != 1} {
     error "[llength $enable_flops] enable flops for [$gate getName]"
   }
-  set enable_flop [$block findInst [lindex $enable_flops 0]]
+  set enable_flop [lindex $enable_flops 0]
   if {[[$enable_flop findITerm CLK] getNet] ne $root_net} {
     error "enable flop [$enable_flop getName] is not on the net of port $clock_port"
   }
