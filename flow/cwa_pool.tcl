@@ -20,6 +20,9 @@ set block_views [dict create cwa_slice [dict create \
 # measured a flop mean of 252.1 ps at SS and 159.3 ps at FF with its SLVT
 # tree (306.8 and 179.9 ps with the LVT one before).
 set slice_clock_pin_load 19.0       ;# fF
+# A placed view's pin carries the whole unbuffered net; a routed one only
+# the tree's root. Views above this load are the placed kind.
+set slice_clock_pin_unbuffered 100.0 ;# fF
 set slice_view_latency {SS 252.0 FF 159.0}
 set slice_internal_latency [dict get $slice_view_latency SS]
 
@@ -32,7 +35,12 @@ proc shift_slice_view {text latency} {
     if {[regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
     } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
       set delta 0.0
-      if {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
+      # The placed view's clock-tree arcs time the unbuffered net; the copy
+      # gives them the slice's measured latency instead.
+      if {$type in {min_clock_tree_path max_clock_tree_path} && $table in {cell_rise cell_fall}} {
+        set numbers [format %.5f $latency]
+        set line $head$numbers$tail
+      } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
         set delta $latency
       } elseif {$type eq "setup_rising" && $table in {rise_constraint fall_constraint}} {
         set delta [expr {-$latency}]
@@ -56,9 +64,8 @@ if {[info exists build]} {
     set text [read $file]
     close $file
     set pattern {(pin\("clk"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )([0-9.]+)}
-    # Views from the routed slice carry its tree as clock-tree arcs, and are read as written.
-    if {[regexp $pattern $text -> head load] && $load > $slice_clock_pin_load
-        && ![string match *max_clock_tree_path* $text]} {
+    # Views from the routed slice carry its tree, and are read as written.
+    if {[regexp $pattern $text -> head load] && $load > $slice_clock_pin_unbuffered} {
       set text [regsub $pattern $text "\\1$slice_clock_pin_load"]
       if {[dict exists $slice_view_latency $corner]} {
         set text [shift_slice_view $text [dict get $slice_view_latency $corner]]
@@ -69,8 +76,8 @@ if {[info exists build]} {
       close $file
       dict set block_views cwa_slice lib $corner $copy
     }
-    # A routed view gives the slice's own insertion delay, its latest flop
-    # on a rising clock.
+    # The view, routed or copied, gives the slice's own insertion delay, its
+    # latest flop on a rising clock.
     if {$corner eq "SS" && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latest]} {
       set slice_internal_latency $latest
     }
