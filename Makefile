@@ -18,7 +18,12 @@ SIGNOFF_CORES ?= 8
 # The slice's bench passes, so its mutants and coverage run too. Coverage of
 # both levels runs from RTL freeze on. The pool's bench still misses the
 # ingress rate, so its mutants wait for it.
-test: model-test ci-function ci-flow ci-early checks-xprop-slice checks-xprop-pool checks-xprop-bad floorplan-check-bad
+# Two parts run side by side, each with its whole output at its end: the
+# flow's six threads beside sign-off's eight fill the machine.
+test:
+	$(MAKE) -j2 --output-sync=target test-parts
+
+test-parts: model-test ci-function ci-flow ci-early checks-xprop-slice checks-xprop-pool checks-xprop-bad floorplan-check-bad
 
 ci-function:
 	$(SIGNOFF) run signoff/cwa_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_slice
@@ -45,4 +50,4 @@ signoff: slice-gds
 	$(MAKE) checks-signoff || status=1; \
 	exit $$status
 
-.PHONY: help test ci-function ci-early signoff
+.PHONY: help test test-parts ci-function ci-early signoff
