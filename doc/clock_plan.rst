@@ -36,9 +36,11 @@ Insertion delay targets
 
 These are first-cut targets at the slow corner (SS, 0.63 V, 100 C), counted
 from the ``clk`` port. The slice's figures are measured inside the routed
-slice from its own clock pin (third routed run of the slice, extracted
-parasitics), since the pool's tree has not been repaired or routed yet. The
-pool's rows stay pending.
+slice from its own clock pin (fourth routed run of the slice, extracted
+parasitics, OpenSTA at SS from ``make checks-clock``). The pool's figures are
+from its second build's clock-tree stage, before repair, with estimated
+parasitics (run "pool clock tree, second build"); they stand in the table as
+estimates, since the pool's tree has not been repaired or routed.
 
 .. list-table::
    :header-rows: 1
@@ -55,15 +57,15 @@ pool's rows stay pending.
    * - slice clock pin ``u_sliceK/clk``, each K
      - 8
      - 200 ± 10
-     - pending
+     - 306.8 to 326.7 (estimate, before repair)
    * - context SRAM clock pins, two per slice
      - 16
      - 230
-     - 265.4 and 269.1 from the slice pin
+     - 220.6 and 235.7 from the slice pin
    * - slice flops, mean
      -
      - 340
-     - 330.8 from the slice pin (304.7 to 362.8)
+     - 295.2 from the slice pin (267.1 to 328.0)
    * - slice port registers (``pl_``, ``cmd_``, ``st_``, ``mig_``)
      -
      - 320
@@ -75,15 +77,15 @@ pool's rows stay pending.
    * - payload bank clock pins
      - 4
      - 230
-     - pending
+     - 433.0 to 474.2 (estimate, before repair)
    * - channel table clock pins (``rclk``, ``wclk``)
      - 2
      - 230
-     - pending
+     - 455.5 and 451.9 (estimate, before repair)
    * - spine flops, mean
      -
      - 340
-     - pending
+     - 537.8, latest 589.2 (estimate, before repair)
    * - ingress and timing-event port registers
      -
      - 320
@@ -95,15 +97,16 @@ pool's rows stay pending.
    * - AXI registers, mean, and AXI port registers
      -
      - 340
-     - pending
+     - 499.6 (475.9 to 518.9; estimate, before repair)
 
 The first-cut targets leave the slice's own tree 140 ps from its pin to the
-mean flop. The routed slice takes 330.8 ps, with six delay buffers that the
-tree builder added to balance its clock-gate branches, so the slice pins must
-be reached by about 250 ps for the slice flops to stay under the limit. The
-pool's trunks reached the pins at 287.7 to 309.4 ps in their first build
-(run "pool clock tree", before repair), which puts the slice flops at 619 to
-640 ps. Shortening the trunks and the slice's root path is open.
+mean flop. The routed slice took 330.8 ps with an LVT tree (third routed
+run) and takes 295.2 ps with the SLVT tree of the fourth. The pool's trunks,
+SLVT too, reach the pins at 306.8 to 326.7 ps in its second build, which
+puts the slice flops at about 559 to 579 ps, and the spine's tree waits
+behind a five-stage delay line at the root so that its mean (537.8 ps)
+matches them; its latest flop stands 5.8 ps inside the 595 ps limit. Every
+pool figure is before repair, so shortening the trunks stays open.
 
 The limits are 595 ps for the core clock and 714 ps for the AXI clock. Skew
 must stay within 80 ps among the flops of a slice or of the spine, and within

@@ -131,8 +131,26 @@ Runs
      - 0
      - 0
      - 4,622 cells + 3,112 SRAMs
+   * - slice sign-off, fourth run
+     - slice
+     - sign-off
+     - +24.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 4,642 cells + 3,112 SRAMs
+   * - pool clock tree, second build
+     - pool
+     - clock tree (repair stopped)
+     - -512.5
+     - -184,771
+     - not run
+     - not run
+     - not run
+     - 9,016 cells in the spine (scan netlist)
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.

@@ -135,3 +135,56 @@ cell area. Flops 330.8 ps mean from the slice pin at SS, skew 58.1 ps.
 With the row removed, ``signoff run signoff/cwa_slice.toml --only
 slack,electrical`` on the same files gives ``PASS slack 36 of 36 items`` and
 ``OPEN electrical``.
+
+Fourth run
+----------
+
+The slice was built again from synthesis on the frozen RTL, with an SLVT
+clock tree (``BUFx12_ASAP7_75t_SL``), a 30% slew margin in every
+electrical repair, a second electrical repair after each hold repair, and a
+hold margin of 15 ps. The clock-tree stage put the flops 252.1 ps behind the
+pin at SS (330.8 ps with the LVT tree); global route read -63.9 ps before its
+repair and +4.8 ps after; detailed routing ended with 0 violations after
+65.7 minutes on 8 threads; the routed extraction read -53.2 ps of setup and
+the threshold-swap ECO (91 swaps) brought it to +24.6 ps, hold +5.6 ps.
+``signoff run signoff/cwa_slice.toml -j 8 --record``:
+
+::
+
+    SIGNOFF OPEN cwa_slice (not signed off): 27 passed; open: electrical
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 54 pins over; worst u_ldpc.row_entry[176]$_SDFF_PP0_/SE 0.362 ns
+            (at most 0.32), u_ldpc.row_entry[63]$_SDFF_PP0_/SE 0.3618 ns   [open]
+            (FF: 46 pins, worst 0.3684 ns; TT: 41 pins; the same in mode shift)
+    PASS  slack        36 of 36 items passed
+    PASS  ir           drop/VSS 0.27814 % (at most 1), 1.95 mV; drop/VDD 0.28786 %, 2.01 mV
+    PASS  clocks       port_skew/func/SS/clk 0.028454 ns (at most 0.048828), mean 0.277;
+                       slew/func/TT 29.215 ps (at most 60)
+    PASS  drc          3 of 3 items (36 of the die's 147 windows), 12299 stock markers not judged
+    PASS  lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings, sdc, routing, power
+    figures: setup_slack_ns=0.024641 hold_slack_ns=0.010481 cell_area_um2=4641.8
+             wire_length_um=2.9067e+05 power_mw=26.978 synth_cells=27859
+
+Every check but the slew check passes. The slew misses fell from 88 pins to
+54 and from 0.365 to 0.362 ns; they are the scan enables of
+``u_ldpc.row_entry`` and ``lane_slot_q`` flops, long nets that the
+extraction reads about 1.4 times the global-route estimate. The row for
+electrical in ``signoff/pending`` describes them.
+
+The project's own checks on the same ``final.odb`` (``make checks-hold``,
+``make checks-slvt``, ``TARGET_LEVEL=cwa_slice``): hold buffers 838 cells,
+85.53 um2 of 4,641.78 um2 (1.84%, limit 10%); SLVT 4,987 of 28,715 standard
+cells (17.37%, limit 25%). The routed tree from the final stage's clock
+report: flops 251.5 to 308.1 ps from the pin at SS, mean 277.0 ps, skew
+56.6 ps; SRAM clock pins 208.0 and 222.2 ps (FF: flops 164.9 to 199.7 ps,
+SRAMs 136.2 and 150.2 ps).
+
+``make checks-clock TARGET_LEVEL=cwa_slice`` on ``final.v`` and
+``final.spef`` in OpenSTA at SS: 5,799 register pins from 267.1 to 328.0 ps,
+mean 295.2 ps, skew 60.9 ps (limit 80), insertion 328.0 ps (limit 595); the
+SRAM clock pins 220.6 and 235.7 ps, 74.6 and 59.5 ps before the registers'
+mean. ``make checks-scan SCAN_LEVEL=cwa_slice
+SCAN_NETLIST=build/flow/cwa_slice/final.v``: the one chain of 5,799 flops
+shifts, inverting, and agrees with the flow's chain report.
+
+The picture ``slice_routed.png`` is this run's routed slice.

@@ -14,67 +14,71 @@ the eight slices).
 
 ![routed slice](runs/slice_routed.png)
 
-The routed slice (third routed run): SRAM 0 stands against the
+The routed slice (fourth routed run): SRAM 0 stands against the
 inner edge with the spine-side pins in the strip above it, and SRAM 1 near the
 outer edge, both with their pins toward the parity logic between them.
 
 **The design is not signed off.** The slice has been routed and judged by
-whole `signoff run`s; in the last one every timing check passes and the slew
-check stays open (below). The pool is placed
-with its clock trunks built but not repaired or routed, so it has no sign-off
-run beyond its function checks. The table gives what has been measured and
-where.
+whole `signoff run`s; in the last one every check but slew passes (below).
+The pool has been placed and its clock structure built, but its setup repair
+after the tree did not converge and was stopped, so it has no global or
+detailed route, no GDS and no sign-off run beyond its function checks; flat
+timing across the levels has not been measured. The table gives what has
+been measured and where.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +15.7 ps (third routed run; -2.8 ps and -53.7 ps in the runs before); pool spine -72.0 ps after placement with ideal clocks, -695 ps at global route before repair | signoff run of the slice, runs/slice_route.rst, runs/pool_clock_and_route.rst |
-| hold at FF with OCV | slack >= 0 | slice +3.6 ps; pool not repaired | signoff run of the slice |
-| insertion delay | 595 ps (clk), 714 ps (axi_clk) | slice flops 330.8 ps mean from the slice pin (304.7 to 362.8), SRAM pins 265.4 and 269.1 ps; pool trunks reach the slice pins at 287.7 to 309.4 ps before repair, so the slice flops would see 619 to 640 ps | runs/slice_route.rst, runs/pool_clock_and_route.rst |
-| skew | 80 ps in a level, 100 ps across | slice 58.1 ps, port registers within 32.0 ps of the mean; spine 226.7 ps at global route before repair; across levels not measured | runs/slice_route.rst, runs/pool_clock_and_route.rst |
-| hold buffers | under 10% of cell area | slice 1.6% (730 cells, 74.4 um2 of 4,622 um2) | runs/slice_signoff.rst |
-| idle power | at most 15% of the sustained run's | not measured: needs the routed pool and a sign-off configuration for the idle run | |
-| SLVT share | at most 25% of cells | slice 14.3% at global route, pool spine 7.0% after placement | make checks-slvt (global-routed slice, placed pool) |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.26% (1.81 mV); pool has no routed grid | signoff run of the slice |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +24.6 ps (fourth routed run; +15.7, -2.8 and -53.7 ps in the runs before); pool spine -512.5 ps after the clock tree, before repair (2,315 endpoints) | signoff run of the slice, runs/slice_signoff.rst, runs/pool_clock_tree_second.rst |
+| hold at FF with OCV | slack >= 0 | slice +10.5 ps; pool not repaired | signoff run of the slice |
+| insertion delay | 595 ps (clk), 714 ps (axi_clk) | slice flops 267.1 to 328.0 ps from the slice pin, SRAM pins 220.6 and 235.7 ps; pool (before repair) slice pins 306.8 to 326.7 ps, so slice flops about 559 to 579 ps, spine flops up to 589.2 ps, AXI flops 475.9 to 518.9 ps | make checks-clock on the slice's final netlist and SPEF, runs/pool_clock_tree_second.rst |
+| skew | 80 ps in a level, 100 ps across | slice 60.9 ps, port registers within 28.5 ps of the mean; spine not read in the second build (the report counts the root's enable flops); across levels not measured | make checks-clock, signoff clocks check, runs/pool_clock_tree_second.rst |
+| hold buffers | under 10% of cell area | slice 1.84% (838 cells, 85.5 um2 of 4,641.8 um2) | make checks-hold on the slice's final.odb |
+| idle power | at most 15% of the sustained run's | not measured: the idle run (signoff/cwa_pool_idle.toml) needs the routed pool | |
+| SLVT share | at most 25% of cells | slice 17.37% routed; pool not measured in the second build | make checks-slvt on the slice's final.odb |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.29% (2.01 mV); pool has no routed grid | signoff run of the slice |
 | ingress rate | at least 128 bits a cycle | 121.8 bits a cycle (pool bench, run `workload`), judged by sign-off's goal | signoff/pending |
 | tail latency | at most 100 cycles | 82 cycles | signoff bench check, slice |
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
-| coverage | 90% of lines and branches | slice passes; pool 98.8% lines, 98.0% branches | signoff coverage check of both levels |
+| coverage | 90% of lines and branches | slice passes; pool 98.8% lines, 98.0% branches (run before the freeze); both run in CI | signoff coverage check of both levels |
 | mutants | 26 of 30, 14 of 20 in control | slice passes (2 survivors); pool 26 of 30 and 14 of 20 (10 survivors, of which the bench now catches 7 by hand-applied mutation; 2 change nothing at the ports; 1 is open) | signoff mutant check of both levels |
-| slice size | about 23,000 cells | 27,859 cells after synthesis, 4,625 um2 of cells routed | signoff run of the slice |
-| spine size | about 16,000 cells | 64,758 synthesized cells, 5,678 of them buffers and ties | runs/spine_area.rst |
-| slice utilization | 54% at floorplan | 53.9% of the synthesized netlist; 57.1% with the scan flops swapped in, 60.6% at global route | make checks-utilization |
-| spine utilization | 56% at floorplan | 50.4% at floorplan, so the floorplan check fails; the spine is sized for 56% placed (56.1%), since sized for 56% at floorplan it placed at 62.6% and overflowed | make floorplan-check, runs/pool_clock_and_route.rst |
+| slice size | about 23,000 cells | 27,861 cells after synthesis, 4,642 um2 of cells routed | make slice-synth, signoff run of the slice |
+| spine size | about 16,000 cells | 65,990 synthesized cells, 5,832 of them buffers and ties | make pool-synth, signoff/pending |
+| slice utilization | 54% at floorplan | 57.1% with the scan flops swapped in, so the band of 3 is missed; 54% gives a die of about 215.3 x 64.8 um against 203.7 x 64.8 | make checks-utilization, doc/specification.rst (RTL freeze) |
+| spine utilization | 56% at floorplan | 53.3% of the scan netlist (passes the band of 3); the floorplan check reads 50.4% on the placed database and fails | make checks-utilization, make floorplan-check |
 
 The SRAM views are typical-only abstracts, so every timing and power figure
 that involves an SRAM is an estimate.
 
 ### Slice sign-off
 
-`signoff run signoff/cwa_slice.toml -j 8 --record`, third routed run of the
+`signoff run signoff/cwa_slice.toml -j 8 --record`, fourth routed run of the
 slice (runs/slice_signoff.rst, figures in runs/signoff.csv):
 
-    SIGNOFF FAIL cwa_slice (not signed off): 26 passed; failed: slack; open: electrical
-    FAIL  slack        fail pending/*: nothing fails under the pending row cwa_slice:slack: remove the row
-    FAIL  electrical   slew/func/SS: 88 pins over; worst _36702_/B 0.3648 ns (at most 0.32)  [open]
-    figures: setup_slack_ns=0.015676 hold_slack_ns=0.003571 cell_area_um2=4621.5 power_mw=25.456
-    PASS  ir           drop/VSS 0.25886 %, drop/VDD 0.25814 % (at most 1)
-    PASS  drc          0 violations (the deck ran on 36 of the die's 147 windows)
-    PASS  lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks, sdc, routing
+    SIGNOFF OPEN cwa_slice (not signed off): 27 passed; open: electrical
+    OPEN  electrical   slew/func/SS: 54 pins over; worst u_ldpc.row_entry[176]$_SDFF_PP0_/SE 0.362 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    figures: setup_slack_ns=0.024641 hold_slack_ns=0.010481 cell_area_um2=4641.8 power_mw=26.978
+    PASS  ir           drop/VSS 0.27814 %, drop/VDD 0.28786 % (at most 1)
+    PASS  drc          3 of 3 items (the deck ran on 36 of the die's 147 windows)
+    PASS  lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks, sdc, routing, power
 
-Every setup and hold check passes; the slack check failed only on its
-pending row, which was removed after the run. The slew misses, now at the
-scan enables after routing, stand in signoff/pending, so the slice is not
-signed off.
+Every setup and hold check passes in both modes at every corner. The slew
+misses, at the scan enables of LDPC flops after routing, stand in
+signoff/pending, so the slice is not signed off.
 
 ### Status
 
-RTL freeze is not declared. The pool has not been routed, its clock budget
-does not yet close against the slice's 330.8 ps inside, and two RTL changes
-are open with it: registering the ingress lookup (placed setup -72.0 ps) and
-whatever the ingress rate (121.8 against 128 bits a cycle) needs.
+RTL freeze is declared (doc/specification.rst, RTL freeze): later RTL
+changes need a reason from a report, a review finding or a failing test, and
+coverage of both levels runs in CI. Two such reasons stand: the ingress rate
+(121.8 against 128 bits a cycle) and the spine's deep paths at SS, from the
+dispatch engines into the payload store's lookup (-558.4 ps on the tree
+database, runs/pool_clock_tree_second.rst), which need registers before the
+pool's repair can converge. The slice outline at 54% is measured but the
+routed runs still use the narrower die.
 
 ## What is needed
 
@@ -90,14 +94,14 @@ tests need pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: lock, design and bench checks of both levels and coverage and mutants of the slice, model tests, the slice flow through global placement with its floorplan check, early sign-off checks of both levels, and the four-state runs of both levels |
+| `make test` | the CI run, two parts at a time: lock, design, bench and coverage checks of both levels and mutants of the slice, model tests, the slice flow through global placement with its floorplan check, early sign-off checks of both levels, and the four-state runs of both levels |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make pool-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make slice-cts`, `make slice-groute`, `make slice-route`, `make slice-eco`, `make slice-gds` | the slice's clock tree, global route, detailed route (about 80 minutes on 8 threads), threshold-swap ECO, and extraction and GDS |
 | `make slice-abstract SLICE_ABSTRACT_SOURCE=final` | the slice's LEF and its Liberty views, one corner a session |
-| `make pool-cts`, `make pool-groute` | the pool's clock trunks and trees and its global route (the tree's repair does not finish yet) |
-| `make checks-signoff` | our own checks on the final files of both levels: flat timing and clock targets, scan shift through every chain, hold-buffer and SLVT shares, utilization, idle power |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and our own checks (hours); it fails while the pool has no routed database |
+| `make pool-cts`, `make pool-groute`, `make pool-route`, `make pool-gds` | the pool's clock trunks and trees, global route, detailed route and GDS (the tree's setup repair does not converge yet) |
+| `make checks-signoff` | our own checks on the final files of both levels: flat timing and clock targets, scan shift through every chain, hold-buffer and SLVT shares, utilization, and the pool's idle power |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` of both levels, the pool's idle-power run (`signoff/cwa_pool_idle.toml`) and our own checks (hours); it fails while the pool's clock-tree repair does not converge |
 
 `build/` is scratch and never committed; CI starts with it empty.
 
