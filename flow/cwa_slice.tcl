@@ -96,6 +96,11 @@ set hold_margin 15                  ;# ps
 # of 63 loads. The electrical repair keeps this share of the 0.32 ns limit
 # in hand.
 set slew_margin 30                  ;# percent
+# The fourth routed run still read 0.362 ns at 54 scan enables: one BUFx10
+# drove 63 of them in a 20 x 12 um box, and the margin alone did not split
+# the net. From the clock tree on, the electrical repair also holds every
+# net to this many loads.
+set repair_max_fanout 32
 
 # ROUTING
 # Fill follows each flavour's implant, so every flavour gets its own.

@@ -107,6 +107,9 @@ estimate_parasitics -placement
 # for the electrical repair: held constant, its net to the clock gates' test
 # enables was left with one buffer, and sign-off read 0.83 ns of slew there.
 unset_case_analysis [get_ports $case_inputs]
+if {[info exists repair_max_fanout]} {
+  set_max_fanout $repair_max_fanout [current_design]
+}
 repair_design -slew_margin $slew_margin -cap_margin 10
 set_case_analysis 0 [get_ports $case_inputs]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_max_utilization

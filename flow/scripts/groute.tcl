@@ -3,6 +3,9 @@ source $root/flow/scripts/corners.tcl
 open_stage_corners cts
 set ::clock_tree_built 1
 read_constraints
+if {[info exists repair_max_fanout]} {
+  set_max_fanout $repair_max_fanout [current_design]
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
