@@ -198,6 +198,12 @@ set hold_margin 10                  ;# ps
 set slew_margin 30                  ;# percent, as in the slice
 # Repair at global route, against the routed estimate, keeps this much setup.
 set groute_setup_margin 30          ;# ps
+# Setup repair on the spine's deep paths takes about 12 s an iteration. The
+# unbounded repair after the tree printed no second iteration in 73 minutes;
+# on the same tree, 40 iterations on the worst endpoints without gate
+# cloning took WNS from -490.9 to -352.1 ps in 461 s. Each repair is
+# bounded so, until the spine's deep paths are registered.
+set setup_repair_options {-repair_tns 0 -skip_gate_cloning -max_iterations 60}
 
 # ROUTING
 # Fill follows each flavour's implant, so every flavour gets its own.

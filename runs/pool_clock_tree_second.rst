@@ -97,3 +97,15 @@ enable flops at the root: from ``u_dispatch.g_slice[2].u_engine.clock_enable``
 Next: the spine's deep paths (the lookup into the payload store, and the
 dispatch engines' early flags) need registers in the RTL, for which this
 report is the reason; the repair at the tree needs a bound on its effort.
+
+Bounded repair, tried on the tree database
+------------------------------------------
+
+On ``cts_tree.odb`` of this build (6 threads), the electrical repair took
+44 s (WNS -490.9 ps after it), and ``repair_timing -setup -repair_tns 0
+-skip_gate_cloning -max_iterations 40`` took 461 s: about 12 s an iteration
+on the worst endpoints, WNS -369.4 ps after 40 iterations and -352.1 ps
+after the final threshold pass (1,285 cells swapped), TNS -119,154 ps over
+2,483 endpoints. The pool's clock-tree and global-route stages now bound
+their setup repair the same way (60 iterations); the stage has not yet run
+through with that bound.

@@ -405,7 +405,7 @@ write_db $build/cts_tree.odb
 # Setup at SS and hold at FF, against the tree's real latencies and the
 # port budgets measured from them.
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin 0 {*}$setup_repair_options -max_utilization $repair_max_utilization
 report_corner_slacks $build/reports/cts_slack_setup.txt
 
 # HOLD

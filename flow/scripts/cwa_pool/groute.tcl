@@ -34,7 +34,7 @@ estimate_parasitics -global_routing
 report_corner_slacks $build/reports/groute_slack_before.txt
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   repair_design -slew_margin $slew_margin -cap_margin 10
-  repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
+  repair_timing -setup -setup_margin $groute_setup_margin {*}$setup_repair_options -max_utilization $repair_max_utilization
   set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
