@@ -109,3 +109,14 @@ after the final threshold pass (1,285 cells swapped), TNS -119,154 ps over
 2,483 endpoints. The pool's clock-tree and global-route stages now bound
 their setup repair the same way (60 iterations); the stage has not yet run
 through with that bound.
+
+Clock-tree stage with the bounded repair
+----------------------------------------
+
+``make pool-groute`` ran the clock-tree stage again with the bound. It
+finished: the stage's report (``cts_slack.txt``) reads setup -344.3 ps and
+-496,484 ps TNS at SS, hold -244.4 ps and -11,630 ps TNS at FF, after 2,515
+hold buffers (255.8 um2); the spine's ``clk`` flops stand 174.7 to 587.0 ps
+at SS, mean 535.8 ps. The hold misses of 244 ps are more than the delay
+cells reached, and were not read further here. Global route was running at
+this record's writing; its result is not recorded.

@@ -140,6 +140,15 @@ Runs
      - 0
      - 0
      - 4,642 cells + 3,112 SRAMs
+   * - slice sign-off, fifth run
+     - slice
+     - sign-off
+     - -25.8
+     - -84.2
+     - +8.9
+     - 0
+     - 0
+     - 4,743 cells + 3,112 SRAMs
    * - pool clock tree, second build
      - pool
      - clock tree (repair stopped)

@@ -188,3 +188,33 @@ SCAN_NETLIST=build/flow/cwa_slice/final.v``: the one chain of 5,799 flops
 shifts, inverting, and agrees with the flow's chain report.
 
 The picture ``slice_routed.png`` is this run's routed slice.
+
+Fifth run
+---------
+
+The fourth run's flow, with every net held to 32 loads by the electrical
+repair from the clock tree on (``repair_max_fanout``), was run again from the
+clock tree. Global route read +3.5 ps after its repair, detailed routing
+ended with 0 violations, the routed extraction read -44.6 ps and the ECO
+(73 swaps) -24.3 ps, hold +8.9 ps. ``signoff run signoff/cwa_slice.toml -j 8
+--record``:
+
+::
+
+    SIGNOFF FAIL cwa_slice (not signed off): 26 passed; failed: slack; open: electrical
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst _34947_/B 0.321 ns (at most 0.32),
+            _35145_/B 0.3207 ns   (the same in mode shift; TT and FF pass)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.025797 ns (at least 0), rst_n to _46627__clone_1/ENA;
+            5 of 12162 endpoints miss, by 0.08421 ns in all
+    figures: setup_slack_ns=-0.025797 hold_slack_ns=0.008903 cell_area_um2=4743.1
+             wire_length_um=2.9556e+05 power_mw=27.042
+
+The fanout limit took the slew misses from 54 pins at 0.362 ns to 2 pins at
+0.321 ns, and the scan enables all pass. It also split the reset net: the
+path from ``rst_n`` to the enable of a cloned parity clock gate now runs
+through four wire buffers (``wire3876`` to ``wire3879``) after a six-buffer
+tree, and misses setup by 25.8 ps. Both stand in ``signoff/pending``. The
+figures in ``signoff.csv`` are this run's; the picture ``slice_routed.png``
+is the fourth run's.

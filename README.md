@@ -19,7 +19,9 @@ inner edge with the spine-side pins in the strip above it, and SRAM 1 near the
 outer edge, both with their pins toward the parity logic between them.
 
 **The design is not signed off.** The slice has been routed and judged by
-whole `signoff run`s; in the last one every check but slew passes (below).
+whole `signoff run`s; in the fourth every check but slew passed (below), and
+the fifth, which holds nets to 32 loads, leaves 2 pins of slew at 0.321 ns
+but misses setup by 25.8 ps (runs/slice_signoff.rst).
 The pool has been placed and its clock structure built, but its setup repair
 after the tree did not converge and was stopped, so it has no global or
 detailed route, no GDS and no sign-off run beyond its function checks; flat
@@ -30,8 +32,8 @@ been measured and where.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +24.6 ps (fourth routed run; +15.7, -2.8 and -53.7 ps in the runs before); pool spine -512.5 ps after the clock tree, before repair (2,315 endpoints) | signoff run of the slice, runs/slice_signoff.rst, runs/pool_clock_tree_second.rst |
-| hold at FF with OCV | slack >= 0 | slice +10.5 ps; pool not repaired | signoff run of the slice |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice -25.8 ps in the fifth routed run (rst_n into a cloned gate enable), +24.6 ps in the fourth (+15.7, -2.8 and -53.7 ps before); pool spine -512.5 ps after the clock tree before repair, -344.3 ps after the bounded repair | signoff run of the slice, runs/slice_signoff.rst, runs/pool_clock_tree_second.rst |
+| hold at FF with OCV | slack >= 0 | slice +8.9 ps (fifth run; +10.5 ps in the fourth); pool -244.4 ps after the clock tree's hold repair | signoff run of the slice |
 | insertion delay | 595 ps (clk), 714 ps (axi_clk) | slice flops 267.1 to 328.0 ps from the slice pin, SRAM pins 220.6 and 235.7 ps; pool (before repair) slice pins 306.8 to 326.7 ps, so slice flops about 559 to 579 ps, spine flops up to 589.2 ps, AXI flops 475.9 to 518.9 ps | make checks-clock on the slice's final netlist and SPEF, runs/pool_clock_tree_second.rst |
 | skew | 80 ps in a level, 100 ps across | slice 60.9 ps, port registers within 28.5 ps of the mean; spine not read in the second build (the report counts the root's enable flops); across levels not measured | make checks-clock, signoff clocks check, runs/pool_clock_tree_second.rst |
 | hold buffers | under 10% of cell area | slice 1.84% (838 cells, 85.5 um2 of 4,641.8 um2) | make checks-hold on the slice's final.odb |
@@ -66,7 +68,9 @@ slice (runs/slice_signoff.rst, figures in runs/signoff.csv):
     PASS  lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks, sdc, routing, power
 
 Every setup and hold check passes in both modes at every corner. The slew
-misses, at the scan enables of LDPC flops after routing, stand in
+misses were at the scan enables of LDPC flops after routing. The fifth run
+(the committed flow) took them to 2 pins at 0.321 ns and missed setup by
+25.8 ps from `rst_n` into a cloned clock gate's enable; both stand in
 signoff/pending, so the slice is not signed off.
 
 ### Status
