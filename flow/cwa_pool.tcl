@@ -89,9 +89,10 @@ if {[info exists build]} {
 # ones mirrored, so that every slice has its inner edge on the spine. The
 # spine is as wide as its own utilization asks; the height is the stack's.
 set utilization 56.0                ;# percent of the spine region: cells, taps and macros
-# Port buffers and repair grow the spine's cells from 8,123 um2 at the
-# floorplan to 9,761 um2 placed, so the spine is sized for the placed area.
-set placement_growth 1.20
+# The target holds for the scan netlist on the floorplan, as the
+# specification sets it. Port buffers and repair then grow the spine's cells
+# by about a fifth (8,123 um2 at the floorplan to 9,761 um2 placed, second
+# placement); an outline sized for the placed area read 50.42 %.
 set slice_channel 5.4               ;# between stacked slices
 set edge_strip 3.24                 ;# east and west of the slices, for egress port buffers
 # The edge strips hold only the egress port buffers. Logic that the placer
@@ -218,3 +219,11 @@ set clock_min_routing_layer M4
 # layer over the payload banks, so less of it is held back.
 set routing_adjustments {M2 0.20 M3 0.20 M4 0.20 M5 0.20 M6 0.10 M7 0.10}
 set congestion_iterations_route 20
+
+# ECO
+# As in the slice: setup and slew are repaired on the routed database, by
+# threshold swaps that leave the wires in place.
+set eco_setup_margin 5              ;# ps
+set eco_rounds 6
+set eco_paths 200                   ;# worst endpoints swept a round
+set eco_slew_margin 5               ;# percent of the slew limit kept in hand

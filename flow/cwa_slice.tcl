@@ -101,6 +101,7 @@ set slew_margin 30                  ;# percent
 # the net. From the clock tree on, the electrical repair also holds every
 # net to this many loads.
 set repair_max_fanout 32
+set fanout_exempt_ports {rst_n}     ;# their buffer trees keep their placement-stage fanout
 
 # ROUTING
 # Fill follows each flavour's implant, so every flavour gets its own.
@@ -125,3 +126,4 @@ set groute_setup_margin 30          ;# ps
 set eco_setup_margin 5              ;# ps
 set eco_rounds 6
 set eco_paths 200                   ;# worst endpoints swept a round
+set eco_slew_margin 5               ;# percent of the slew limit kept in hand

@@ -315,8 +315,11 @@ module cwa_dispatch_slice
 
   // READ REQUEST
   // One read is outstanding at a time, and its word must find the payload
-  // register free when it arrives. The request goes out in the cycle it is
-  // decided and is then held from flops until the store takes it.
+  // register free when it arrives. The request is decided in one cycle and
+  // goes out from flops in the next, held there until the store takes it.
+  // Sent in the cycle of its decision, the decision and the store's lookup
+  // made one path of 20 cells, 1,453 ps at SS against the 976.6 ps period,
+  // in the pool's second clock-tree build.
   logic       can_read;
   logic       request_visit;
   logic       request_next;
@@ -651,9 +654,9 @@ module cwa_dispatch_slice
   assign clock_enable = clock_enable_q;
   assign running      = visit_active;
 
-  assign read_request = read_waiting || request_now;
-  assign read_channel = read_waiting ? read_channel_q : request_channel;
-  assign read_pop     = read_waiting ? read_pop_q : request_pop;
+  assign read_request = read_waiting;
+  assign read_channel = read_channel_q;
+  assign read_pop     = read_pop_q;
 
   // CHECKS
   end_write_kept: assert property (@(posedge clk) disable iff (!rst_n)

@@ -118,3 +118,88 @@ proc masters_of {pattern} {
   }
   return $found
 }
+
+# The area that scan insertion (scan.tcl) will add: each flop with a scan
+# twin grows to it, and each flop with an asynchronous set or reset gets an
+# AO22 on its D. The floorplan adds it to the synthesized area, so that the
+# utilization target holds for the scan netlist the layout starts from.
+proc scan_area_estimate {excluded} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set area_of [dict create]
+  set added 0.0
+  set mux [$db findMaster AO22x1_ASAP7_75t_L]
+  set mux_area [expr {[$mux getWidth] * [$mux getHeight] / double($dbu * $dbu)}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set skip 0
+    foreach pattern $excluded {
+      if {[string match $pattern [$inst getName]]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavour]} {
+      set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+      set added [expr {$added + ([$twin getWidth] * [$twin getHeight] - [$master getWidth] * [$master getHeight]) / double($dbu * $dbu)}]
+    } elseif {[string match DFFASRHQN* $name]} {
+      set added [expr {$added + $mux_area}]
+    }
+  }
+  return $added
+}
+
+# The nets from an input port through its buffers and inverters.
+proc buffer_tree_nets {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on port $port"
+  }
+  set found {}
+  set queue [list [$bterm getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend found [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Electrical repair from the clock tree on. Where the level sets
+# repair_max_fanout, every net is held to that many loads, as the scan
+# enables need, except the buffer trees of fanout_exempt_ports: in the fifth
+# routed slice the limit split the reset's tree, within its slew from
+# placement, into a chain of four wire buffers, and its path into a cloned
+# gate's enable missed setup by 25.8 ps.
+proc repair_electrical {} {
+  global slew_margin repair_max_fanout fanout_exempt_ports
+  set held {}
+  if {[info exists repair_max_fanout]} {
+    set_max_fanout $repair_max_fanout [current_design]
+    if {[info exists fanout_exempt_ports]} {
+      foreach port $fanout_exempt_ports {
+        lappend held {*}[buffer_tree_nets $port]
+      }
+    }
+  }
+  if {[llength $held]} {
+    set_dont_touch [get_nets $held]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  if {[llength $held]} {
+    unset_dont_touch [get_nets $held]
+  }
+  puts "electrical repair: [llength $held] nets of [llength [expr {[info exists fanout_exempt_ports] ? $fanout_exempt_ports : {}}]] exempt trees held"
+}

@@ -107,10 +107,7 @@ estimate_parasitics -placement
 # for the electrical repair: held constant, its net to the clock gates' test
 # enables was left with one buffer, and sign-off read 0.83 ns of slew there.
 unset_case_analysis [get_ports $case_inputs]
-if {[info exists repair_max_fanout]} {
-  set_max_fanout $repair_max_fanout [current_design]
-}
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_electrical
 set_case_analysis 0 [get_ports $case_inputs]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_max_utilization
 
@@ -124,7 +121,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utili
 set_dont_use $delay_cells
 # Hold buffers went in after the electrical repair and were never checked
 # again: one BUFx2 drove 37 scan enables at 0.387 ns of slew.
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_electrical
 detailed_placement
 optimize_mirroring
 check_placement -verbose

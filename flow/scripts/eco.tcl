@@ -69,7 +69,54 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "eco round $round: [llength $ends] paths, [dict size $chosen] cells to SLVT"
 }
+
+# SLEW BY THRESHOLD SWAPS
+# The extraction reads more slew on long nets than the global-route estimate
+# that the electrical repair worked from (the fourth routed run: 0.369 ns
+# against 0.259 on one scan-enable net). The driver of each net whose slew
+# comes within eco_slew_margin of the library's limit goes to SLVT, whose
+# output edge is faster at the same footprint. The limit is tightened for
+# the report only.
+set slew_limit 320.0                ;# ps, the library's max_transition
+set_max_transition [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
+set slew_swaps 0
+for {set round 1} {$round <= 2} {incr round} {
+  set chosen [dict create]
+  set report $build/reports/eco_slew_$round.txt
+  report_check_types -max_slew -violators -digits 4 -no_line_splits > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$driver instance]
+      set name [get_full_name $inst]
+      set master_name [get_property $inst ref_name]
+      # Sequential and clock cells keep their flavour, as for setup.
+      if {[regexp {^(clkbuf|delaybuf|hold)} $name] || [regexp {^(ICG|DFF|SDF|DHL|DLL)} $master_name]} continue
+      set faster [faster_master $master_name]
+      if {$faster ne ""} {
+        dict set chosen $name $faster
+      }
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  dict for {name faster} $chosen {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+    puts $swap_file [list $name $faster]
+    incr slew_swaps
+  }
+  puts "eco slew round $round: [dict size $chosen] drivers to SLVT"
+}
+set_max_transition $slew_limit [current_design]
 close $swap_file
-puts "eco: $swaps threshold swaps"
+puts "eco: $swaps threshold swaps for setup, $slew_swaps for slew"
 report_corner_slacks $build/reports/eco_after.txt
 

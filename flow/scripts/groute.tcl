@@ -3,9 +3,6 @@ source $root/flow/scripts/corners.tcl
 open_stage_corners cts
 set ::clock_tree_built 1
 read_constraints
-if {[info exists repair_max_fanout]} {
-  set_max_fanout $repair_max_fanout [current_design]
-}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
@@ -37,14 +34,14 @@ estimate_parasitics -global_routing
 # a level sets repair_at_global_route only once its first route is clean.
 report_corner_slacks $build/reports/groute_slack_before.txt
 if {$repair_at_global_route && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
-  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_electrical
   repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
   # HB delay cells for hold, as after the tree
   set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
   set_dont_use $delay_cells
-  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_electrical
   detailed_placement
   global_route -allow_congestion -congestion_iterations $congestion_iterations_route \
     -congestion_report_file $build/reports/groute_congestion_repair.rpt -verbose

@@ -51,6 +51,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set scan_area [scan_area_estimate $scan_excluded]
+puts [format "outline: synthesized cells %.1f um2, scan insertion adds %.1f um2" $cell_area $scan_area]
+set cell_area [expr {$cell_area + $scan_area}]
 
 set site_width 0.054
 set row_height 0.27
@@ -60,7 +63,7 @@ set rows [expr {int(round($core_height / $row_height))}]
 set spine_width 50.0
 for {set pass 0} {$pass < 5} {incr pass} {
   set taps [expr {$rows * (2 + $spine_width / 25.0)}]
-  set needed [expr {($cell_area * $placement_growth + $macro_area + $taps * 0.054 * 0.27) / ($utilization / 100.0)}]
+  set needed [expr {($cell_area + $macro_area + $taps * 0.054 * 0.27) / ($utilization / 100.0)}]
   set spine_width [expr {ceil($needed / $core_height / $site_width) * $site_width}]
 }
 set spine_west [expr {$edge_strip + $slice_width}]

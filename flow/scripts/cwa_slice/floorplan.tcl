@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set scan_area [scan_area_estimate $scan_excluded]
+puts [format "outline: synthesized cells %.1f um2, scan insertion adds %.1f um2" $cell_area $scan_area]
+set cell_area [expr {$cell_area + $scan_area}]
 
 # Taps: one at each row end and about one per 25 um inside a row.
 set site_width 0.054
@@ -49,8 +52,8 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 
-# The synthesized area that set the outline stays in the database, so that
-# later checks can hold the core to the utilization target.
+# The synthesized area with its scan estimate, which set the outline, stays
+# in the database, so that later checks can hold the core to the target.
 odb::dbDoubleProperty_create $block flow_floorplan_cell_area $cell_area
 
 # CONTEXT SRAMS
