@@ -227,3 +227,4 @@ set eco_setup_margin 5              ;# ps
 set eco_rounds 6
 set eco_paths 200                   ;# worst endpoints swept a round
 set eco_slew_margin 5               ;# percent of the slew limit kept in hand
+set eco_cap_buffer BUFx4_ASAP7_75t_SL ;# buffers a net over its capacitance limit

@@ -123,7 +123,11 @@ set groute_setup_margin 30          ;# ps
 # ECO
 # The last setup misses are repaired on the routed database, against its
 # own extraction.
-set eco_setup_margin 5              ;# ps
+# Sign-off read the sixth routed run's worst endpoint 10.4 ps worse than the
+# ECO's own extraction did (-5.2 against +5.2 ps).
+set eco_setup_margin 20             ;# ps
 set eco_rounds 6
 set eco_paths 200                   ;# worst endpoints swept a round
 set eco_slew_margin 5               ;# percent of the slew limit kept in hand
+set eco_cap_buffer BUFx4_ASAP7_75t_SL ;# buffers a net over its capacitance limit
+set eco_reroute_all 1               ;# a routed repair routes every net again from its guides

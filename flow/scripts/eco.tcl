@@ -3,7 +3,13 @@
 # session's database and drops the router's patches.
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $root/flow/scripts/corners.tcl
-open_stage_corners route
+# FLOW_ECO_SOURCE = eco runs a second round on the ECO's own database.
+set eco_source [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "route"}]
+open_stage_corners $eco_source
+if {$eco_source eq "route"} {
+  # a routed repair of an earlier run must not speak for this one
+  file delete $build/reports/eco_route_drc.rpt
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -117,6 +123,37 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 set_max_transition $slew_limit [current_design]
 close $swap_file
+
+# NETS FOR THE ROUTED ECO
+# A capacitance miss cannot be mended by a threshold swap: the libraries give
+# every flavour of a cell the same limit. Its net gets a buffer in
+# eco_apply.tcl, and nets that the router left with a violation are routed
+# again there.
+set eco_nets [open $build/eco_nets.txt w]
+set report $build/reports/eco_capacitance.txt
+report_check_types -max_capacitance -violators -digits 4 -no_line_splits > $report
+set file [open $report]
+set cap_nets 0
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {$net eq ""} continue
+  puts $eco_nets [list capacitance [get_full_name $net] $pin_name]
+  incr cap_nets
+}
+close $file
+set drc_nets 0
+set drc_report $build/reports/[expr {$eco_source eq "route" ? "route_drc.rpt" : "eco_route_drc.rpt"}]
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $file]]] {
+    puts $eco_nets [list drc [string range $name 4 end]]
+    incr drc_nets
+  }
+  close $file
+}
+close $eco_nets
+puts "eco: $cap_nets nets over their capacitance limit, $drc_nets nets with routing violations"
 puts "eco: $swaps threshold swaps for setup, $slew_swaps for slew"
 report_corner_slacks $build/reports/eco_after.txt
 

@@ -1,6 +1,8 @@
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
-open_stage route
+set eco_source [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "route"}]
+open_stage $eco_source
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SWAPS
 set file [open $build/eco_swaps.txt]
@@ -20,6 +22,129 @@ while {[gets $file line] >= 0} {
 }
 close $file
 puts "eco: $swaps threshold swaps applied"
+
+# ROUTED REPAIRS
+# Each net over its capacitance limit gets a buffer beside its driver, which
+# takes over all its loads; each net that the router left with a violation
+# loses its wires. Only those nets are routed again: the other cells are
+# locked while the buffers are legalized, and the fill comes out and goes
+# back around it.
+set repairs {}
+if {[file exists $build/eco_nets.txt]} {
+  set file [open $build/eco_nets.txt]
+  set repairs [split [string trim [read $file]] "\n"]
+  close $file
+}
+if {[llength $repairs]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+  if {[info exists routing_adjustments]} {
+    dict for {layer adjustment} $routing_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  } else {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  }
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+  set buffers 0
+  foreach repair $repairs {
+    set kind [lindex $repair 0]
+    set net_name [lindex $repair 1]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name"
+    }
+    if {$kind eq "capacitance"} {
+      set driver [lindex $repair 2]
+      set iterm [$block findITerm $driver]
+      if {$iterm eq "NULL"} {
+        error "eco: no pin $driver"
+      }
+      lassign [$iterm getAvgXY] - x y
+      incr buffers
+      insert_buffer -net $net_name -buffer_cell $eco_cap_buffer -buffer_name eco_cap_$buffers \
+        -net_name eco_cap_net_$buffers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      lappend touched $net_name
+      foreach candidate [$block getNets] {
+        if {[string match eco_cap_net_$buffers* [$candidate getName]]} {
+          lappend touched [$candidate getName]
+        }
+      }
+    } elseif {$kind eq "drc"} {
+      lappend touched $net_name
+    } else {
+      error "eco: unknown repair $repair"
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  # Routed again alone, the sixth slice run's three touched nets ended with
+  # 17 shorts against their neighbours after every iteration. With
+  # eco_reroute_all, every signal net loses its wires and the router starts
+  # again from the kept guides, as for a first route.
+  if {[info exists eco_reroute_all] && $eco_reroute_all} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: wires of $cleared nets cleared"
+  }
+  filler_placement $fill_cells
+  # The router can stop on a pin of an untouched net that has lost its
+  # access point (DRT-1231). The stage's log names the pin: that net loses
+  # its wires too, and the route runs again.
+  set log_name $build/logs/eco_apply[expr {$eco_source eq "route" ? "" : "_2"}].log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+      break
+    }
+    flush stdout
+    set file [open $log_name]
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $file]]]
+    close $file
+    if {$attempt > 4 || ![llength $pins]} {
+      error "eco: detailed route failed: $message"
+    }
+    global_route -start_incremental
+    foreach line $pins {
+      set pin_name [lindex [split $line] 1]
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net at $pin_name"
+      }
+      set net [$iterm getNet]
+      puts "eco: route [$net getName] again, for $pin_name"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  puts "eco: $buffers capacitance buffers, [llength [lsort -unique $touched]] nets routed again"
+}
 
 # SUPPLY
 global_connect
