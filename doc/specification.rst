@@ -847,10 +847,21 @@ checks-utilization`` on ``scan.odb`` of each level):
      - 53.3% of 102.4 x 275.4 um
      - 56%: 26,838 um2, 97.5 um of width at the same 275.4 um height
 
-The slice's routed runs still use the 203.7 um die, set before the scan
-flops were swapped in, so its start utilization stands 3.1 points above the
-54% target and the band of 3 is missed. Widening it moves every slice column
-of the pool's floorplan, and is left to the next full pass.
+Both floorplans now add the area that scan insertion will add to the
+synthesized area before they size the outline. In the sixth slice run and
+the pool's third build, the slice core is 213.894 x 63.72 um (die 216.054 x
+64.8 um) at 53.83%, and the spine is 96.228 um wide at 56.17% (``make
+checks-utilization`` on ``scan.odb``); ``make floorplan-check`` passes at
+both levels.
+
+RTL changes after the freeze
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The dispatch engines send a payload read request from flops, a cycle
+  after its decision (the reason: the pool's second clock-tree build, whose
+  worst path ran from the decision through the payload store's lookup, 20
+  cells and 1,453 ps at SS against the 976.6 ps period). The pool bench
+  passes; its ingress figure went from 121.83 to 120.36 bits a cycle.
 
 Verification
 ------------
@@ -900,8 +911,8 @@ ingress figure and does not fail on it: sign-off's goal holds it to 128.
    * - ``ingress_bits_per_cycle``
      - pool, ``workload``
      - at least 128
-     - 121.83, open (128.00 under round robin, 115.66 under runs of 1 to 5
-       words)
+     - 120.36, open, after the read-request register (121.83 before it,
+       with 128.00 under round robin and 115.66 under runs of 1 to 5 words)
 
 Sign-off's function checks of the slice measure 99.7% line and 99.4% branch
 coverage. The slice bench catches 27 of the 30 mutants over all modules and 18
@@ -931,6 +942,5 @@ Open items
 - The ingress rate misses 128 bits a cycle under short runs, because each
   visit costs more cycles than the budget allows (Budgets).
 - The spine is twice the locked plan (Size).
-- The slice die is narrower than 54% gives (RTL freeze).
 - The sign-off state of each level is kept in the README and in the pending
   list of the sign-off configuration.

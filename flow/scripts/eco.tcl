@@ -143,8 +143,10 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 set drc_nets 0
-set drc_report $build/reports/[expr {$eco_source eq "route" ? "route_drc.rpt" : "eco_route_drc.rpt"}]
-if {[file exists $drc_report]} {
+# Only the first round routes again for violations: the sixth slice run's
+# routes from the same guides ended on the same spot beside an SRAM's pins.
+set drc_report $build/reports/route_drc.rpt
+if {$eco_source eq "route" && [file exists $drc_report]} {
   set file [open $drc_report]
   foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $file]]] {
     puts $eco_nets [list drc [string range $name 4 end]]

@@ -48,8 +48,8 @@ been measured and where.
 | mutants | 26 of 30, 14 of 20 in control | slice passes (2 survivors); pool 26 of 30 and 14 of 20 (10 survivors, of which the bench now catches 7 by hand-applied mutation; 2 change nothing at the ports; 1 is open) | signoff mutant check of both levels |
 | slice size | about 23,000 cells | 27,861 cells after synthesis, 4,642 um2 of cells routed | make slice-synth, signoff run of the slice |
 | spine size | about 16,000 cells | 65,990 synthesized cells, 5,832 of them buffers and ties | make pool-synth, signoff/pending |
-| slice utilization | 54% at floorplan | 57.1% with the scan flops swapped in, so the band of 3 is missed; 54% gives a die of about 215.3 x 64.8 um against 203.7 x 64.8 | make checks-utilization, doc/specification.rst (RTL freeze) |
-| spine utilization | 56% at floorplan | 53.3% of the scan netlist (passes the band of 3); the floorplan check reads 50.4% on the placed database and fails | make checks-utilization, make floorplan-check |
+| slice utilization | 54% at floorplan | 53.83% of the scan netlist on the 213.9 x 63.7 um core (die 216.1 x 64.8 um), sixth slice run; the floorplan check reads 53.84% and passes | make checks-utilization, make floorplan-check |
+| spine utilization | 56% at floorplan | 56.17% of the scan netlist on the 96.2 um wide spine, third pool build; the floorplan check reads 56.24% and passes | make checks-utilization, make floorplan-check |
 
 The SRAM views are typical-only abstracts, so every timing and power figure
 that involves an SRAM is an estimate.
