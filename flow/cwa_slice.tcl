@@ -127,7 +127,9 @@ set groute_setup_margin 30          ;# ps
 # ECO's own extraction did (-5.2 against +5.2 ps).
 set eco_setup_margin 20             ;# ps
 set eco_rounds 6
+set eco_hold_guard 25              ;# ps of hold slack a swapped hold buffer or flop keeps
 set eco_paths 200                   ;# worst endpoints swept a round
 set eco_slew_margin 5               ;# percent of the slew limit kept in hand
+set eco_cap_margin 5                ;# percent added to wire capacitance for the capacitance check
 set eco_cap_buffer BUFx4_ASAP7_75t_SL ;# buffers a net over its capacitance limit
 set eco_reroute_all 1               ;# a routed repair routes every net again from its guides

@@ -89,13 +89,16 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/groute.odb $(FLOW_COMMON) $(FLOW_ROOT
 # The ECO repairs setup on the routed database, against its own extraction,
 # by threshold swaps that leave the wires as they are, and buffers and routes
 # again the nets that miss their capacitance limit or hold a routing
-# violation. A second round works from the first one's database.
+# violation. Two more rounds work from the database before them: a route
+# can leave a new net over its limit, and its timing asks for new swaps.
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_COMMON) $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/eco.tcl \
   $(FLOW_ROOT)/flow/scripts/eco_apply.tcl
 	$(call flow_openroad,$*,eco)
 	$(call flow_openroad,$*,eco_apply)
 	$(call flow_openroad,$*,eco,FLOW_ECO_SOURCE=eco,_2)
-	$(call flow_openroad,$*,eco_apply,FLOW_ECO_SOURCE=eco,_2)
+	$(call flow_openroad,$*,eco_apply,FLOW_ECO_SOURCE=eco FLOW_ECO_LOG=eco_apply_2.log,_2)
+	$(call flow_openroad,$*,eco,FLOW_ECO_SOURCE=eco,_3)
+	$(call flow_openroad,$*,eco_apply,FLOW_ECO_SOURCE=eco FLOW_ECO_LOG=eco_apply_3.log,_3)
 # The final stage reads the ECO's database; FLOW_FINAL_SOURCE = route skips it.
 FLOW_FINAL_SOURCE ?= eco
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$(FLOW_FINAL_SOURCE).odb $(FLOW_COMMON) $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/final.tcl

@@ -39,6 +39,18 @@ proc faster_master {master_name} {
   return ${stem}SL
 }
 
+# The least hold slack of any path through the cell's outputs, in ps (path
+# slacks come in seconds).
+proc hold_room {inst} {
+  set room 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach path_end [find_timing_paths -path_delay min -through $pin -group_path_count 1] {
+      set room [expr {min($room, [$path_end slack] * 1e12)}]
+    }
+  }
+  return $room
+}
+
 set swap_file [open $build/eco_swaps.txt w]
 set swaps 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -46,19 +58,33 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {![llength $ends]} {
     break
   }
-  set chosen [dict create]
+  # The cells are collected first: a path search for hold inside the walk
+  # frees the paths being walked.
+  set candidates [dict create]
   foreach path_end $ends {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       if {$inst eq "NULL"} continue
-      set name [get_full_name $inst]
-      set master_name [get_property $inst ref_name]
-      if {[regexp {^(clkbuf|delaybuf|hold)} $name] || [regexp {^(ICG|DFF|SDF|DHL|DLL)} $master_name]} continue
-      set faster [faster_master $master_name]
-      if {$faster ne ""} {
-        dict set chosen $name $faster
+      dict set candidates [get_full_name $inst] [get_property $inst ref_name]
+    }
+  }
+  set chosen [dict create]
+  dict for {name master_name} $candidates {
+    if {[regexp {^(clkbuf|delaybuf)} $name] || [regexp {^(ICG|DHL|DLL)} $master_name]} continue
+    set faster [faster_master $master_name]
+    if {$faster eq ""} continue
+    # Hold buffers and launching flops are swapped only where every path
+    # through them keeps eco_hold_guard of hold slack: the sixth slice
+    # run's worst setup path from rst_n ran through a 106 ps RVT hold
+    # buffer, and every other cell on it was SLVT already.
+    if {[regexp {^hold} $name] || [regexp {^(DFF|SDF)} $master_name]} {
+      set room [hold_room [get_cells $name]]
+      if {$room < $eco_hold_guard} {
+        puts [format "eco: %s kept, %.1f ps of hold through it" $name $room]
+        continue
       }
     }
+    dict set chosen $name $faster
   }
   if {![dict size $chosen]} {
     break
@@ -124,12 +150,22 @@ for {set round 1} {$round <= 2} {incr round} {
 set_max_transition $slew_limit [current_design]
 close $swap_file
 
+report_corner_slacks $build/reports/eco_after.txt
+
 # NETS FOR THE ROUTED ECO
 # A capacitance miss cannot be mended by a threshold swap: the libraries give
 # every flavour of a cell the same limit. Its net gets a buffer in
 # eco_apply.tcl, and nets that the router left with a violation are routed
 # again there.
+# Sign-off's extraction read 23.5 fF at a pin that this one kept under its
+# 23.04 fF limit (sixth slice run), so the check runs on wires whose
+# capacitance is scaled up by eco_cap_margin.
 set eco_nets [open $build/eco_nets.txt w]
+adjust_rc -cc_factor [expr {1.0 + $eco_cap_margin / 100.0}] -gndc_factor [expr {1.0 + $eco_cap_margin / 100.0}]
+write_spef $build/eco_cap_margin.spef
+foreach name [dict keys $corner_names] {
+  read_spef -corner $name $build/eco_cap_margin.spef
+}
 set report $build/reports/eco_capacitance.txt
 report_check_types -max_capacitance -violators -digits 4 -no_line_splits > $report
 set file [open $report]
@@ -157,5 +193,4 @@ if {$eco_source eq "route" && [file exists $drc_report]} {
 close $eco_nets
 puts "eco: $cap_nets nets over their capacitance limit, $drc_nets nets with routing violations"
 puts "eco: $swaps threshold swaps for setup, $slew_swaps for slew"
-report_corner_slacks $build/reports/eco_after.txt
 

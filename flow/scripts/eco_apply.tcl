@@ -116,7 +116,7 @@ if {[llength $repairs]} {
   # The router can stop on a pin of an untouched net that has lost its
   # access point (DRT-1231). The stage's log names the pin: that net loses
   # its wires too, and the route runs again.
-  set log_name $build/logs/eco_apply[expr {$eco_source eq "route" ? "" : "_2"}].log
+  set log_name $build/logs/[expr {[info exists ::env(FLOW_ECO_LOG)] ? $::env(FLOW_ECO_LOG) : "eco_apply.log"}]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $build/reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
       break
