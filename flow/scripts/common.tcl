@@ -197,9 +197,31 @@ proc repair_electrical {} {
   if {[llength $held]} {
     set_dont_touch [get_nets $held]
   }
+  # The case analysis on the level's case inputs is lifted for the repair:
+  # held constant, test_mode's net to the clock gates' test enables was left
+  # unbuffered (0.83 ns of slew in the first slice sign-off, 6.3 ns at 323
+  # gates in the pool's third build).
+  global case_inputs
+  if {[info exists case_inputs] && [llength $case_inputs]} {
+    unset_case_analysis [get_ports $case_inputs]
+  }
   repair_design -slew_margin $slew_margin -cap_margin 10
+  if {[info exists case_inputs] && [llength $case_inputs]} {
+    set_case_analysis 0 [get_ports $case_inputs]
+  }
   if {[llength $held]} {
     unset_dont_touch [get_nets $held]
   }
   puts "electrical repair: [llength $held] nets of [llength [expr {[info exists fanout_exempt_ports] ? $fanout_exempt_ports : {}}]] exempt trees held"
+}
+
+# An instance by the name that the timer gives; odb keeps bus brackets
+# escaped.
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
 }

@@ -103,12 +103,9 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup at SS and hold at FF, against the tree's real latencies and the
-# port budgets measured from them. The case analysis on test_mode is lifted
-# for the electrical repair: held constant, its net to the clock gates' test
-# enables was left with one buffer, and sign-off read 0.83 ns of slew there.
-unset_case_analysis [get_ports $case_inputs]
+# port budgets measured from them. The electrical repair lifts the case
+# analysis on test_mode itself (repair_electrical).
 repair_electrical
-set_case_analysis 0 [get_ports $case_inputs]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_max_utilization
 
 # HOLD

@@ -90,7 +90,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   dict for {name faster} $chosen {
-    set old [[$block findInst $name] getMaster]
+    set old [[find_inst $name] getMaster]
     set new [[ord::get_db] findMaster $faster]
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
       error "eco: $faster does not fit the place of $name"

@@ -9,7 +9,7 @@ set file [open $build/eco_swaps.txt]
 set swaps 0
 while {[gets $file line] >= 0} {
   lassign $line name master_name
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "eco: cannot swap $name to $master_name"

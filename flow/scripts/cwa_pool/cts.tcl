@@ -404,7 +404,7 @@ write_db $build/cts_tree.odb
 # REPAIR
 # Setup at SS and hold at FF, against the tree's real latencies and the
 # port budgets measured from them.
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_electrical
 repair_timing -setup -setup_margin 0 {*}$setup_repair_options -max_utilization $repair_max_utilization
 report_corner_slacks $build/reports/cts_slack_setup.txt
 
@@ -417,7 +417,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utili
 set_dont_use $delay_cells
 # Hold buffers went in after the electrical repair and were never checked
 # again: one BUFx2 drove 37 scan enables at 0.387 ns of slew.
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_electrical
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,13 +33,13 @@ estimate_parasitics -global_routing
 # As in the slice: outside incremental mode, then the route again in full.
 report_corner_slacks $build/reports/groute_slack_before.txt
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_electrical
   repair_timing -setup -setup_margin $groute_setup_margin {*}$setup_repair_options -max_utilization $repair_max_utilization
   set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
   set_dont_use $delay_cells
-  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_electrical
   detailed_placement
   global_route -allow_congestion -congestion_iterations $congestion_iterations_route \
     -congestion_report_file $build/reports/groute_congestion_repair.rpt -verbose
