@@ -81,9 +81,20 @@ module cwa_slice_input
   assign word_data  = port_data_q;
   assign words_held = buffer_valid_q || (port_valid_q && !word_to_context);
 
-  // the spine never has a third word in flight
+  // the spine never has a third word in flight. The check starts once the
+  // slice has seen its reset: at power-up the spine's reset register can
+  // read high for a cycle before the reset reaches it, and the pool's
+  // gate-level runs start so. The flag drives only the check, so synthesis
+  // removes it with the check.
+  logic reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen_q)
       assert (!pl_valid || port_free);
   end
 

@@ -14,40 +14,46 @@ the eight slices).
 
 ![routed slice](runs/slice_routed.png)
 
-The routed slice (fourth routed run): SRAM 0 stands against the
-inner edge with the spine-side pins in the strip above it, and SRAM 1 near the
-outer edge, both with their pins toward the parity logic between them.
+The routed slice (sixth routed run, 216.1 x 64.8 um): SRAM 0 stands
+against the inner edge with the spine-side pins in the strip above it, and
+SRAM 1 near the outer edge, both with their pins toward the parity logic
+between them.
 
-**The design is not signed off.** The slice has been routed and judged by
-whole `signoff run`s; in the fourth every check but slew passed (below), and
-the fifth, which holds nets to 32 loads, leaves 2 pins of slew at 0.321 ns
-but misses setup by 25.8 ps (runs/slice_signoff.rst).
-The pool has been placed and its clock structure built, but its setup repair
-after the tree did not converge and was stopped, so it has no global or
-detailed route, no GDS and no sign-off run beyond its function checks; flat
-timing across the levels has not been measured. The table gives what has
-been measured and where.
+![routed pool](runs/pool_routed.png)
+
+The routed pool (third build, 534.9 x 279.7 um): four slices on each side,
+the west ones mirrored, around the 96.2 um spine with its payload banks and
+channel table.
+
+**The slice is signed off; the pool is not.** The slice's sixth routed run
+passed a whole `signoff run` (SIGNOFF PASS, setup +14.5 ps, hold +11.3 ps,
+runs/slice_sixth_run.rst). The pool has been routed to GDS on the slice's
+views and judged by a whole `signoff run`; it fails setup by 338 ps, hold,
+slew at its clock gates' test enables, the insertion limit, IR drop and its
+gate-level runs, all listed in signoff/pending with their figures
+(runs/pool_third_build.rst). Flat timing across both levels has been
+measured (below). The table gives what has been measured and where.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice -25.8 ps in the fifth routed run (rst_n into a cloned gate enable), +24.6 ps in the fourth (+15.7, -2.8 and -53.7 ps before); pool spine -512.5 ps after the clock tree before repair, -344.3 ps after the bounded repair | signoff run of the slice, runs/slice_signoff.rst, runs/pool_clock_tree_second.rst |
-| hold at FF with OCV | slack >= 0 | slice +8.9 ps (fifth run; +10.5 ps in the fourth); pool -244.4 ps after the clock tree's hold repair | signoff run of the slice |
-| insertion delay | 595 ps (clk), 714 ps (axi_clk) | slice flops 267.1 to 328.0 ps from the slice pin, SRAM pins 220.6 and 235.7 ps; pool (before repair) slice pins 306.8 to 326.7 ps, so slice flops about 559 to 579 ps, spine flops up to 589.2 ps, AXI flops 475.9 to 518.9 ps | make checks-clock on the slice's final netlist and SPEF, runs/pool_clock_tree_second.rst |
-| skew | 80 ps in a level, 100 ps across | slice 60.9 ps, port registers within 28.5 ps of the mean; spine not read in the second build (the report counts the root's enable flops); across levels not measured | make checks-clock, signoff clocks check, runs/pool_clock_tree_second.rst |
-| hold buffers | under 10% of cell area | slice 1.84% (838 cells, 85.5 um2 of 4,641.8 um2) | make checks-hold on the slice's final.odb |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +14.5 ps (sixth routed run, signed off); pool -338.4 ps in mode func, 1,770 of 24,792 endpoints (third build, `u_ingress.read_slot` into a clock gate's enable); flat across both levels -338.4 ps func, -495.1 ps shift (`rst_n` to `in_ready`), 12 of 16 block sides below zero in func | signoff runs of both levels, make checks-flat-timing |
+| hold at FF with OCV | slack >= 0 | slice +11.3 ps; pool -15.6 ps at FF (`eg4_credit` into slice 4, 31 endpoints) and -97.4 ps at SS (`scan_in[8]` into the first AXI flop of its chain); flat -8.5 ps func (11 endpoints), -63.7 ps shift (75), -5.2 and -8.1 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
+| insertion delay | 595 ps (clk), 714 ps (axi_clk) | slice flops 292.1 to 350.6 ps from the slice's clock port (SRAMs 237.2 and 244.5 ps); flat across both levels: clk up to 677.2 ps at a slice 4 flop, over the limit; axi_clk up to 653.0 ps | make checks-clock (slice final netlist and SPEF), make checks-flat-clock |
+| skew | 80 ps in a level, 100 ps across | slice 58.5 ps alone and in each slice of the pool; spine 465.9 ps, of which the eight slice gate enable flops at the root (209.6 ps) make most: the other spine flops spread about 100 ps after the tree; across levels 467.6 ps; axi_clk 36.6 ps | make checks-clock, make checks-flat-clock, runs/pool_third_build.rst |
+| hold buffers | under 10% of cell area | slice 2.34% (1,088 cells, 111.0 um2 of 4,751.0 um2); pool spine 2.57% (2,624 cells, 266.9 um2 of 10,374.5 um2) | make checks-hold on each level's final.odb |
 | idle power | at most 15% of the sustained run's | not measured: the idle run (signoff/cwa_pool_idle.toml) needs the routed pool | |
-| SLVT share | at most 25% of cells | slice 17.37% routed; pool not measured in the second build | make checks-slvt on the slice's final.odb |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.29% (2.01 mV); pool has no routed grid | signoff run of the slice |
-| ingress rate | at least 128 bits a cycle | 121.8 bits a cycle (pool bench, run `workload`), judged by sign-off's goal | signoff/pending |
+| SLVT share | at most 25% of cells | slice 17.51%, pool spine 12.08% | make checks-slvt on each level's final.odb |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.35% (2.43 mV); pool VDD 5.55% (38.9 mV at the channel table's register file), VSS 2.14% | signoff runs of both levels |
+| ingress rate | at least 128 bits a cycle | 120.36 bits a cycle (pool bench, run `workload`, with the dispatch read requests from flops; 121.83 before), judged by sign-off's goal | signoff/pending |
 | tail latency | at most 100 cycles | 82 cycles | signoff bench check, slice |
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
 | coverage | 90% of lines and branches | slice 99.7% lines, 99.4% branches; pool 98.8% lines, 98.0% branches; both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
 | mutants | 26 of 30, 14 of 20 in control | slice passes (2 survivors); pool 26 of 30 and 14 of 20 (10 survivors, of which the bench now catches 7 by hand-applied mutation; 2 change nothing at the ports; 1 is open) | signoff mutant check of both levels |
-| slice size | about 23,000 cells | 27,861 cells after synthesis, 4,642 um2 of cells routed | make slice-synth, signoff run of the slice |
-| spine size | about 16,000 cells | 65,990 synthesized cells, 5,832 of them buffers and ties | make pool-synth, signoff/pending |
+| slice size | about 23,000 cells | 27,859 cells after synthesis, 4,751 um2 of cells routed | make slice-synth, signoff run of the slice |
+| spine size | about 16,000 cells | 64,234 synthesized cells, 5,567 of them buffers and ties | make pool-synth, signoff/pending |
 | slice utilization | 54% at floorplan | 53.83% of the scan netlist on the 213.9 x 63.7 um core (die 216.1 x 64.8 um), sixth slice run; the floorplan check reads 53.84% and passes | make checks-utilization, make floorplan-check |
 | spine utilization | 56% at floorplan | 56.17% of the scan netlist on the 96.2 um wide spine, third pool build; the floorplan check reads 56.24% and passes | make checks-utilization, make floorplan-check |
 
@@ -56,22 +62,24 @@ that involves an SRAM is an estimate.
 
 ### Slice sign-off
 
-`signoff run signoff/cwa_slice.toml -j 8 --record`, fourth routed run of the
-slice (runs/slice_signoff.rst, figures in runs/signoff.csv):
+`signoff run signoff/cwa_slice.toml -j 6 --record`, sixth routed run of the
+slice (runs/slice_sixth_run.rst, figures in runs/signoff.csv):
 
-    SIGNOFF OPEN cwa_slice (not signed off): 27 passed; open: electrical
-    OPEN  electrical   slew/func/SS: 54 pins over; worst u_ldpc.row_entry[176]$_SDFF_PP0_/SE 0.362 ns (at most 0.32)
+    SIGNOFF PASS cwa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
-    figures: setup_slack_ns=0.024641 hold_slack_ns=0.010481 cell_area_um2=4641.8 power_mw=26.978
-    PASS  ir           drop/VSS 0.27814 %, drop/VDD 0.28786 % (at most 1)
-    PASS  drc          3 of 3 items (the deck ran on 36 of the die's 147 windows)
-    PASS  lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks, sdc, routing, power
+    PASS  routing, drc, lvs, ir, equiv, rtl, gatesim, bench, coverage, mutants, clocks, sdc, power, ...
+    figures: setup_slack_ns=0.014485 hold_slack_ns=0.011317 cell_area_um2=4751 power_mw=26.815
 
-Every setup and hold check passes in both modes at every corner. The slew
-misses were at the scan enables of LDPC flops after routing. The fifth run
-(the committed flow) took them to 2 pins at 0.321 ns and missed setup by
-25.8 ps from `rst_n` into a cloned clock gate's enable; both stand in
-signoff/pending, so the slice is not signed off.
+Every setup and hold check passes in both modes at every corner, with no
+slew, capacitance or fanout miss. The run took the ECO three rounds on the
+routed database (threshold swaps for setup and slew, a buffer on each net
+over its capacitance limit, and every net routed again from its guides).
+Later, the one assertion of the slice's RTL (the spine never has a third
+word in flight) was made to wait for the slice's first reset, for the
+pool's gate-level runs; the check is removed in synthesis, and sign-off's
+design, bench, equiv and rtl checks of the slice passed again on the
+changed RTL and the signed-off netlists.
 
 ### Status
 
