@@ -57,15 +57,15 @@ estimates, since the pool's tree has not been repaired or routed.
    * - slice clock pin ``u_sliceK/clk``, each K
      - 8
      - 200 ± 10
-     - 306.8 to 326.7 (estimate, before repair)
+     - 329.8 to 377.9 (flat, routed pool, third build)
    * - context SRAM clock pins, two per slice
      - 16
      - 230
-     - 220.6 and 235.7 from the slice pin
+     - 237.2 and 244.5 from the slice's clock port (sixth run)
    * - slice flops, mean
      -
      - 340
-     - 295.2 from the slice pin (267.1 to 328.0)
+     - 319.7 from the slice's clock port (292.1 to 350.6, sixth run); 595.3 to 647.2 in the pool (flat)
    * - slice port registers (``pl_``, ``cmd_``, ``st_``, ``mig_``)
      -
      - 320
@@ -77,15 +77,15 @@ estimates, since the pool's tree has not been repaired or routed.
    * - payload bank clock pins
      - 4
      - 230
-     - 433.0 to 474.2 (estimate, before repair)
+     - 514.9 to 541.0 (flat, routed pool)
    * - channel table clock pins (``rclk``, ``wclk``)
      - 2
      - 230
-     - 455.5 and 451.9 (estimate, before repair)
+     - 516.5 and 520.7 (flat, routed pool)
    * - spine flops, mean
      -
      - 340
-     - 537.8, latest 589.2 (estimate, before repair)
+     - 618.1, latest 675.5; the eight enable flops at the root from 209.6 (flat, routed pool)
    * - ingress and timing-event port registers
      -
      - 320
@@ -97,16 +97,22 @@ estimates, since the pool's tree has not been repaired or routed.
    * - AXI registers, mean, and AXI port registers
      -
      - 340
-     - 499.6 (475.9 to 518.9; estimate, before repair)
+     - 637.1 (616.4 to 653.0; flat, routed pool)
 
 The first-cut targets leave the slice's own tree 140 ps from its pin to the
 mean flop. The routed slice took 330.8 ps with an LVT tree (third routed
-run) and takes 295.2 ps with the SLVT tree of the fourth. The pool's trunks,
-SLVT too, reach the pins at 306.8 to 326.7 ps in its second build, which
-puts the slice flops at about 559 to 579 ps, and the spine's tree waits
-behind a five-stage delay line at the root so that its mean (537.8 ps)
-matches them; its latest flop stands 5.8 ps inside the 595 ps limit. Every
-pool figure is before repair, so shortening the trunks stays open.
+run), 295.2 ps with the SLVT tree of the fourth and 300.1 ps in the sixth
+(from its pin; 319.7 ps from its clock port with the port's own buffer).
+The pool's third build balanced its trunks for a slice latency of 252 ps,
+the tree stage's figure, so the routed slices' flops stand about 50 ps
+later than the spine was aimed at. Read flat on the routed pool with the
+slices' extracted netlists (``make checks-flat-clock``), the slice pins
+stand at 329.8 to 377.9 ps, the slice flops at up to 677.2 ps and the spine
+flops at up to 675.5 ps: the 595 ps limit is missed by 82 ps, and the
+spine's skew is 465.9 ps with the enable flops at the root; without them
+the spine's flops spread about 100 ps at the tree stage (``cts_tree.odb``,
+runs/pool_third_build.rst). Shortening the trunks, an SLVT spine tree and a delay-line
+target that allows for the routed slice's latency stay open.
 
 The limits are 595 ps for the core clock and 714 ps for the AXI clock. Skew
 must stay within 80 ps among the flops of a slice or of the spine, and within

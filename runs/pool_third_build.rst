@@ -121,6 +121,81 @@ parasitics):
 - Slice migrate and payload port registers' scan enables, and their data
   inputs for hold (``mig_data_q``: 242 endpoints below -50 ps of hold).
 
+Detailed route and final stage
+------------------------------
+
+Detailed routing (6 threads) took 68 minutes and left 2 violations, both
+end-of-line keep-outs on M4 between read-data nets at the channel table's
+register file pins (263.25, 6.04 um). The final stage ran from the routed
+database directly (``FLOW_FINAL_SOURCE=route``, no ECO). Its own reports
+(``final.txt``, ``final_slack.txt``): 10,374.5 um2 of spine cells, 2,624
+hold buffers (2.6%), setup -338.4 ps at SS, hold -207.5 ps at FF, and 558
+electrical violations, the worst 6.34 ns of slew at the clock gates' test
+enables. The pool's repair ran with ``test_mode`` held by case analysis, so
+its net to 323 gate test enables was never buffered; the slice's flow had
+met and mended the same fault in its first sign-off. The flow now lifts the
+case analysis at every electrical repair of both levels; the pool has not
+been rebuilt with it.
+
+Sign-off
+--------
+
+``signoff run signoff/cwa_pool.toml -j 8 --record`` (44 minutes):
+
+::
+
+    SIGNOFF FAIL cwa_pool (not signed off): 15 passed; failed: mutants, gatesim, structure,
+      crossings, macros, routing, ir, drc, slack, clocks, electrical, levels; open: size, goals
+    FAIL  slack        setup/func/SS: -0.33843 ns, u_ingress.read_slot$_SDFF_PN0_/QN to _114049_/ENA;
+                       1770 of 24792 endpoints; output_setup/shift/SS: -0.49507 ns, rst_n to in_ready;
+                       hold/func/SS: -0.097391 ns, scan_in[8] to ch_offset[776]$_DFFE_PP_/SI;
+                       hold/func/FF: -0.015627 ns, eg4_credit to u_slice4/eg_credit (31 endpoints)
+    FAIL  electrical   slew/func/SS: 551 pins over; worst _113940_/SE 6.411 ns; capacitance 2 pins, 25.9 fF
+    FAIL  clocks       port_skew/func/SS/clk 0.375 ns at the AXI divider flop; clock slew 179.75 ps at TT
+    FAIL  ir           drop/VDD 5.5539 % (38.9 mV at u_channel_table.u_table.u_macro), drop/VSS 2.1373 %
+    FAIL  drc          M6.W.2: 534, V7.M7.EN.1: 123
+    FAIL  gatesim      every test: cwa_slice_input.sv:87 assertion at the first clock edge
+    FAIL  mutants      all: 80 % (at least 85), 24 of 30 caught
+    FAIL  structure, crossings, macros, routing, levels (see below)
+    figures: setup_slack_ns=-0.49507 hold_slack_ns=-0.097391 cell_area_um2=10375 power_mw=40.333
+
+Passed: lock, design, bench, coverage (98.7% lines, 97.7% branches), equiv,
+rtl, placement, grid, parasitics, corners, power, lvs, exceptions,
+constrained and sdc.
+
+- gatesim: the slice's one assertion checked its input whenever the
+  slice's reset read high, and at power-up the spine's reset register reads
+  its initial value for a cycle. The assertion now waits for the slice's
+  first reset (a failing test as the reason after RTL freeze); ``signoff
+  run signoff/cwa_pool.toml --only gatesim`` then passed 16 of 16.
+- structure and crossings: the configuration lacked entries for the AXI
+  response bits tied low, the unread protection inputs and the two reset
+  synchronizers; with them, ``--only structure,crossings`` passed.
+- levels: the slice's passing run was on the RTL before that change; the
+  slice was run again.
+- macros: the pool was placed and routed on the abstract of the placed
+  slice; sign-off compares with the routed slice's.
+
+Flat timing and clock targets
+-----------------------------
+
+``make checks-flat-timing`` and ``make checks-flat-clock`` on both levels'
+final netlists and SPEF (OpenSTA, one session per mode and corner):
+
+::
+
+    func   SS  setup  WNS   -338.4 ps  17926 failing endpoints
+    func   SS  setup  worst into a block: -293.3 ps at u_slice2, u_clock_root.u_core_reset.clean_q to u_slice2/_46627_
+    func   FF  hold   WNS     -8.5 ps  11 failing endpoints; -5.2 ps into u_slice4 from eg4_credit
+    shift  SS  setup  WNS   -495.1 ps  (rst_n to in_ready)
+    shift  FF  hold   WNS    -63.7 ps  75 failing endpoints
+    clk: insertion 677.2 ps (limit 595) at a slice 4 flop; spine skew 465.9 ps; each slice 58.5 ps
+    axi_clk: insertion 653.0 ps (limit 714), skew 36.6 ps
+
+The slice flops stand 595.3 to 647.2 ps (means by slice) against the
+spine's mean of 618.1 ps: the trunks were balanced for a slice latency of
+252 ps, and the routed slice takes about 300.
+
 Next: the flow SDC should hold ``scan_en`` as the sign-off modes do, with
 the shift paths timed in a mode of their own, so that repair works on real
 paths; the AXI tree needs its divider and test mux sized or bypassed in the

@@ -158,8 +158,26 @@ Runs
      - not run
      - not run
      - 9,016 cells in the spine (scan netlist)
+   * - slice sign-off, sixth run
+     - slice
+     - sign-off (SIGNOFF PASS)
+     - +14.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 4,751 cells + 3,112 SRAMs
+   * - pool, third build
+     - pool
+     - sign-off run (FAIL)
+     - -338.4
+     - -422,527 (flow's extraction)
+     - -15.6
+     - 0
+     - 2 (router), sign-off deck below
+     - 10,375 cells in the spine
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.

@@ -81,16 +81,57 @@ pool's gate-level runs; the check is removed in synthesis, and sign-off's
 design, bench, equiv and rtl checks of the slice passed again on the
 changed RTL and the signed-off netlists.
 
+### Pool sign-off
+
+`signoff run signoff/cwa_pool.toml -j 8 --record`, third pool build, on the
+routed pool with the routed slice's views (runs/pool_third_build.rst):
+
+    SIGNOFF FAIL cwa_pool (not signed off): 15 passed; failed: mutants, gatesim, structure,
+      crossings, macros, routing, ir, drc, slack, clocks, electrical, levels; open: size, goals
+    figures: setup_slack_ns=-0.49507 hold_slack_ns=-0.097391 cell_area_um2=10375 power_mw=40.333
+
+Passed: lock, design, bench, coverage (98.7% lines, 97.7% branches), equiv,
+rtl, placement, grid, parasitics, corners, power, lvs, exceptions,
+constrained and sdc. Since that run:
+
+- gatesim failed at the first clock edge of every test, on the slice input
+  check reading the spine's reset register before reset reached it; with
+  that check waiting for the slice's first reset, `signoff run
+  signoff/cwa_pool.toml --only gatesim` passes 16 of 16.
+- structure and crossings failed for want of entries; with [[allow]] for the
+  AXI response bits tied low and the unread protection inputs, and
+  [[crossing]] for the two reset synchronizers, `--only structure,crossings`
+  passes.
+- levels failed because the slice's passing run was on the RTL before that
+  change; the slice was signed off again on the same GDS and the new RTL.
+
+The remaining misses stand in signoff/pending with their figures: setup
+(-338.4 ps), hold, slew at the clock gates' test enables (the pool's repair
+ran with `test_mode` held; the flow now lifts it, not yet rebuilt), port
+skew and clock slew, IR drop (5.55% on VDD), routing (2 markers at the
+register file's pins), DRC (M6 width and V7 enclosure in the grid), the
+slice abstract that the pool was placed on, and mutants (24 of 30).
+
+Our own checks on the final files: scan shift through every chain passes at
+both levels (slice 5,799 flops, pool 10 chains and 57,717 flops with the
+slices' netlists); hold buffers and SLVT shares pass; idle standard-cell
+power is 52.77% of the workload's against 15% and fails (`make
+checks-idle-power TARGET_LEVEL=cwa_pool`, idle run 11.84 mW against
+22.43 mW); flat timing and the flat clock targets fail as the table gives.
+
 ### Status
 
 RTL freeze is declared (doc/specification.rst, RTL freeze): later RTL
 changes need a reason from a report, a review finding or a failing test, and
-coverage of both levels runs in CI. Two such reasons stand: the ingress rate
-(121.8 against 128 bits a cycle) and the spine's deep paths at SS, from the
-dispatch engines into the payload store's lookup (-558.4 ps on the tree
-database, runs/pool_clock_tree_second.rst), which need registers before the
-pool's repair can converge. The slice outline at 54% is measured but the
-routed runs still use the narrower die.
+coverage of both levels runs in CI. Two changes have been made since, each
+with its reason in the specification: the dispatch engines' read requests
+leave from flops (the pool's second clock-tree build), and the slice input
+check waits for the first reset (the pool's gate-level runs). The ingress
+rate (120.36 against 128 bits a cycle) remains such a reason. The pool's
+next build needs the flow SDC to hold `scan_en` as sign-off does, the
+spine's clock-gate enables and the AXI divider's clock placed for their
+skew, a trunk target that allows for the routed slice's 300 ps, a denser
+grid at the register file, and the slice's routed abstract from the start.
 
 ## What is needed
 
@@ -109,11 +150,11 @@ tests need pytest.
 | `make test` | the CI run, two parts at a time: lock, design, bench and coverage checks of both levels and mutants of the slice, model tests, the slice flow through global placement with its floorplan check, early sign-off checks of both levels, and the four-state runs of both levels |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `make slice-place`, `make pool-place` | synthesis, floorplan, power grid, scan and placement of a level |
-| `make slice-cts`, `make slice-groute`, `make slice-route`, `make slice-eco`, `make slice-gds` | the slice's clock tree, global route, detailed route (about 80 minutes on 8 threads), threshold-swap ECO, and extraction and GDS |
+| `make slice-cts`, `make slice-groute`, `make slice-route`, `make slice-eco`, `make slice-gds` | the slice's clock tree, global route, detailed route (about 35 minutes on 8 threads in the sixth run), the ECO in three rounds (threshold swaps for setup and slew, buffers on nets over their capacitance limit, every net routed again from its guides where one changed), and extraction and GDS |
 | `make slice-abstract SLICE_ABSTRACT_SOURCE=final` | the slice's LEF and its Liberty views, one corner a session |
-| `make pool-cts`, `make pool-groute`, `make pool-route`, `make pool-gds` | the pool's clock trunks and trees, global route, detailed route and GDS (the tree's setup repair does not converge yet) |
+| `make pool-cts`, `make pool-groute`, `make pool-route`, `make pool-gds` | the pool's clock trunks and trees, global route, detailed route (about 70 minutes on 6 threads) and GDS |
 | `make checks-signoff` | our own checks on the final files of both levels: flat timing and clock targets, scan shift through every chain, hold-buffer and SLVT shares, utilization, and the pool's idle power |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` of both levels, the pool's idle-power run (`signoff/cwa_pool_idle.toml`) and our own checks (hours); it fails while the pool's clock-tree repair does not converge |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` of both levels, the pool's idle-power run (`signoff/cwa_pool_idle.toml`) and our own checks (hours); it fails while the pool misses its targets. The pool's third build went from detailed route straight to its final stage (`FLOW_FINAL_SOURCE=route`), without the ECO |
 
 `build/` is scratch and never committed; CI starts with it empty. Its last
 run on a clean clone (`.ci/run`, empty HOME) passed in 746 s, with other
