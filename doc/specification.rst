@@ -862,6 +862,12 @@ RTL changes after the freeze
   worst path ran from the decision through the payload store's lookup, 20
   cells and 1,453 ps at SS against the 976.6 ps period). The pool bench
   passes; its ingress figure went from 121.83 to 120.36 bits a cycle.
+- The slice input's check that the spine never has a third word in flight
+  starts once the slice has seen its reset (the reason: the pool's
+  gate-level runs failed at their first clock edge, where the spine's reset
+  register reads its power-up value). The check's flag is removed with the
+  check in synthesis; the slice's sign-off passed again on the changed RTL
+  and the same layout, and the pool's gate-level runs pass.
 
 Verification
 ------------
