@@ -215,11 +215,11 @@ Second review
      - * clock targets (``tests/targets``) and flat timing
          (``make checks-flat-timing checks-flat-clock``)
        * sign-off check ``clocks`` at each level
-       * open. The routed slice holds its flops 330.8 ps after its pin
-         (the slice's third sign-off run, whose ``clocks`` check passes). The pool's first trunks reach the slice
-         pins at 287.7 to 309.4 ps before repair, which would put the slice
-         flops at 619 to 640 ps; the pool is not routed, so the flat run has
-         not been made.
+       * open. The routed slice holds its flops 300.1 ps after its pin on
+         average (sixth run, signed off). The flat run on the routed pool
+         (third build) reads the latest slice flop at 677.2 ps against the
+         595 ps limit and the spine's skew at 465.9 ps
+         (``make checks-flat-clock``), so the target is missed.
    * - 5
      - A channel can wait at 11 staged words, leaving 5 of its 16 free, so a
        16-word burst for one channel stalls the ingress.

@@ -626,10 +626,11 @@ Utilization counts standard cells, taps and macros over the core area of the
 level's own region. It starts at 54% in a slice and 56% in the spine, and the
 outlines are set from the measured areas.
 
-Slice, 203.7 um east to west by 64.8 um north to south:
+Slice, 216.1 um east to west by 64.8 um north to south:
 
 - The plan gave about 182 x 62 um for 23,000 cells. At 54% of the measured
-  area the slice is 203.7 um wide.
+  area, scan flops counted, the slice is 216.1 um wide (213.9 um of core;
+  203.7 um in the routed runs up to the fifth, sized before scan).
 - The height went from 62.1 to 64.8 um, which still fits four slices and
   their channels into the pool's 279.7 um.
 - The two context SRAMs stand on the south edge, one at each end, mirrored
@@ -646,19 +647,20 @@ Slice, 203.7 um east to west by 64.8 um north to south:
   beside SRAM 0 overflowed the narrow column west of it. The 42 egress pins
   lie on the outer edge, one every 0.144 um.
 
-Spine, 93.9 um wide and 279.7 um tall:
+Spine, 96.2 um wide and 279.7 um tall:
 
 - The plan gave about 58 um for 16,000 cells. The spine synthesizes to about
-  four times that (see Size), and the flow widens it to 93.9 um.
+  four times that (see Size), and at 56% of its scan netlist the flow widens
+  it to 96.2 um.
 - The four banks stand in two columns of two at the north end, with their pin
   edges facing a logic channel between the columns.
 - The channel table, deadline tracker, arbiter, AXI registers and clock root
   lie in the south.
 
-Pool, 507.9 um by 279.7 um:
+Pool, 534.9 um by 279.7 um:
 
 - Four slices stack on each side.
-- The width is 2 x 203.7 + 93.9 um plus a strip along the east and west edges
+- The width is 2 x 216.1 + 96.2 um plus a strip along the east and west edges
   for the egress port buffers.
 - Slice k + 4 is the mirror image (MY) of slice k.
 
