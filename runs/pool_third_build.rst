@@ -201,3 +201,18 @@ the shift paths timed in a mode of their own, so that repair works on real
 paths; the AXI tree needs its divider and test mux sized or bypassed in the
 tree; the clock gates of the spine need cloning by position, as in the
 slice; and the insertion limit needs faster trunks or a lower spine target.
+
+Clock tree again, with the routed slice's views
+-----------------------------------------------
+
+After the sign-off run, the clock-tree stage ran again on the same placed
+database, with the abstract of the routed slice and with the electrical
+repair lifting ``test_mode``'s case analysis (``make pool-groute``, 6
+threads; only its clock-tree stage finished before this record). The
+routed views move the delay line's target to a spine mean of 531.1 ps for
+slice flops at about 579.2 ps; the tree itself is unchanged (spine ``clk``
+flops 194.7 to 602.8 ps at SS). The electrical repair found 1,213 slew
+violations and buffered 915 nets (910 before). After repair: setup
+-288.4 ps at SS (TNS -282,553 ps), hold -211.4 ps at FF (TNS -38,349 ps),
+1,943 hold buffers (197.7 um2). Whether the test enables' net now meets its
+slew was not read: that needs the routed database.
