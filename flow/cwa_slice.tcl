@@ -132,7 +132,7 @@ set groute_setup_margin 30          ;# ps
 set eco_setup_margin 20             ;# ps
 set eco_rounds 6
 set eco_hold_guard 25              ;# ps of hold slack a swapped hold buffer or flop keeps
-set eco_hold_target 3               ;# ps of hold slack that the hold swaps aim for
+set eco_hold_target 6               ;# ps of hold slack that the hold swaps aim for: flat timing reads hold inside a block 4 to 6 ps worse than the block alone
 set eco_hold_setup_room 30          ;# ps of setup slack a cell needs to be slowed for hold
 set eco_hold_buffer_below 1.0       ;# ps, hold slack below which an endpoint gets a delay cell
 set eco_hold_cell HB1xp67_ASAP7_75t_R

@@ -23,10 +23,10 @@ cwa_slice,core_area_um2,13636.2
 cwa_slice,die_area_um2,14007.3
 cwa_slice,excepted_endpoints,0
 cwa_slice,exceptions,4
-cwa_slice,hold_slack_ns,-0.001429
+cwa_slice,hold_slack_ns,2.9e-05
 cwa_slice,period_ns,0.976562
-cwa_slice,power_mw,30.2742
-cwa_slice,setup_slack_ns,-0.000726
+cwa_slice,power_mw,30.3021
+cwa_slice,setup_slack_ns,0.002573
 cwa_slice,synth_cells,27984
 cwa_slice,timed_endpoints,24726
 cwa_slice,wire_length_um,315372

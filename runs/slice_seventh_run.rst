@@ -131,3 +131,50 @@ PARK_RESTORE's park) was written as two branches, since Icarus, which the
 four-state check uses, takes no enum from a conditional. The function is the
 same: ``signoff run signoff/cwa_slice.toml --only design,equiv,rtl`` passed
 on the changed RTL against this run's netlists.
+
+Sixth ECO round: swaps against sign-off's extraction
+----------------------------------------------------
+
+The fifth round's misses were small, and sign-off's own extraction read
+them 4 ps worse than the ECO's extraction did. The sixth round
+(``FLOW_ECO_SOURCE=eco``) therefore read sign-off's SPEF of the routed
+layout (``FLOW_ECO_PARASITICS``, the folder of the fifth round's sign-off
+parasitics), sourced the SDC again once the parasitics were in, so that the
+port budgets count from the same mean clock arrival as sign-off's (the rst_n
+paths then read -2.4 ps, against -0.7 ps at sign-off and +7.3 ps before),
+and kept every wire (``FLOW_ECO_SWAPS_ONLY=1``). The slew swap may now take
+a flop to SLVT where every path from it keeps 25 ps of hold, which served
+the one slew miss (``context_q[240]``, an SDFHx1 driving 23.9 fF). The hold
+target was raised to 6 ps, since flat timing reads hold inside a block 4 to
+6 ps worse than the block alone.
+
+The round made 235 swaps to SLVT for setup, 3 for slew and 13 launching
+flops one flavour slower for hold (251 in all). The 20 hold endpoints that
+stayed under the 1 ps delay-cell threshold would have needed new wires, so
+they were listed and left out. On sign-off's extraction the ECO then read
++0.9 ps of setup and 0.0 ps of hold.
+
+``signoff run signoff/cwa_slice.toml -j 8 --record`` on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup at SS
+     - +2.6 ps (``setup_slack_ns`` 0.002573)
+   * - hold at FF
+     - +0.03 ps (``hold_slack_ns`` 2.9e-05)
+   * - slew at SS
+     - no pin over the limit
+   * - verdict
+     - SIGNOFF OPEN: 27 checks pass; only the die-area goal is open
+       (14,007 against 14,001 um2, signoff/pending)
+
+Every check of the slice now passes, and the one item left is the die-area
+goal, which stays pending until the goal follows the outline derived again
+after the visit-handover change. The hold margin is thin: the 20 endpoints
+from ``u_ldpc.update_q`` into the context registers behind the clock-gate
+clones have 0.03 to 1.0 ps, so the flat timing across both levels, where a
+block's hold reads a few ps worse, may show them. Their routed repair is
+the delay cells that the round listed.

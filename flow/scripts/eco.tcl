@@ -20,9 +20,28 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_routed.spef
-foreach name [dict keys $corner_names] {
-  read_spef -corner $name $build/eco_routed.spef
+# FLOW_ECO_PARASITICS names a folder with sign-off's own extraction of the
+# same routed layout (SS.spef, FF.spef). The seventh slice run's fifth round
+# read 4 ps more hold slack from this extraction than sign-off found, and
+# left 13 endpoints at -1.4 ps that it never saw.
+if {[info exists ::env(FLOW_ECO_PARASITICS)]} {
+  set parasitics $::env(FLOW_ECO_PARASITICS)
+  dict for {name kit_corner} $corner_names {
+    if {![file exists $parasitics/$kit_corner.spef]} {
+      error "eco: no $parasitics/$kit_corner.spef"
+    }
+    read_spef -corner $name $parasitics/$kit_corner.spef
+  }
+} else {
+  foreach name [dict keys $corner_names] {
+    read_spef -corner $name $build/eco_routed.spef
+  }
 }
+# The SDC counts the port budgets from the mean clock arrival, which it
+# reads when it is sourced: read again with the routed parasitics in place,
+# as sign-off does (8 ps apart on the seventh slice run's rst_n paths).
+read_constraints
+set_propagated_clock [all_clocks]
 report_corner_slacks $build/reports/eco_before.txt
 
 # SETUP BY THRESHOLD SWAPS
@@ -132,9 +151,18 @@ for {set round 1} {$round <= 2} {incr round} {
       set inst [$driver instance]
       set name [get_full_name $inst]
       set master_name [get_property $inst ref_name]
-      # Sequential and clock cells keep their flavour, as for setup.
-      if {[regexp {^(clkbuf|delaybuf|hold)} $name] || [regexp {^(ICG|DFF|SDF|DHL|DLL)} $master_name]} continue
+      # Clock cells keep their flavour, as for setup. A flop goes to SLVT
+      # only where every path from it keeps eco_hold_guard of hold slack
+      # (the seventh slice run: an LVT SDFHx1 drove 23.9 fF at 309 ps).
+      if {[regexp {^(clkbuf|delaybuf|hold)} $name] || [regexp {^(ICG|DHL|DLL)} $master_name]} continue
       set faster [faster_master $master_name]
+      if {$faster ne "" && [regexp {^(DFF|SDF)} $master_name]} {
+        set room [hold_room $inst]
+        if {$room < $eco_hold_guard} {
+          puts [format "eco: flop %s kept for slew, %.1f ps of hold from it" $name $room]
+          set faster ""
+        }
+      }
       if {$faster ne ""} {
         dict set chosen $name $faster
       } elseif {![regexp {^(DFF|SDF)} $master_name]} {
@@ -251,6 +279,8 @@ foreach pin_name $hold_ends {
 
 close $swap_file
 report_corner_slacks $build/reports/eco_after.txt
+set after_setup [sta::worst_slack -scene slow -max]
+set after_hold [sta::worst_slack -scene fast -min]
 
 # NETS FOR THE ROUTED ECO
 # A capacitance miss cannot be mended by a threshold swap: the libraries give
@@ -297,6 +327,24 @@ if {$eco_source eq "route" && [file exists $drc_report]} {
   close $file
 }
 close $eco_nets
+# FLOW_ECO_SWAPS_ONLY = 1 keeps every wire: the repairs that would need new
+# wires are listed in the log and left out, and the round fails if the swaps
+# leave a negative slack or a slew or capacitance miss, so that a routed
+# repair is then chosen knowingly.
+if {[info exists ::env(FLOW_ECO_SWAPS_ONLY)] && $::env(FLOW_ECO_SWAPS_ONLY)} {
+  set file [open $build/eco_nets.txt]
+  set left [string trim [read $file]]
+  close $file
+  if {$left ne ""} {
+    puts "eco: repairs left out, since they need new wires:\n$left"
+    set file [open $build/eco_nets.txt w]
+    close $file
+  }
+  if {$after_setup < 0 || $after_hold < 0 || $cap_nets || [dict size $slew_nets]} {
+    error [format "eco: swaps alone leave setup %.1f ps, hold %.1f ps, %d capacitance and %d slew nets" \
+      $after_setup $after_hold $cap_nets [dict size $slew_nets]]
+  }
+}
 puts "eco: $cap_nets nets over their capacitance limit, [dict size $slew_nets] over the slew limit with an SLVT driver, [dict size $hold_pins] hold endpoints for a delay cell, $drc_nets nets with routing violations"
 puts "eco: $swaps threshold swaps for setup, $slew_swaps for slew, $hold_swaps for hold"
 

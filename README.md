@@ -26,11 +26,10 @@ the west ones mirrored, around the 96.2 um spine with its payload banks and
 channel table.
 
 **Neither level is signed off at the commit of these figures.** The slice
-was signed off in its sixth routed run (SIGNOFF PASS, runs/slice_sixth_run.rst)
-on the RTL before the visit handover. Built again on the changed RTL (seventh
-run, runs/slice_seventh_run.rst), it misses sign-off by 1.4 ps of hold at FF
-on 13 endpoints, 0.7 ps of setup on one and 0.8 ps of slew on one pin, and
-its die is 6 um2 over the outline goal after the RTL grew. The pool's last
+passes every sign-off check on the changed RTL (seventh run after its sixth
+ECO round, runs/slice_seventh_run.rst), but its verdict is SIGNOFF OPEN,
+since its die is 6 um2 over the outline goal after the RTL grew, which stays
+pending until the goal follows. The pool's last
 sign-off run is the third build's (runs/pool_third_build.rst); its fourth
 build reached global route, and was built again to global route with its
 corner fixed (runs/pool_fourth_build.rst), where setup misses by about
@@ -41,8 +40,8 @@ table gives what has been measured and where.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice -0.7 ps, 1 endpoint (seventh run, changed RTL; +14.5 ps in the signed-off sixth run); pool -191.6 ps after the tree's repair and -413.7 ps at global route before repair (fifth run, flow's estimate); pool sign-off, third build: -338.4 ps in mode func, 1,770 of 24,792 endpoints (third build, `u_ingress.read_slot` into a clock gate's enable); flat across both levels -338.4 ps func, -495.1 ps shift (`rst_n` to `in_ready`), 12 of 16 block sides below zero in func | signoff runs of both levels, make checks-flat-timing |
-| hold at FF with OCV | slack >= 0 | slice -1.4 ps, 13 endpoints (seventh run; +11.3 ps in the sixth); pool, third build: -15.6 ps at FF (`eg4_credit` into slice 4, 31 endpoints) and -97.4 ps at SS (`scan_in[8]` into the first AXI flop of its chain); flat -8.5 ps func (11 endpoints), -63.7 ps shift (75), -5.2 and -8.1 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +2.6 ps (seventh run after its sixth ECO round, changed RTL); pool -191.6 ps after the tree's repair and -413.7 ps at global route before repair (fifth run, flow's estimate); pool sign-off, third build: -338.4 ps in mode func, 1,770 of 24,792 endpoints (third build, `u_ingress.read_slot` into a clock gate's enable); flat across both levels -338.4 ps func, -495.1 ps shift (`rst_n` to `in_ready`), 12 of 16 block sides below zero in func | signoff runs of both levels, make checks-flat-timing |
+| hold at FF with OCV | slack >= 0 | slice +0.03 ps (seventh run after its sixth ECO round; 20 endpoints under 1 ps); pool, third build: -15.6 ps at FF (`eg4_credit` into slice 4, 31 endpoints) and -97.4 ps at SS (`scan_in[8]` into the first AXI flop of its chain); flat -8.5 ps func (11 endpoints), -63.7 ps shift (75), -5.2 and -8.1 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
 | insertion delay | 595 ps (clk), 714 ps (axi_clk) | slice flops 275.9 to 338.6 ps from the slice's clock port (SRAMs 233.0 and 238.9 ps; seventh run, flow's final report); pool fifth run at the tree stage: spine flops up to 570.4 ps, slice flops about 566 ps; third build: flat across both levels: clk up to 677.2 ps at a slice 4 flop, over the limit; axi_clk up to 653.0 ps | make checks-clock (slice final netlist and SPEF), make checks-flat-clock |
 | skew | 80 ps in a level, 100 ps across | slice 62.6 ps (seventh run; 58.5 ps in the sixth, alone and in each slice of the pool); spine 114.3 ps at the pool's fifth tree stage without the divider flop; third build: spine 465.9 ps, of which the eight slice gate enable flops at the root (209.6 ps) make most: the other spine flops spread about 100 ps after the tree; across levels 467.6 ps; axi_clk 36.6 ps | make checks-clock, make checks-flat-clock, runs/pool_third_build.rst |
 | hold buffers | under 10% of cell area | slice 2.5% (1,215 cells, 123.9 um2; seventh run, flow's final report), 2.34% in the sixth run (make checks-hold); pool spine 2.57% (2,624 cells, 266.9 um2 of 10,374.5 um2) | make checks-hold on each level's final.odb |
@@ -65,19 +64,16 @@ that involves an SRAM is an estimate.
 
 ### Slice sign-off
 
-`signoff run signoff/cwa_slice.toml -j 6 --record` on the seventh run, after
-its fifth ECO round (runs/slice_seventh_run.rst, figures in runs/signoff.csv):
+`signoff run signoff/cwa_slice.toml -j 8 --record` on the seventh run, after
+its sixth ECO round (runs/slice_seventh_run.rst, figures in runs/signoff.csv):
 
-    SIGNOFF FAIL cwa_slice (not signed off): 25 passed; failed: slack, electrical; open: goals
-    FAIL  electrical   slew/func/SS: 1 pins over; worst _35338_/A1 0.3208 ns (at most 0.32)
-    FAIL  slack        setup/func/SS: -0.000726 ns, rst_n to context_next[883]; 1 of 12164 endpoints
-                       hold/func/FF: -0.001429 ns, u_ldpc.update_q[837] to context_next[325]; 13 of 12164 endpoints
+    SIGNOFF OPEN cwa_slice (not signed off): 27 passed; open: goals
     OPEN  goals        die_area_um2: 14007 (at most 14001)
-    figures: setup_slack_ns=-0.000726 hold_slack_ns=-0.001429 cell_area_um2=4928.6 power_mw=30.274
+    figures: setup_slack_ns=0.002573 hold_slack_ns=2.9e-05 cell_area_um2=4928.6 power_mw=30.302
 
-Every other check passes, bench, equiv, gatesim, lvs, drc, ir and clocks
-among them. The sixth routed run, on the RTL before the visit handover, was
-signed off (SIGNOFF PASS, setup +14.5 ps, hold +11.3 ps,
+Every check passes, bench, equiv, gatesim, lvs, drc, ir, slack, electrical
+and clocks among them. The sixth routed run, on the RTL before the visit
+handover, was signed off (SIGNOFF PASS, setup +14.5 ps, hold +11.3 ps,
 runs/slice_sixth_run.rst); its database was replaced by the seventh run.
 
 ### Pool sign-off
