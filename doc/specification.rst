@@ -1061,9 +1061,12 @@ Power
 -----
 
 The top's grid is an M8 and M9 mesh fed from the chip's bumps, which we assume
-lie on a regular 50 um pitch over the pool. The sign-off configuration does
-not list them as sources yet, so sign-off feeds the grid over the pool's
-block pins on M9 and reads less drop than the bumps would give. The mesh reaches the spine's own grid and each slice's M5
+lie on a regular 50 um pitch for each rail, VSS half a pitch from VDD in both
+directions, each with a 16 um pad. The sign-off configuration lists their feed
+points as the grid's sources (``make pool-bumps`` writes them from the power
+stage's grid): a bump feeds each M9 strap of its rail under its pad, at the
+pad's centre line, and a bump with none under its pad feeds the nearest one.
+The mesh reaches the spine's own grid and each slice's M5
 supply pins. A slice has M1 and M2 rails and M4 and M5 straps, and the straps
 also cross the M4 supply pins of its SRAMs.
 

@@ -223,6 +223,10 @@ set delay_line_step 20.0            ;# ps a stage of the spine's root line at SS
 # Leaves of the spine's tree this far ahead of its mean get a buffer.
 set leaf_tolerance 25.0             ;# ps at SS
 set leaf_rounds 2
+# Clock gates move up their tree until their flops meet the ungated flops'
+# mean; a move must bring them this much nearer.
+set gate_lift_rounds 2
+set gate_lift_tolerance 10.0        ;# ps at SS
 set leaf_buffer BUFx4_ASAP7_75t_L
 set axi_clock_mux u_clock_root.u_axi_divider.u_test_mux
 set axi_mux_divided_pin B1
@@ -270,3 +274,9 @@ set eco_paths 200                   ;# worst endpoints swept a round
 set eco_slew_margin 5               ;# percent of the slew limit kept in hand
 set eco_cap_margin 5                ;# percent added to wire capacitance for the capacitance check
 set eco_cap_buffer BUFx4_ASAP7_75t_SL ;# buffers a net over its capacitance limit
+
+# BUMPS
+# The chip's bumps as the grid's feed points for sign-off (bumps.tcl).
+set bump_layer M9
+set bump_pitch 50.0                 ;# um between bumps of one rail
+set bump_pad 16.0                   ;# um, pad width

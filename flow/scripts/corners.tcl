@@ -2,11 +2,19 @@
 # Repairs after the clock tree see both corners in one session: setup is
 # judged at SS and hold at FF. Macros have one view, read for both.
 set corner_names {slow SS fast FF}
+# A session may load one of them alone: with both loaded, OpenSTA gives a
+# generated clock one source latency for both, the slow corner's late one
+# and the fast corner's early one. At the pool the AXI registers then stood
+# about 100 ps early for setup at SS and late for hold at FF, and hold
+# repair put some 500 ps of delay cells on paths from the core clock into
+# the AXI registers (fifth pool run), which sign-off, one corner a session,
+# reads as setup misses.
+set loaded_corners $corner_names
 
 proc read_corner_libraries {} {
-  global platform flavours vt_names macro_masters block_views corner_names
-  define_corners {*}[dict keys $corner_names]
-  dict for {name kit_corner} $corner_names {
+  global platform flavours vt_names macro_masters block_views loaded_corners
+  define_corners {*}[dict keys $loaded_corners]
+  dict for {name kit_corner} $loaded_corners {
     foreach flavour $flavours {
       set vt [dict get $vt_names $flavour]
       # At FF the kit names the SIMPLE RVT view twice, once by a link, so
@@ -26,8 +34,11 @@ proc read_corner_libraries {} {
   }
 }
 
-proc open_stage_corners {stage} {
-  global build
+proc open_stage_corners {stage {names ""}} {
+  global build corner_names loaded_corners
+  if {$names ne ""} {
+    set loaded_corners [dict filter $corner_names script {name kit_corner} {expr {$name in $names}}]
+  }
   read_db $build/$stage.odb
   read_corner_libraries
   read_constraints
@@ -70,12 +81,17 @@ proc report_clock_arrivals {file_name macro_clock_pins} {
 
 # SLACK
 # Setup at the slow corner and hold at the fast one, in ps.
+# A session with one corner loaded reports that corner's check alone.
 proc report_corner_slacks {file_name} {
   set file [open $file_name w]
-  puts $file [format "setup WNS SS    %.1f ps" [sta::worst_slack -scene slow -max]]
-  puts $file [format "setup TNS SS    %.1f ps" [sta::total_negative_slack -scene slow -max]]
-  puts $file [format "hold WNS FF     %.1f ps" [sta::worst_slack -scene fast -min]]
-  puts $file [format "hold TNS FF     %.1f ps" [sta::total_negative_slack -scene fast -min]]
+  if {[dict exists $::loaded_corners slow]} {
+    puts $file [format "setup WNS SS    %.1f ps" [sta::worst_slack -scene slow -max]]
+    puts $file [format "setup TNS SS    %.1f ps" [sta::total_negative_slack -scene slow -max]]
+  }
+  if {[dict exists $::loaded_corners fast]} {
+    puts $file [format "hold WNS FF     %.1f ps" [sta::worst_slack -scene fast -min]]
+    puts $file [format "hold TNS FF     %.1f ps" [sta::total_negative_slack -scene fast -min]]
+  }
   close $file
   puts [exec cat $file_name]
 }

@@ -36,7 +36,7 @@ proc mean {values} {
 proc report_pool_clocks {file_name} {
   set file [open $file_name w]
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
-  foreach corner {slow fast} {
+  foreach corner [dict keys $::loaded_corners] {
     foreach clock {clk axi_clk} {
       set values [lsort -real [register_latencies $clock $corner $all]]
       puts $file [format "%-5s %-8s flops %5d  min %6.1f  mean %6.1f  max %6.1f  skew %5.1f ps, without the earliest %5.1f ps" $corner $clock \

@@ -1,6 +1,10 @@
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $root/flow/scripts/corners.tcl
-open_stage_corners detail
+# The tree is built and balanced at SS alone, and setup is repaired there:
+# with the fast corner loaded too, the AXI registers' latency came from a
+# mix of the corners (see corners.tcl). Hold is repaired at FF alone in
+# repair_corner.tcl.
+open_stage_corners detail {slow}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -108,6 +112,26 @@ foreach slice $slices {
   set start [expr {[lindex [[$slice findITerm $slice_clock_pin] getAvgXY] 1] / double($dbu) > $root_x ? $root_east : $root_west}]
   place_at $gate $start $root_y
   place_at [lindex $enable_flops 0] $start [expr {$root_y + 1.08}]
+  # The cells between the enable flop and the gate (the test-mode OR and
+  # any buffer the placement repair put in) stand beside them too: left
+  # where the placer had put them, the enable ran out to them and back
+  # through ten buffers, 400 ps at SS (fifth pool run).
+  set cell [driver_of [[$gate findITerm ENA] getNet]]
+  set offset 1.0
+  while {$cell ne "" && $cell ne [lindex $enable_flops 0] && [$cell findITerm CLK] eq "NULL"} {
+    place_at $cell [expr {$start + $offset}] [expr {$root_y + 1.08}]
+    set offset [expr {$offset + 1.0}]
+    set next ""
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set candidate [driver_of [$iterm getNet]]
+      if {$candidate ne "" && ([$candidate findITerm CLK] ne "NULL" || [llength [input_loads [$iterm getNet]]] == 1)} {
+        set next $candidate
+      }
+    }
+    if {$offset > 6.0} break
+    set cell $next
+  }
   # The root gates take the LVT flavour of their cell, as the clock buffers do.
   set master [[$gate getMaster] getName]
   set lvt [$db findMaster [regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_L]]
@@ -188,6 +212,98 @@ proc branch_mean {pins} {
     lappend values [latency [lindex $pins $index]]
   }
   mean $values
+}
+
+# GATE LIFT
+# The tree builder hangs the spine's clock gates on leaves of a tree of their
+# own, as deep as the register tree, so the flops behind a gate stood a gate
+# and two buffers later than the others: about 125 ps at SS (fifth pool
+# run), which every path launched behind a gate lost. Each gate's clock pin
+# moves up its tree, one driver at a time, to the net whose arrival brings
+# its flops nearest the mean of the ungated flops; it stays below the spine
+# root line. The balance below then delays whatever comes out early.
+proc ungated_flops {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK] && ![string match ICG* $master]} {
+        lappend found "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $found
+}
+
+proc sample_mean {pins {count 12}} {
+  set step [expr {max(1, [llength $pins] / $count)}]
+  set values {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend values [latency [lindex $pins $index]]
+  }
+  mean $values
+}
+
+set ungated_mean [sample_mean [ungated_flops [lindex $taps end]] 200]
+puts [format "gate lift: ungated spine flops at %.1f ps at SS" $ungated_mean]
+set spine_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $gates} continue
+  set clk_net [[$inst findITerm CLK] getNet]
+  if {$clk_net eq "NULL" || [catch {latency [$inst getName]/CLK}]} continue
+  lappend spine_gates $inst
+}
+for {set round 1} {$round <= $gate_lift_rounds} {incr round} {
+  set moves {}
+  set before {}
+  foreach gate $spine_gates {
+    set pins [flops_below [[$gate findITerm GCLK] getNet]]
+    if {![llength $pins]} continue
+    set here [latency [$gate getName]/CLK]
+    set flops [sample_mean $pins]
+    lappend before $flops
+    set target [expr {$here + $ungated_mean - $flops}]
+    set best ""
+    set best_error [expr {abs($here - $target)}]
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set up [[$driver findITerm A] getNet]
+      if {$up eq "NULL" || $up in $taps} break
+      set arrival [latency [$driver getName]/A]
+      if {abs($arrival - $target) < $best_error} {
+        set best_error [expr {abs($arrival - $target)}]
+        set best $up
+      }
+      set net $up
+    }
+    if {$best ne "" && $best_error < abs($here - $target) - $gate_lift_tolerance} {
+      lappend moves [list $gate $best]
+    }
+  }
+  if {![llength $before]} {
+    error "gate lift: no spine clock gate with flops below it"
+  }
+  puts [format "gate lift round %d: %d gates, their flops at %.1f ps on average, %d gates move up" \
+    $round [llength $before] [mean $before] [llength $moves]]
+  if {![llength $moves]} break
+  foreach move $moves {
+    lassign $move gate net
+    set iterm [$gate findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
 }
 
 set branches {}
@@ -601,7 +717,6 @@ estimate_parasitics -placement
 # CLOCK REPORT
 report_pool_clocks $build/reports/cts_clock_tree.txt
 report_clock_skew -setup -scenes slow
-report_clock_skew -hold -scenes fast
 
 # SCAN ORDER
 source $root/flow/scripts/restitch.tcl
@@ -611,41 +726,14 @@ estimate_parasitics -placement
 write_db $build/cts_tree.odb
 
 # REPAIR
-# Setup at SS and hold at FF, against the tree's real latencies and the
-# port budgets measured from them.
+# Setup at SS, against the tree's real latencies and the port budgets
+# measured from them. Hold follows at FF alone (repair_corner.tcl), then
+# setup once more.
 repair_electrical
 repair_timing -setup -setup_margin 0 {*}$setup_repair_options -max_utilization $repair_max_utilization
-report_corner_slacks $build/reports/cts_slack_setup.txt
-
-# HOLD
-# The HB delay cells, which the platform's list bars, serve hold repair, as
-# in the slice.
-set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-set_dont_use $delay_cells
-# Hold buffers went in after the electrical repair and were never checked
-# again: one BUFx2 drove 37 scan enables at 0.387 ns of slew.
-repair_electrical
-# Repair fills the ingress channel between the banks: with the default reach
-# three ingress flops found no site (fourth build).
 detailed_placement -max_displacement $repair_max_displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-
-# REPORT
-report_corner_slacks $build/reports/cts_slack.txt
-report_pool_clocks $build/reports/cts_clock_tree.txt
-set hold_count 0
-set hold_area 0.0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    incr hold_count
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-puts [format "hold buffers %d, %.1f um2" $hold_count $hold_area]
-
-save_stage cts
+report_corner_slacks $build/reports/cts_slack_setup.txt
+save_stage cts_setup

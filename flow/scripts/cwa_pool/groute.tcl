@@ -1,6 +1,8 @@
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $root/flow/scripts/corners.tcl
-open_stage_corners cts
+# Setup is judged and repaired at SS alone; hold follows at FF alone in
+# repair_corner.tcl, which routes the nets globally again.
+open_stage_corners cts {slow}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -32,13 +34,9 @@ estimate_parasitics -global_routing
 # REPAIR
 # As in the slice: outside incremental mode, then the route again in full.
 report_corner_slacks $build/reports/groute_slack_before.txt
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -max] < 0} {
   repair_electrical
   repair_timing -setup -setup_margin $groute_setup_margin {*}$setup_repair_options -max_utilization $repair_max_utilization
-  set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-  set_dont_use $delay_cells
   repair_electrical
   detailed_placement -max_displacement $repair_max_displacement
   global_route -allow_congestion -congestion_iterations $congestion_iterations_route \
@@ -51,7 +49,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
 # nothing.
 check_antennas -report_file $build/reports/groute_antennas.txt
 
-save_stage groute
+save_stage groute_setup
 
 # REPORT
 report_corner_slacks $build/reports/groute_slack.txt
