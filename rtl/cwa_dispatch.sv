@@ -177,6 +177,11 @@ module cwa_dispatch
   end
 
   // SLICE ENGINES
+  // The granted channel is decoded once here for all eight engines.
+  logic [CHANNELS-1:0] result_onehot;
+
+  assign result_onehot = CHANNELS'(1) << result_channel;
+
   logic [SLICES-1:0]   slot_ok_own;
   logic [SLICES*5-1:0] bound;
   logic [SLICES-1:0]   discard_valid;
@@ -225,6 +230,7 @@ module cwa_dispatch
       .idle_restart        (idle_restart[s]),
       .grant_valid         (result_grant && !result_migrate && result_slice == 3'(s)),
       .grant_channel       (result_channel),
+      .grant_onehot        (result_onehot),
       .grant_restore       (result_restore),
       .grant_fresh         (result_fresh),
       .table_valid         (table_valid[s]),

@@ -55,6 +55,7 @@ module cwa_dispatch_slice
   input  logic                 idle_restart,
   input  logic                 grant_valid,
   input  logic [5:0]           grant_channel,
+  input  logic [CHANNELS-1:0]  grant_onehot,     // grant_channel decoded
   input  logic                 grant_restore,
   input  logic                 grant_fresh,
 
@@ -135,12 +136,15 @@ module cwa_dispatch_slice
 
   logic       visit_active;            // from START or RESTORE to the event ending the visit
   logic [5:0] visit_channel;
+  logic [CHANNELS-1:0] visit_onehot;   // visit_channel decoded
   logic [6:0] visit_words;             // words of the codeword requested from the store
+  logic       visit_complete;          // visit_words has reached the codeword's length
   logic [3:0] visit_offset;
   logic       visit_parking;           // PARK sent
   logic       visit_killed;            // the channel was disabled during the visit
   logic       visit_closing;           // the next channel is picked, the visit takes only its capped words
   logic [4:0] visit_left;              // words the closing visit may still request
+  logic       visit_left_zero;
   logic       handover;                // PARK_RESTORE sent, its EV_PARKED not yet back
   logic [5:0] park_channel;            // the visit being parked
   logic [6:0] park_words;
@@ -149,6 +153,7 @@ module cwa_dispatch_slice
 
   logic       next_valid;              // granted, not yet issued
   logic [5:0] next_channel;
+  logic [CHANNELS-1:0] next_onehot;    // next_channel decoded
   logic       next_restore;
   logic       next_fresh;
   logic       next_read_sent;
@@ -193,7 +198,9 @@ module cwa_dispatch_slice
 
   // DERIVED
   logic [6:0] visit_total;
-  logic       visit_complete;
+  logic       visit_enabled;
+  logic       next_enabled;
+  logic       visit_capped;
   logic       visit_dead;
   logic       visit_over_now;
   logic       visit_free;
@@ -202,18 +209,22 @@ module cwa_dispatch_slice
   logic       clock_ready;
   logic       command_free;
   logic       watch_visit;
-  logic [5:0] watch_channel;
   logic       watch_has_word;
   logic       own_slot_free;
 
+  // The channel lookups are AND-OR trees on the one-hot copies, so that no
+  // decode of a binary channel register lies on the decision paths.
+  assign visit_enabled  = |(ch_enable & visit_onehot);
+  assign next_enabled   = |(ch_enable & next_onehot);
+
   assign visit_total    = codeword_words(visit_offset);
-  assign visit_complete = visit_words == visit_total;
-  assign visit_dead     = visit_killed || !ch_enable[visit_channel];
+  assign visit_capped   = visit_closing && visit_left_zero;
+  assign visit_dead     = visit_killed || !visit_enabled;
   assign visit_over_now = visit_active && ((event_parked && !handover) || event_aborted || event_done);
   assign visit_free     = !visit_active || visit_over_now;
   assign visit_reading  = visit_active && !visit_over_now && !visit_dead && !visit_parking && !visit_complete
-                          && !(visit_closing && visit_left == 5'd0);
-  assign next_dead      = next_killed || !ch_enable[next_channel];
+                          && !visit_capped;
+  assign next_dead      = next_killed || !next_enabled;
   assign clock_ready    = clock_enable_q && warm == 2'd2;
   assign command_answer = event_answer && !(handover && event_parked);
   assign command_free   = (!command_pending || command_answer) && clock_ready;
@@ -223,10 +234,8 @@ module cwa_dispatch_slice
   // the next grant's. One read is outstanding at a time, and the next decision
   // comes at least three cycles after an ack, by when staged_words shows the
   // pop (two cycles in the payload store).
-  assign watch_visit    = visit_active && !visit_parking && !visit_complete
-                          && !(visit_closing && visit_left == 5'd0);
-  assign watch_channel  = watch_visit ? visit_channel : next_channel;
-  assign watch_has_word = has_word[watch_channel];
+  assign watch_visit    = visit_active && !visit_parking && !visit_complete && !visit_capped;
+  assign watch_has_word = watch_visit ? |(has_word & visit_onehot) : |(has_word & next_onehot);
   assign own_slot_free  = ({1'b0, slot_count} + 6'(visit_parking)) < 6'd16;
 
   // EARLY PICK
@@ -234,21 +243,32 @@ module cwa_dispatch_slice
   // once more for the request, so no path runs from the 64 counts to the
   // arbiter. A pick that lands while the visit still reads caps the visit at
   // the registered count, less a read whose pop the count may not show yet.
+  logic [4:0] visit_count;
   logic [4:0] visit_count_q;
+  logic       visit_count_zero;
+  logic       visit_count_low;
   logic       early_ok_q;
   logic       pop_unseen;
   logic [4:0] visit_cap;
   logic       pick_closes;
 
+  always_comb begin
+    visit_count = '0;
+    for (int c = 0; c < CHANNELS; c++)
+      visit_count = visit_count | (staged_words[c*5 +: 5] & {5{visit_onehot[c]}});
+  end
+
   always_ff @(posedge clk) begin
-    visit_count_q <= staged_words[visit_channel*5 +: 5];
+    visit_count_q    <= visit_count;
+    visit_count_zero <= visit_count == 5'd0;
+    visit_count_low  <= visit_count <= 5'd2;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       early_ok_q <= 1'b0;
     else
-      early_ok_q <= visit_reading && !visit_closing && visit_count_q <= 5'd2
+      early_ok_q <= visit_reading && !visit_closing && visit_count_low
                     && {2'b00, visit_count_q} < visit_total - visit_words;
   end
 
@@ -258,7 +278,7 @@ module cwa_dispatch_slice
   logic read_pop_q;
 
   assign pop_unseen  = (read_waiting || read_flight) && !read_next && read_pop_q;
-  assign visit_cap   = (visit_count_q == 5'd0) ? 5'd0 : visit_count_q - 5'(pop_unseen);
+  assign visit_cap   = visit_count_zero ? 5'd0 : visit_count_q - 5'(pop_unseen);
   assign pick_closes = grant_valid && visit_active && !visit_parking && !visit_complete && !issue_park
                        && !issue_park_next;
 
@@ -295,7 +315,7 @@ module cwa_dispatch_slice
   // A visit ends when its channel has no staged word, and a closing visit
   // also when its capped words are out. Reads and a held word of the next
   // channel do not hold the park back.
-  assign park_ready       = !watch_has_word || (visit_closing && visit_left == 5'd0);
+  assign park_ready       = !watch_has_word || visit_capped;
   assign visit_words_out  = (read_idle || read_next) && (!hold_full || hold_next);
   assign next_parked_here = next_valid && next_restore && !next_dead;
 
@@ -392,8 +412,8 @@ module cwa_dispatch_slice
   logic       can_read;
   logic       request_visit;
   logic       request_next;
-  logic [6:0] read_index;
-  logic [3:0] read_offset;
+  logic       visit_pop;
+  logic       next_pop;
   logic       request_now;
   logic [5:0] request_channel;
   logic       request_pop;
@@ -405,11 +425,14 @@ module cwa_dispatch_slice
   assign request_next    = can_read && !watch_visit
                            && next_valid && next_ready && !next_dead && !next_prefetched
                            && watch_has_word;
-  assign read_index      = request_next ? next_words : visit_words;
-  assign read_offset     = request_next ? next_offset : visit_offset;
   assign request_now     = request_visit || request_next;
   assign request_channel = request_next ? next_channel : visit_channel;
-  assign request_pop     = !(read_index == codeword_words(read_offset) - 7'd1 && read_offset != 4'd13);
+
+  // The pop of either candidate is decided from flops alone and then chosen,
+  // so that the late request_next only drives the last multiplexer.
+  assign visit_pop       = !(visit_words == visit_total - 7'd1 && visit_offset != 4'd13);
+  assign next_pop        = !(next_words == codeword_words(next_offset) - 7'd1 && next_offset != 4'd13);
+  assign request_pop     = request_next ? next_pop : visit_pop;
 
   // TABLE REQUESTS
   logic end_write_held;
@@ -502,14 +525,19 @@ module cwa_dispatch_slice
       end
 
       // visit
+      // visit_complete and visit_left_zero are written with visit_words and
+      // visit_left, from the values those take, so each flag equals its compare.
       if (take_next) begin
-        visit_active  <= 1'b1;
-        visit_channel <= next_channel;
-        visit_words   <= next_words + 7'(request_next);
-        visit_offset  <= next_offset;
-        visit_parking <= 1'b0;
-        visit_killed  <= 1'b0;
-        visit_closing <= 1'b0;
+        visit_active   <= 1'b1;
+        visit_channel  <= next_channel;
+        visit_onehot   <= next_onehot;
+        visit_words    <= next_words + 7'(request_next);
+        visit_complete <= request_next ? next_words == codeword_words(next_offset) - 7'd1
+                                       : next_words == codeword_words(next_offset);
+        visit_offset   <= next_offset;
+        visit_parking  <= 1'b0;
+        visit_killed   <= 1'b0;
+        visit_closing  <= 1'b0;
       end else if (visit_over_now) begin
         visit_active  <= 1'b0;
         visit_parking <= 1'b0;
@@ -517,15 +545,19 @@ module cwa_dispatch_slice
       end else begin
         if (issue_park)
           visit_parking <= 1'b1;
-        if (visit_active && !ch_enable[visit_channel])
+        if (visit_active && !visit_enabled)
           visit_killed <= 1'b1;
-        if (request_visit)
-          visit_words <= visit_words + 7'd1;
+        if (request_visit) begin
+          visit_words    <= visit_words + 7'd1;
+          visit_complete <= visit_words == visit_total - 7'd1;
+        end
         if (pick_closes) begin
-          visit_closing <= 1'b1;
-          visit_left    <= visit_cap;
+          visit_closing   <= 1'b1;
+          visit_left      <= visit_cap;
+          visit_left_zero <= visit_cap == 5'd0;
         end else if (request_visit && visit_closing) begin
-          visit_left <= visit_left - 5'd1;
+          visit_left      <= visit_left - 5'd1;
+          visit_left_zero <= visit_left == 5'd1;
         end
       end
 
@@ -549,6 +581,7 @@ module cwa_dispatch_slice
       if (grant_valid) begin
         next_valid      <= 1'b1;
         next_channel    <= grant_channel;
+        next_onehot     <= grant_onehot;
         next_restore    <= grant_restore;
         next_fresh      <= grant_fresh;
         next_read_sent  <= 1'b0;
@@ -558,7 +591,7 @@ module cwa_dispatch_slice
       end else if (take_next || cancel_next) begin
         next_valid <= 1'b0;
       end else begin
-        if (next_valid && !ch_enable[next_channel])
+        if (next_valid && !next_enabled)
           next_killed <= 1'b1;
         if (table_take_read)
           next_read_sent <= 1'b1;
@@ -781,5 +814,18 @@ module cwa_dispatch_slice
     !(credits == 2'(PL_CREDITS) && payload_credit && !payload_send));
   start_has_slot: assert property (@(posedge clk) disable iff (!rst_n)
     !(next_valid && next_ready && !next_dead && !next_restore && visit_free && command_free && !own_slot_free));
+
+  // Registers without reset hold power-up values until their first write, so
+  // these are checked only while the visit or the grant is live.
+  visit_onehot_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+    !(visit_active && visit_onehot != CHANNELS'(1) << visit_channel));
+  next_onehot_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+    !(next_valid && next_onehot != CHANNELS'(1) << next_channel));
+  visit_complete_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    !(visit_active && visit_complete != (visit_words == visit_total)));
+  visit_left_zero_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    !(visit_closing && visit_left_zero != (visit_left == 5'd0)));
+  visit_count_flags_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    !(visit_count_zero != (visit_count_q == 5'd0) || visit_count_low != (visit_count_q <= 5'd2)));
 
 endmodule
