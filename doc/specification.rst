@@ -1212,6 +1212,19 @@ RTL changes after the freeze
   behind its valid flag (the reason: the pool's third sign-off run, whose
   worst setup path, -338.4 ps, ran from the ingress head's slot through 24
   cells into the enable of the clock gate of that register).
+- The dispatch engines keep one-hot copies of their visit and next channels,
+  written with the binary registers, and look up the channel enables, the
+  staged-word flags and the visit's staged count through them. The visit's
+  codeword-end test, the closing visit's zero count and the staged count's
+  bounds are flags written together with the registers they test, and a
+  read's pop is decided for both candidates before the choice (the reason:
+  the pool's fifth build at global route, whose worst spine setup paths after
+  the ingress ran from these registers through the 64-way lookups into the
+  engines' decisions and clock-gate enables, -65 to -170 ps at SS).
+  The copies add 128 flops to each engine, 1,024 in the spine. Assertions
+  hold each copy and flag equal to its register. Every port
+  behaves as before in every cycle, and the pool bench prints the same
+  figures (122.24 bits a cycle).
 
 Verification
 ------------
