@@ -25,24 +25,29 @@ module cwa_ingress
   output logic [127:0]          wr_data
 );
 
-  logic                ready_q;
-  logic [1:0]          occupancy;
-  logic [1:0]          occupancy_next;
-  logic                write_slot;
-  logic                read_slot;
-  logic [1:0][5:0]     entry_channel;
-  logic [1:0][127:0]   entry_data;
-  logic                accept;
-  logic                head_valid;
-  logic [5:0]          head_channel;
-  logic                head_enabled;
-  logic                head_full;
-  logic                drop;
-  logic                pop;
-  logic                last_write_valid;
-  logic [5:0]          last_write_channel;
-  logic [CHANNELS-1:0] area_full;
-  logic [CHANNELS-1:0] area_one_left;
+  logic                     ready_q;
+  logic [1:0]               occupancy;
+  logic [1:0]               occupancy_next;
+  logic                     write_slot;
+  logic                     read_slot;
+  logic [1:0][5:0]          entry_channel;
+  logic [1:0][CHANNELS-1:0] entry_select;     // one-hot entry_channel
+  logic [1:0][127:0]        entry_data;
+  logic [1:0]               entry_enabled;
+  logic [1:0]               entry_full;
+  logic [1:0]               entry_last_write;
+  logic [CHANNELS-1:0]      in_select;
+  logic                     accept;
+  logic                     head_valid;
+  logic [5:0]               head_channel;
+  logic                     head_enabled;
+  logic                     head_full;
+  logic                     drop;
+  logic                     pop;
+  logic                     last_write_valid;
+  logic [5:0]               last_write_channel;
+  logic [CHANNELS-1:0]      area_full;
+  logic [CHANNELS-1:0]      area_one_left;
 
   // PORT REGISTERS
   // in_ready is high only while at most one word is held, so the word taken in the cycle
@@ -50,10 +55,19 @@ module cwa_ingress
   assign in_ready = ready_q & rst_async_n;
   assign accept   = in_valid & in_ready;
 
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_select
+    assign in_select[c] = in_channel == 6'(c);
+  end
+
+  // The slot at write_slot is written in every cycle with ready_q high, whether or not a
+  // word is taken, so that the register enable comes from flops and not from in_valid.
+  // ready_q is high only while at most one word is held, so that slot is free then, also
+  // while rst_async_n holds in_ready low.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (accept && write_slot == 1'(i)) begin
+      if (ready_q && write_slot == 1'(i)) begin
         entry_channel[i] <= in_channel;
+        entry_select[i]  <= in_select;
         entry_data[i]    <= in_data;
       end
     end
@@ -67,11 +81,18 @@ module cwa_ingress
     assign area_one_left[c] = staged_words[c*5 +: 5] == 5'd15;
   end
 
+  // lookups of both entries
+  for (genvar i = 0; i < 2; i++) begin : g_lookup
+    assign entry_last_write[i] = last_write_valid & last_write_channel == entry_channel[i];
+    assign entry_enabled[i]    = |(entry_select[i] & ch_enable);
+    assign entry_full[i]       = |(entry_select[i] & area_full)
+                               | (|(entry_select[i] & area_one_left) & entry_last_write[i]);
+  end
+
   assign head_valid   = occupancy != 2'd0;
   assign head_channel = entry_channel[read_slot];
-  assign head_enabled = ch_enable[head_channel];
-  assign head_full    = area_full[head_channel]
-                      | (area_one_left[head_channel] & last_write_valid & last_write_channel == head_channel);
+  assign head_enabled = entry_enabled[read_slot];
+  assign head_full    = entry_full[read_slot];
 
   assign drop     = head_valid & ~head_enabled;
   assign wr_valid = head_valid & head_enabled & ~head_full;
