@@ -1212,6 +1212,17 @@ RTL changes after the freeze
   behind its valid flag (the reason: the pool's third sign-off run, whose
   worst setup path, -338.4 ps, ran from the ingress head's slot through 24
   cells into the enable of the clock gate of that register).
+- The ingress keeps each buffer entry's channel also as a one-hot vector,
+  looks up the enable and the full flags of both entries from flops, and
+  lets the read slot pick between the two results at the end. The entry at
+  the write slot is written in every cycle in which the registered ready is
+  high, whether or not a word is taken. That slot is always free then, so
+  the pool's ports see the same behaviour in every cycle (the reason: the
+  pool's fifth build at global route, whose worst setup paths, -190 ps, ran
+  from the read slot through the 64-way lookups into the occupancy and
+  ``ready_q``, and a second class, -160 ps, from ``in_valid`` into the
+  enable of the clock gate of the entry registers). The pool bench passes
+  and prints the same figures as before the change (122.24 bits a cycle).
 
 Verification
 ------------
