@@ -68,6 +68,15 @@ set_input_delay {*}$core -max 488 [get_ports {axi_clk_sync scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {axi_clk_sync scan_in[*]}]
 set_output_delay {*}$core -max 488 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# Each scan_in reaches the scan input of its chain's first flop, in the spine
+# or inside a slice, and in a slice also the data input of the flop that
+# drives scan_out and nothing else (cwa_slice). In function scan_en holds
+# every scan flop on its data input, so the scan inputs capture nothing, and
+# what that one flop captures leaves only by scan_out. No function result
+# therefore depends on scan_in in this mode; its setup is timed in shift, and
+# its hold check stays. The slice gives its own scan_in half the period too,
+# so both budgets and the wire between them would not fit in one period.
+set_false_path -setup -from [get_ports scan_in[*]]
 
 # RESETS
 # Both resets assert asynchronously into their synchronizers, so they have no
