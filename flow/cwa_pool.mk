@@ -25,3 +25,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_SCRIPT           = $(FLOW_ROOT)/flow/synth.tcl
 export CLOCK_GATE_CELL        = ICGx2_ASAP7_75t_L ENA:CLK:GCLK
 export CLOCK_GATE_MIN_FLOPS   = 8
+# The dispatch engines' visit, next and park registers, the slice ports'
+# command registers and the arbiter's held pick load on the engines' late
+# decision. Gated, their enables missed by up to 155 ps at SS: the gate's
+# clock pin stands about 150 ps before its flops (seventh pool run).
+export CLOCK_GATE_EXCLUDE     = *u_engine.visit_* *u_engine.next_* *u_engine.park_* *u_port.cmd_* *command_offset* \
+                                *u_payload_store.cache_* *u_arbiter.held_* *u_arbiter.scan_slice*

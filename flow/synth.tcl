@@ -25,6 +25,13 @@ yosys rename -wire t:*DFF*
 # CLOCK GATES
 # The stock flow infers none. The test enable is tied low here and moved to
 # test_mode by the scan stage, which sees the flat netlist.
+# Registers named in CLOCK_GATE_EXCLUDE keep their enable as a multiplexer:
+# a gate's clock pin stands early in the tree, and a late enable misses it.
+# The pass converts whole modules only, so these flops lose their enable
+# before it.
+if {[env_var_exists_and_non_empty CLOCK_GATE_EXCLUDE]} {
+  dffunmap -ce-only {*}[lmap pattern $::env(CLOCK_GATE_EXCLUDE) {string cat c:$pattern}]
+}
 clockgate -pos {*}$::env(CLOCK_GATE_CELL) -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:[lindex $::env(CLOCK_GATE_CELL) 0]
 

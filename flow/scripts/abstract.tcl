@@ -1,9 +1,12 @@
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 set sdc_file $views_sdc
 
-# The views come from the database that FLOW_ABSTRACT_SOURCE names. From the
-# routed one (final) they carry the tree's latency and extracted parasitics,
-# from placement (detail) an ideal clock.
+# The views come from the database that FLOW_ABSTRACT_SOURCE names. From a
+# routed one (route, eco, final) they carry the tree's latency and extracted
+# parasitics, from placement (detail) an ideal clock. An ideal clock on a
+# routed slice, whose clock pin then shows only its tree's root load, leaves
+# every arc without the internal latency: the pool read 148 ps of false hold
+# misses at the slice outputs at FF.
 set source [expr {[info exists ::env(FLOW_ABSTRACT_SOURCE)] ? $::env(FLOW_ABSTRACT_SOURCE) : "detail"}]
 open_stage $source
 if {$source eq "final"} {
@@ -11,6 +14,10 @@ if {$source eq "final"} {
   # The kit has one extraction rule set, so the final stage's SPEF serves
   # every corner.
   read_spef $build/final.spef
+} elseif {$source in {route eco}} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   estimate_parasitics -placement
