@@ -322,7 +322,7 @@ module cwa_pool_tb;
   int            completed_total;
   int            aborts_seen;
   int            stray_aborts;
-  int            port_moves;                  // codewords that went on on another port
+  int            port_moves;                  // codewords that went on on another port since the core reset
   int            port_words   [PORTS];
   int            port_credits [PORTS];
   int            credit_owed  [PORTS];
@@ -696,6 +696,7 @@ module cwa_pool_tb;
     drops_low = 0;
     drops_high = 0;
     completed_since_reset = 0;
+    port_moves = 0;                           // MIGRATE_COUNT restarts with the core
     for (int k = 0; k < PORTS; k++) begin
       port_words[k] = 0;
       port_credits[k] = 0;
@@ -1683,6 +1684,10 @@ module cwa_pool_tb;
     logic [63:0] mask;
     logic [31:0] status;
     int          now;
+    int          held;
+    int          moved;
+    int          runner;
+    int          waited;
 
     watchdog_cycles = 20000;
     start_up();
@@ -1765,6 +1770,39 @@ module cwa_pool_tb;
     for (int k = 0; k < PORTS; k++)
       credit_mode[k] = 0;
     check_rank_order(ranked, 4, "core_reset");
+    wait_cycles(300);
+
+    // a migration after the reset
+    held = -1;
+    foreach (ranked[r])
+      foreach (blockers[b])
+        if (held < 0 && port_of[ranked[r]] >= 0 && port_of[ranked[r]] == port_of[blockers[b]]) begin
+          held = port_of[ranked[r]];
+          moved = ranked[r];
+          runner = blockers[b];
+        end
+    if (held < 0) begin
+      fail("setup of core_reset: no east slice holds a blocker and a ranked channel");
+    end else begin
+      credit_mode[held] = 1;
+      offer_words(runner, 16);
+      wait_plan_empty(400);
+      wait_cycles(300);
+      mark_egress();
+      offer_words(moved, 12);
+      waited = 0;
+      while (words_out[moved] == 0 && waited < 3000) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      if (words_out[moved] == 0)
+        fail($sformatf("core_reset: channel %0d stayed parked behind slice %0d", moved, held));
+      else if (port_of[moved] == held)
+        fail("bench: the held slice sent a word");
+      credit_mode[held] = 0;
+      $display("core_reset: channel %0d went on on port %0d after a migration, %0d port changes since the reset",
+               moved, port_of[moved], port_moves);
+    end
 
     // traffic again
     traffic_mode = 1;
@@ -1775,6 +1813,17 @@ module cwa_pool_tb;
     if (completed_since_reset < 16)
       fail($sformatf("only %0d codewords completed after the core reset", completed_since_reset));
     expect_register(ADDR_URGENCY, 32'h0004_0000, "after core reset");
+
+    // A second reset in a quiet pool. The migration above lies before it, and
+    // MIGRATE_COUNT and the bench's port changes both start again from 0.
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_in_ready();
+    expect_register(ADDR_MIGRATES, 32'h0, "second core reset");
+    expect_register(ADDR_PARKS, 32'h0, "second core reset");
+    check_counters("second core reset");
     expect_clocks_stop("core_reset");
   endtask
 
