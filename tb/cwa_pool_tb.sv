@@ -331,6 +331,7 @@ module cwa_pool_tb;
   int            words_out    [CHANNELS];     // egress words per channel since the last mark
   int            aborts_of    [CHANNELS];
   int            first_out    [CHANNELS];     // cycle of its first egress word since the mark
+  int            last_out     [CHANNELS];     // cycle of its latest egress word since the mark
   int            port_of      [CHANNELS];     // port of the channel's last egress word
 
   // INGRESS TRAFFIC
@@ -442,6 +443,7 @@ module cwa_pool_tb;
       words_out[c] = 0;
       aborts_of[c] = 0;
       first_out[c] = -1;
+      last_out[c] = -1;
       port_of[c] = -1;
     end
     accepted_words = 0;
@@ -550,6 +552,7 @@ module cwa_pool_tb;
     words_out[c] = words_out[c] + 1;
     if (first_out[c] < 0)
       first_out[c] = int'(cycle);
+    last_out[c] = int'(cycle);
     port_of[c] = port;
     if (unchecked[c])
       return;
@@ -1272,6 +1275,7 @@ module cwa_pool_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       words_out[c] = 0;
       first_out[c] = -1;
+      last_out[c] = -1;
     end
   endtask
 
@@ -2457,13 +2461,36 @@ module cwa_pool_tb;
   // park in the fourth. B then gets 12 words while a visit of A runs dry, and
   // the spine picks B early and hands the slice over with PARK_RESTORE. The
   // ports do not show the pick, so each case sweeps its event over the cycles
-  // around the handover, one fresh start per step.
+  // around the handover, one fresh start per step. A trial repeats the
+  // undisturbed one exactly up to its event, so the egress of the undisturbed
+  // trial tells where in the handover each event landed.
   localparam int HANDOVER_A = 40;
   localparam int HANDOVER_B = 42;
 
+  // A asks for its next channel once at most 2 of its 12 words are staged,
+  // and the slice then holds at most 3 more, so at least 7 are folded: A's
+  // 28th egress word of the trial leaves at about the early request. The
+  // grant follows about 8 cycles later, and B's first word about 5 cycles
+  // after its restore, which bounds the pick window.
+  localparam int PICK_WORDS      = 28;
+  localparam int GRANT_CYCLES    = 8;
+  localparam int FIRST_WORD      = 5;
+  localparam int HANDOVER_TOGGLE = 21;      // kind 5: toggle of B after the mark
+  localparam int HANDOVER_MORE   = 1;       // kind 7: A's second 12 words after the mark
+
+  // A freed slice asks for a context 63 idle cycles after its drain pulse,
+  // which reaches dispatch about 10 cycles after the slice's last egress
+  // word, and the pull is decided about 8 cycles after it asks.
+  localparam int IDLE_PULL       = 81;
+
   int handover_blockers [3] = '{32, 34, 36};
   int handover_moved;                         // trials in which B went on in another slice
-  int handover_mark;                          // B's first egress word after the handover, undisturbed
+  int handover_mark;                          // B's first egress word, undisturbed
+  int handover_pick;                          // A's 28th egress word, undisturbed
+  int handover_trials [8];
+  int handover_hits [8];                      // trials that met the case aimed at
+  int handover_late [8];                      // kind 4: trials in which B's first word came first
+  int handover_capped;                        // and B's first word came later than undisturbed
 
   task automatic handover_setup(output int free_slice);
     int          waited;
@@ -2527,46 +2554,140 @@ module cwa_pool_tb;
                      HANDOVER_A, HANDOVER_B, port_of[HANDOVER_A], port_of[HANDOVER_B], free_slice));
   endtask
 
+  // A's codeword is taken on to 97 words in parked visits (12 in the setup,
+  // six of 12 and one of 13), so that the 12 words of the trial leave 3 to
+  // its end.
+  task automatic advance_a();
+    int taken;
+    int count;
+    int waited;
+    taken = 12;
+    for (int visit = 0; visit < 7; visit++) begin
+      count = (visit == 6) ? 13 : 12;
+      offer_words(HANDOVER_A, count);
+      taken = taken + count;
+      waited = 0;
+      while (words_out[HANDOVER_A] < 4 * taken - 1 && waited < 1500) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      wait_cycles(60);
+    end
+    if (words_out[HANDOVER_A] < 4 * taken - 1)
+      fail($sformatf("setup of handover: channel %0d sent %0d words of %0d", HANDOVER_A, words_out[HANDOVER_A],
+                     4 * taken));
+  endtask
+
+  // Disables a channel and enables it again with two writes back to back, so
+  // that both reach the core within a few cycles.
+  task automatic toggle_channel(input int c, output int gap);
+    logic [63:0] off;
+    int unsigned first;
+    off = enable_mask & ~(64'h1 << c);
+    while (in_valid && in_channel == 6'(c))
+      @(negedge clk);
+    retire_stream(c);
+    channel_mode[c] = CH_CHANGING;
+    first = cycle;
+    if (c < 32) begin
+      write_ok(ADDR_ENABLE_LO, off[31:0]);
+      gap = int'(cycle - first);
+      write_ok(ADDR_ENABLE_LO, enable_mask[31:0]);
+    end else begin
+      write_ok(ADDR_ENABLE_HI, off[63:32]);
+      gap = int'(cycle - first);
+      write_ok(ADDR_ENABLE_HI, enable_mask[63:32]);
+    end
+    wait_cycles(8);
+    retired_live[c] = 1'b0;
+    restart_stream(c);
+    channel_mode[c] = CH_ON;
+  endtask
+
+  task automatic read_parks(output int count);
+    logic [31:0] value;
+    read_ok(ADDR_PARKS, value);
+    count = int'(value);
+  endtask
+
   // kind 0: no event, 1: disable of B, 2: AXI reset, 3: a held slice freed,
-  // so that it asks for a migration 63 cycles after it goes idle
+  // so that it asks for a migration 63 cycles after it goes idle, 4: the 3
+  // words that complete A's codeword, 5: B disabled and enabled again while
+  // the free slice is held on its egress, 6: disable of A, 7: as 3, with 12
+  // more words for A during B's visit. The offset is the cycle of the event
+  // from the start of the trial.
+  //
+  // Only the blockers, A and B are enabled, and the blocked slices cannot end
+  // their visits, so every park and every codeword in a trial is A's or B's
+  // in the free slice until a held slice is freed.
   task automatic handover_trial(input int kind, input int offset);
     int          free_slice;
     int          held;
     int          waited;
-    int          aborts_before;
+    int          aborts_a;
+    int          aborts_b;
+    int          parks_start;
+    int          parks;
+    int          gap;
+    int          b_words;
+    int          a_words;
+    int          a_end;
+    int          a_pick;
+    int          event_at;
+    bit          parks_read;
+    bit          met;
     int unsigned start;
     logic [63:0] mask;
+    logic [31:0] migrates;
+    string       what;
 
-    watchdog_cycles = cycle + 8000;
+    what = $sformatf("handover kind %0d at %0d", kind, offset);
+    met = 1'b0;
+    watchdog_cycles = cycle + 12000;
     handover_setup(free_slice);
+    if (kind == 4)
+      advance_a();
     mask = enable_mask;
-    aborts_before = aborts_of[HANDOVER_B];
+    aborts_a = aborts_of[HANDOVER_A];
+    aborts_b = aborts_of[HANDOVER_B];
+    read_parks(parks_start);
     mark_egress();
     held = port_of[handover_blockers[0]];
-    if (kind == 3 && offset <= 0) begin
+    if ((kind == 3 || kind == 7) && offset <= 0) begin
       credit_mode[held] = 0;
       wait_cycles(-offset);
     end
     start = cycle;
+    handover_trials[kind]++;
+    event_at = offset;
     offer_words(HANDOVER_A, 12);
     offer_words(HANDOVER_B, 12);
+
+    // B keeps 12 staged words after its first read, so that a pull can still
+    // choose it while it is picked.
+    if (kind == 3)
+      offer_words(HANDOVER_B, 3);
     while (cycle < start + offset)
       @(negedge clk);
-    if (kind == 3)
+    if (kind == 3 || kind == 7)
       credit_mode[held] = 0;
 
+    // An enable write reaches the core within 3 cycles of its response, and
+    // an AXI reset disables every channel 2 to 4 AXI cycles after it falls.
     case (kind)
       1: begin
         set_enables(mask & ~(64'h1 << HANDOVER_B));
+        event_at = int'(last_b_cycle - start);
         wait_retired_closed(3000);
-        if (aborts_of[HANDOVER_B] == aborts_before)
-          fail($sformatf("handover, disable at +%0d: no abort word for channel %0d", offset, HANDOVER_B));
+        if (aborts_of[HANDOVER_B] == aborts_b)
+          fail($sformatf("%s: no abort word for channel %0d", what, HANDOVER_B));
         else if (port_of[HANDOVER_B] != free_slice)
-          fail($sformatf("handover, disable at +%0d: abort word of channel %0d on port %0d, not %0d",
-                         offset, HANDOVER_B, port_of[HANDOVER_B], free_slice));
+          fail($sformatf("%s: abort word of channel %0d on port %0d, not %0d", what, HANDOVER_B,
+                         port_of[HANDOVER_B], free_slice));
       end
       2: begin
         axi_rst_n = 1'b0;
+        event_at = offset + 6;
         for (int c = 0; c < CHANNELS; c++) begin
           if (channel_mode[c] == CH_ON) begin
             retire_stream(c);
@@ -2588,66 +2709,276 @@ module cwa_pool_tb;
         ready_seen_w = 1'b0;
         ready_seen_ar = 1'b0;
         wait_retired_closed(3000);
-        if (aborts_of[HANDOVER_B] == aborts_before)
-          fail($sformatf("handover, AXI reset at +%0d: no abort word for channel %0d", offset, HANDOVER_B));
+        if (aborts_of[HANDOVER_B] == aborts_b)
+          fail($sformatf("%s: no abort word for channel %0d", what, HANDOVER_B));
+        if (aborts_of[HANDOVER_A] == aborts_a)
+          fail($sformatf("%s: no abort word for channel %0d", what, HANDOVER_A));
         set_sides('0);
         set_enables(mask);
+      end
+      4: offer_words(HANDOVER_A, 3);
+      5: begin
+        // With the egress held, A's words stop at the credits left. From 24
+        // words out, at most 2 of A's words can be staged, so B has been
+        // picked. Up to 30, the slice still holds two unfolded words and A's
+        // visit cannot end, so no command has left for B.
+        credit_mode[free_slice] = 1;
+        while (cycle < start + handover_mark + HANDOVER_TOGGLE)
+          @(negedge clk);
+        read_parks(parks);
+        a_words = words_out[HANDOVER_A];
+        toggle_channel(HANDOVER_B, gap);
+        met = parks == parks_start && a_words >= 24 && a_words <= 30;
+        $display("%s: B disabled and enabled again %0d cycles apart with %0d words of A out%s", what, gap,
+                 a_words, met ? ", B picked and its command held" : "");
+        credit_mode[free_slice] = 0;
+        b_words = words_out[HANDOVER_B];
+        offer_words(HANDOVER_B, 12);
+      end
+      6: begin
+        set_enables(mask & ~(64'h1 << HANDOVER_A));
+        event_at = int'(last_b_cycle - start);
+        wait_retired_closed(3000);
+      end
+      7: begin
+        while (cycle < start + handover_mark + HANDOVER_MORE)
+          @(negedge clk);
+        offer_words(HANDOVER_A, 12);
       end
       default: ;
     endcase
 
-    // A goes on with its 12 words, and B with its own unless disabled
+    // A goes on with its words, and B with its own unless disabled. In kind 4,
+    // PARK_COUNT is read 40 cycles after A's codeword has closed, before B can
+    // have folded its 12 words.
+    a_end = -1;
+    a_pick = -1;
+    parks_read = 1'b0;
     waited = 0;
-    while ((kind != 2 && words_out[HANDOVER_A] < 48) || (kind == 0 || kind == 3) && words_out[HANDOVER_B] < 48) begin
+    while (((kind == 0 || kind == 1 || kind == 3 || kind == 5) && words_out[HANDOVER_A] < 48) ||
+           (kind == 7 && words_out[HANDOVER_A] < 96) ||
+           (kind == 4 && (stream_next[HANDOVER_A] == 0 || !parks_read)) ||
+           ((kind == 0 || kind == 3 || kind == 4 || kind == 6 || kind == 7) && words_out[HANDOVER_B] < 48) ||
+           (kind == 5 && (aborts_of[HANDOVER_B] == aborts_b || words_out[HANDOVER_B] - b_words < 48))) begin
       @(negedge clk);
       waited = waited + 1;
+      if (words_out[HANDOVER_A] == PICK_WORDS && a_pick < 0)
+        a_pick = int'(cycle - start);
+      if (kind == 4 && a_end < 0 && stream_next[HANDOVER_A] > 0)
+        a_end = int'(cycle);
+      if (kind == 4 && a_end >= 0 && !parks_read && int'(cycle) >= a_end + 40) begin
+        read_parks(parks);
+        parks_read = 1'b1;
+      end
       if (waited > 3000) begin
-        fail($sformatf("handover kind %0d at %0d: channels %0d and %0d sent %0d and %0d words of 48", kind, offset,
-                       HANDOVER_A, HANDOVER_B, words_out[HANDOVER_A], words_out[HANDOVER_B]));
+        fail($sformatf("%s: channels %0d and %0d sent %0d and %0d words, and %0d codewords of %0d", what,
+                       HANDOVER_A, HANDOVER_B, words_out[HANDOVER_A], words_out[HANDOVER_B],
+                       stream_next[HANDOVER_A], HANDOVER_A));
         break;
       end
     end
+
     if (kind == 0) begin
+      handover_pick = a_pick;
       handover_mark = first_out[HANDOVER_B] - int'(start);
-      $display("handover: B's first word %0d cycles after A's words were offered", handover_mark);
+      $display("handover: A's egress word %0d at %0d cycles, B's first word at %0d", PICK_WORDS, handover_pick,
+               handover_mark);
     end
     if ((kind == 0 || kind == 3) && port_of[HANDOVER_B] != free_slice)
       handover_moved = handover_moved + 1;
     if (kind == 1 && words_out[HANDOVER_B] > 49)
-      fail($sformatf("handover, disable at +%0d: channel %0d sent %0d words, more than its 12 payload words give",
-                     offset, HANDOVER_B, words_out[HANDOVER_B]));
+      fail($sformatf("%s: channel %0d sent %0d words, more than its 12 payload words give", what, HANDOVER_B,
+                     words_out[HANDOVER_B]));
+
+    // Kinds 1 and 2 land in the pick window when their event reaches the core
+    // between the pick and the restore. A freed slice pulls B when B is not
+    // picked, so in kind 3 a pull in that span that leaves B in the free slice
+    // met a picked B. The freed slice moves the pick and the restore by some
+    // cycles, so there the window is taken from the trial's own egress. In
+    // kind 6, A's 48 words followed by its abort word show that A's visit had
+    // ended with PARK_RESTORE before the disable.
+    case (kind)
+      1, 2: met = event_at >= handover_pick + GRANT_CYCLES && event_at < handover_mark - FIRST_WORD;
+      3: begin
+        event_at = last_out[handover_blockers[0]] + IDLE_PULL - int'(start);
+        met = port_of[HANDOVER_B] == free_slice && a_pick >= 0 && event_at >= a_pick + GRANT_CYCLES &&
+              event_at < first_out[HANDOVER_B] - int'(start) - FIRST_WORD;
+      end
+      6: met = words_out[HANDOVER_A] == 49 && event_at < handover_mark;
+      default: ;
+    endcase
+    if ((kind >= 1 && kind <= 3) || kind == 6)
+      $display("%s: event at %0d, %0d words of A and %0d of B, B on port %0d%s", what, event_at,
+               words_out[HANDOVER_A], words_out[HANDOVER_B], port_of[HANDOVER_B],
+               met ? ", inside the pick window" : "");
+
+    // A's codeword closed in its own visit when it closed before B's first
+    // word, since B is restored only after that visit ends. No park may then
+    // have been counted.
+    if (kind == 4 && parks_read) begin
+      $display("%s: A's codeword closed at %0d, B's first word at %0d, %0d parks", what, a_end - int'(start),
+               first_out[HANDOVER_B] - int'(start), parks - parks_start);
+      if (first_out[HANDOVER_B] >= 0 && first_out[HANDOVER_B] <= a_end) begin
+        handover_late[kind]++;
+        if (first_out[HANDOVER_B] - int'(start) > handover_mark)
+          handover_capped++;
+      end else begin
+        met = 1'b1;
+        if (parks != parks_start)
+          fail($sformatf("%s: channel %0d's codeword closed in its visit, before channel %0d's first word, but PARK_COUNT went from %0d to %0d",
+                         what, HANDOVER_A, HANDOVER_B, parks_start, parks));
+      end
+    end
+
+    // The word that ends A's codeword also starts its next one, which must
+    // begin with the bits that follow.
+    if (kind == 4) begin
+      offer_words(HANDOVER_A, 12);
+      waited = 0;
+      while (!(open_busy[HANDOVER_A] && open_index[HANDOVER_A] == 1 && open_word[HANDOVER_A] >= 40) &&
+             waited < 1500) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      if (waited >= 1500)
+        fail($sformatf("%s: channel %0d's next codeword did not reach its 40th word", what, HANDOVER_A));
+    end
+
+    // a disable closes the open codeword with one abort word
+    if (kind == 5 && aborts_of[HANDOVER_B] - aborts_b != 1)
+      fail($sformatf("%s: %0d abort words for channel %0d, expected 1", what, aborts_of[HANDOVER_B] - aborts_b,
+                     HANDOVER_B));
+    if (kind == 6) begin
+      if (aborts_of[HANDOVER_A] - aborts_a != 1)
+        fail($sformatf("%s: %0d abort words for channel %0d, expected 1", what, aborts_of[HANDOVER_A] - aborts_a,
+                       HANDOVER_A));
+      else if (port_of[HANDOVER_A] != free_slice)
+        fail($sformatf("%s: abort word of channel %0d on port %0d, not %0d", what, HANDOVER_A, port_of[HANDOVER_A],
+                       free_slice));
+    end
+    if (kind == 7)
+      met = port_of[HANDOVER_A] != free_slice;
+    if (kind != 0 && met)
+      handover_hits[kind]++;
 
     for (int k = 0; k < PORTS; k++)
       credit_mode[k] = 0;
     drain(200, 6000);
-    check_counters($sformatf("handover kind %0d at %0d", kind, offset));
+    check_counters(what);
+
+    // Only B, and in kind 7 A, can be pulled here, and a pull moves the rest
+    // of an open codeword to the freed slice's port, so each migration shows
+    // as one port change.
+    if (kind == 3 || kind == 7) begin
+      read_ok(ADDR_MIGRATES, migrates);
+      if (int'(migrates) != port_moves)
+        fail($sformatf("%s: MIGRATE_COUNT %0d with %0d codewords moved to another port", what, migrates,
+                       port_moves));
+    end
   endtask
 
-  // The undisturbed trial gives the cycle of B's first egress word. The pick
-  // comes some 30 cycles before it, and a disable or AXI reset applies about 8
-  // cycles after it starts here, so the sweeps run from 80 cycles before that
-  // word to 8 after it. A freed slice asks for a migration 63 idle cycles
-  // after its held visit drains, which is swept over a wider range.
+  // The undisturbed trial gives the cycles of A's egress and of B's first
+  // word. A disable or AXI reset takes effect about 8 cycles after it starts
+  // here, so the sweeps of kinds 1 and 2 run from 80 and 72 cycles before
+  // B's first word to 8 after it. A freed slice asks for a migration 63 idle
+  // cycles after its held visit drains, which is swept over a wider range.
+  // Every kind from 1 to 7 must meet its case in at least one trial, and the
+  // run stops at the first trial that fails. +kind=N keeps the undisturbed
+  // trial and the sweep of kind N alone.
   task automatic test_handover();
-    int trials;
+    int    kinds [$];
+    int    offsets [$];
+    int    only_kind;
+    string aims [8];
+    if ($value$plusargs("kind=%d", only_kind) == 0)
+      only_kind = -1;
+    aims = '{"", "B disabled inside the pick window", "AXI reset inside the pick window",
+             "B pulled for migration inside the pick window, kept", "A's codeword closed in its visit",
+             "B toggled while picked", "A disabled after its PARK_RESTORE", "A moved to another slice"};
     handover_moved = 0;
     handover_mark = 0;
-    handover_trial(0, 0);
-    if (handover_mark < 100) begin
-      fail($sformatf("handover: undisturbed trial gave B's first word at %0d cycles", handover_mark));
-      handover_mark = 100;
+    handover_pick = -1;
+    handover_capped = 0;
+    for (int kind = 0; kind < 8; kind++) begin
+      handover_trials[kind] = 0;
+      handover_hits[kind] = 0;
+      handover_late[kind] = 0;
     end
-    for (int offset = handover_mark - 80; offset <= handover_mark + 8; offset += 8)
-      handover_trial(1, offset);
-    for (int offset = handover_mark - 72; offset <= handover_mark + 8; offset += 16)
-      handover_trial(2, offset);
-    trials = 1;
-    for (int offset = -180; offset <= 30; offset += 15) begin
-      handover_trial(3, offset);
-      trials = trials + 1;
+
+    // One call site keeps the bench small, since each call of a task with
+    // delays is expanded in place. The sweeps are listed once the first trial
+    // has given its cycles.
+    kinds.push_back(0);
+    offsets.push_back(0);
+    for (int i = 0; i < kinds.size(); i++) begin
+      handover_trial(kinds[i], offsets[i]);
+      if (errors > 0) begin
+        $display("handover: stopped after the first failing trial");
+        break;
+      end
+      if (i > 0)
+        continue;
+      if (handover_mark < 100 || handover_pick < 0) begin
+        fail($sformatf("handover: undisturbed trial gave B's first word at %0d cycles, A's word %0d at %0d",
+                       handover_mark, PICK_WORDS, handover_pick));
+        break;
+      end
+      for (int offset = handover_mark - 80; offset <= handover_mark + 8; offset += 4) begin
+        kinds.push_back(1);
+        offsets.push_back(offset);
+      end
+      for (int offset = handover_mark - 72; offset <= handover_mark + 8; offset += 4) begin
+        kinds.push_back(2);
+        offsets.push_back(offset);
+      end
+      for (int offset = -180; offset <= -100; offset += 20) begin
+        kinds.push_back(3);
+        offsets.push_back(offset);
+      end
+      for (int offset = -99; offset <= 30; offset += 3) begin
+        kinds.push_back(3);
+        offsets.push_back(offset);
+      end
+      for (int offset = handover_mark - 48; offset <= handover_mark - 30; offset++) begin
+        kinds.push_back(4);
+        offsets.push_back(offset);
+      end
+      for (int offset = handover_mark - 80; offset <= handover_mark - 48; offset += 2) begin
+        kinds.push_back(5);
+        offsets.push_back(offset);
+      end
+      for (int offset = handover_mark - 60; offset <= handover_mark - 4; offset += 2) begin
+        kinds.push_back(6);
+        offsets.push_back(offset);
+      end
+      for (int offset = -195; offset <= 45; offset += 12) begin
+        kinds.push_back(7);
+        offsets.push_back(offset);
+      end
+      for (int j = kinds.size() - 1; j > 0; j--)
+        if (only_kind >= 0 && kinds[j] != only_kind) begin
+          kinds.delete(j);
+          offsets.delete(j);
+        end
     end
+
     $display("handover: channel %0d went on in another slice in %0d of %0d trials", HANDOVER_B, handover_moved,
-             trials);
+             handover_trials[0] + handover_trials[3]);
+    if (errors > 0)
+      return;
+    for (int kind = 1; kind < 8; kind++) begin
+      if (handover_trials[kind] == 0)
+        continue;
+      $display("handover kind %0d: %s in %0d of %0d trials", kind, aims[kind], handover_hits[kind],
+               handover_trials[kind]);
+      if (handover_hits[kind] == 0)
+        fail($sformatf("handover kind %0d: no trial met its case (%s)", kind, aims[kind]));
+    end
+    if (handover_trials[4] > 0)
+      $display("handover kind 4: A parked before its codeword closed in %0d trials, %0d of them after a cap that took some of its last words",
+               handover_late[4], handover_capped);
+    if (handover_trials[4] > 0 && handover_late[4] == 0)
+      fail("handover kind 4: no trial parked A before its codeword closed, so the sweep missed the pick");
   endtask
 
   // AXI REGISTERS
