@@ -325,8 +325,9 @@ the reason why no fix is needed.
        migrated, and a disable or AXI reset of B waits for the restore and
        then aborts it. The ownership model gets the combined command.
      - * ownership model with the combined command (``make model``)
-       * pool bench, run ``handover`` (a disable of the picked channel, an
-         AXI reset and a migration request, each swept over the handover)
+       * pool bench, run ``handover``, kinds 1, 2 and 3 (a disable of the
+         picked channel, an AXI reset and a migration pull, each swept over
+         the handover with trials inside the pick window)
        * slice bench, run ``park_restore``
    * - 18
      - The corrected spine size relaxes a locked figure, and the stated cause
@@ -346,18 +347,45 @@ Review of the visit handover
 The visit handover (the early pick, PARK_RESTORE and the bounded wait before
 short visits) was reviewed in the same way, from the specification and the
 interface document as changed. The review found eleven faults. Ten lay in the
-documents and are fixed there, and one (item 24) also lay in the RTL. The pool
-ports do not show a pick, so the cases were written with a monitor bound to
-the ports of every slice inside the pool. It failed a command sent before the
-previous one was answered, a RESTORE, PARK_RESTORE, MIGRATE_OUT or DISCARD of
-a slot that held no such context, a START with every slot held, and a PARK or
-PARK_RESTORE after the payload word that completes the codeword. The monitor
-and the ``handover`` kinds 4 to 7 that lean on it caught six broken copies of
-the RTL, but sign-off's design check forbids a bench that reaches inside the
-design ("bench/inside"), so they are out of the pool bench until they observe
-only the pool's ports. The ``handover`` run in the bench keeps kinds 0 to 3
-(undisturbed, disable, AXI reset, migration). Every "covered by" below that
-names the monitor or kinds 4 to 7 is therefore open.
+documents and are fixed there, and one (item 24) also lay in the RTL.
+
+Sign-off's design check forbids a bench that reaches inside the design, so
+the pool bench arranges and judges these cases at the pool's ports alone. In
+the ``handover`` run three east slices are held on their egress, so that
+channels A and B both park in the fourth. Each kind sweeps its event over the
+handover, in steps of 1 to 4 cycles near the pick, with one trial from a core
+reset per step. A trial of kind 1, 2, 5 or 6 repeats the undisturbed one
+(kind 0) exactly up to its event, so the undisturbed egress places the pick
+window. The window opens 8 cycles after A's 28th egress word of the trial, by
+which at most 2 of A's words can still be staged, and closes 5 cycles before
+B's first word. Kind 3 takes the same marks from its own trial, because the
+freed slice moves them. A trial is judged by the coded bits and the order of
+every channel's words, the abort words, the port that each codeword leaves
+on, and ``PARK_COUNT``, ``MIGRATE_COUNT`` and ``CODEWORD_COUNT``. Every kind
+must meet its case in at least one trial.
+
+Every kind but kind 4 was seen to fail on a broken copy of the RTL that
+drops the rule it checks, run with the RTL's own assertions off:
+
+- kinds 1 and 2: a picked channel disabled before its command leaves is
+  never given back (no abort word for B, event inside the window)
+- kinds 2 and 6: a channel disabled while its PARK_RESTORE is on the way is
+  not recorded as parked, so it is never discarded (no abort word for A)
+- kind 3: the migrator may take a picked channel (``MIGRATE_COUNT`` above
+  the codewords that changed port, also with the copy broken during one
+  trial inside the window alone)
+- kind 5: the engine neither latches the disable of its picked channel nor
+  gives the grant back while its visit runs (B's old context goes on with
+  the new stream)
+- kind 7: a migration claim does not make the channel busy (B's words on two
+  ports in one cycle, wrong coded bits)
+
+Two copies for item 19 were not caught: one that sends PARK or PARK_RESTORE
+after a closing visit has taken its codeword's last word, and one whose
+closing visit reads on past that word. The ports also do not show the order
+of commands and events at a slice, its free slots, or a START with every
+slot held, which only a monitor on the slice ports inside the pool could
+check. These stay open below.
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +405,14 @@ names the monitor or kinds 4 to 7 is therefore open.
        pick follows with RESTORE or START. PARK and PARK_RESTORE are never
        sent once the codeword's last word has been requested. The tail rule
        is written down.
-     - * pool bench, run ``handover``, kind 4 (three words that complete A's
-         codeword, swept over the pick)
-       * slice port monitor of the pool bench, in every run
+     - * pool bench, run ``handover``, kind 4 (the three words that
+         complete A's codeword, swept cycle by cycle over the pick. A's
+         codeword closes in its visit with no park counted, or A parks
+         before its end, and A's next codeword starts on the bit that
+         follows.)
+       * open: a cap that reaches past the end of the codeword was not
+         produced at the ports, and neither broken copy for this item was
+         caught
    * - 20
      - The rate arithmetic did not close. PARK_RESTORE alone cannot reach
        128 bits a cycle, and an expired wait costs its cycles from the same
@@ -401,8 +434,9 @@ names the monitor or kinds 4 to 7 is therefore open.
        back. A channel disabled since its last START is fresh: its parked
        context is only discarded, and its next codeword starts at offset 0.
      - * pool bench, run ``handover``, kind 5 (the free slice held on its
-         egress, B disabled and enabled again, abort word, new codeword from
-         bit 127) and kind 1 (disable alone)
+         egress so that B's command cannot leave, B disabled and enabled
+         again while picked, one abort word, new codeword from bit 127) and
+         kind 1 (disable alone, inside the pick window)
        * open: the same case with a pick of a new codeword whose table
          offset is not 0
    * - 22
@@ -416,9 +450,12 @@ names the monitor or kinds 4 to 7 is therefore open.
        ``EV_RESTORED``, ABORT of the restored channel, then DISCARD of the
        parked one.
      - * pool bench, run ``handover``, kind 2 (AXI reset swept over the
-         PARK_RESTORE, order at the slice, both abort words, every slot free)
-         and kind 6 (``ENABLE`` of A alone)
+         PARK_RESTORE, both abort words, every codeword closed) and kind 6
+         (``ENABLE`` of A alone, one abort word for A after its whole visit,
+         B's visit unharmed)
        * slice bench, run ``park_restore`` (the same commands at the slice)
+       * open: the order of events and commands at the slice, and every
+         slot free afterwards, which the pool's ports do not show
    * - 23
      - The migrator claims A just after its park, and A reaches 12 words in
        the next visit. The early pick takes A from a table entry that still
@@ -428,7 +465,8 @@ names the monitor or kinds 4 to 7 is therefore open.
        make the channel busy until the table write that ends them. An
        engine sends its own visit's commands first.
      - * pool bench, run ``handover``, kind 7 (a freed slice pulls A while
-         A gets 12 more words) and kind 3
+         A gets 12 more words, coded bits, ``MIGRATE_COUNT`` equal to the
+         port changes) and kind 3 (the pull swept over the pick)
        * open: the migration claim as its own step in the ownership model
    * - 24
      - A slice with 15 contexts picks a new codeword early. The running
@@ -436,9 +474,10 @@ names the monitor or kinds 4 to 7 is therefore open.
      - medium
      - A slice whose visit runs takes a new codeword only with two free
        slots (RTL change after the freeze).
-     - * assertion ``start_has_slot`` in dispatch and the slice port
-         monitor, in every pool bench run
-       * open: a directed case with one slice at 15 contexts
+     - * assertion ``start_has_slot`` in dispatch, in every pool bench run
+       * open: a directed case with one slice at 15 contexts. The ports
+         show no free slots, so a START into a full slice shows only by its
+         effects.
    * - 25
      - An early pick of a new codeword binds it to a busy slice while
        another slice of its side is idle.

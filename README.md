@@ -128,12 +128,12 @@ build needs the long paths into the AXI read data and the NOW counter
 shortened, the spine's spread brought under 80 ps, the grid fed at the bump
 points in the sign-off configuration, and then its route and ECO.
 
-Known weaknesses of the benches: the pool bench's `core_reset` run compares
-`MIGRATE_COUNT`, which a core reset clears, with port changes counted from
-the start of the run, so a legitimate migration before the reset would fail
-it; and the handover cases that need a view of the slice ports (the review
-of the visit handover, items 19 to 29) are not in the bench, since a bench
-may not reach inside the design.
+Known weaknesses of the benches: the pool bench judges the visit handover
+at the pool's ports alone, so it places the pick window from the egress of an
+undisturbed trial instead of seeing it, it does not check the order of
+commands and events at a slice or its free slots, and it has not produced a
+cap that reaches past the end of a codeword (Design review of the Izmir-CWA
+plan, Review of the visit handover, items 19, 22 and 24).
 
 ## What is needed
 
