@@ -40,7 +40,7 @@ ci-early: ci-flow pool-synth
 # the pool on them to GDS, then the whole sign-off of both levels, the pool's
 # idle-power run, and our own checks. Each part runs even after another has
 # failed.
-signoff: slice-gds
+signoff: slice-eco-signoff
 	$(MAKE) slice-abstract SLICE_ABSTRACT_SOURCE=final
 	$(MAKE) pool-gds
 	status=0; \

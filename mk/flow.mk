@@ -99,6 +99,24 @@ $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_COMMON) $(FLOW_CORNERS
 	$(call flow_openroad,$*,eco_apply,FLOW_ECO_SOURCE=eco FLOW_ECO_LOG=eco_apply_2.log,_2)
 	$(call flow_openroad,$*,eco,FLOW_ECO_SOURCE=eco,_3)
 	$(call flow_openroad,$*,eco_apply,FLOW_ECO_SOURCE=eco FLOW_ECO_LOG=eco_apply_3.log,_3)
+# A last round for the slice reads sign-off's own extraction of the routed
+# layout, which read hold about 4 ps worse than the ECO's own (seventh slice
+# run), and keeps every wire. It runs on the ECO's database once the slice
+# has reached final, and final is written again from its result.
+SLICE_ECO_PARASITICS := build/signoff/slice_eco_parasitics
+SLICE_SIGNOFF_ECO := $(FLOW_BUILD)/cwa_slice/reports/eco_signoff.txt
+$(SLICE_SIGNOFF_ECO): $(FLOW_BUILD)/cwa_slice/route.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/eco_apply.tcl
+	$(MAKE) slice-final
+	$(SIGNOFF) run signoff/cwa_slice.toml --only parasitics,slack -j $(SIGNOFF_CORES) --out $(SLICE_ECO_PARASITICS) || true
+	test -s $(SLICE_ECO_PARASITICS)/parasitics/SS.spef && test -s $(SLICE_ECO_PARASITICS)/parasitics/FF.spef
+	$(call flow_openroad,cwa_slice,eco,FLOW_ECO_SOURCE=eco FLOW_ECO_PARASITICS=$(FLOW_ROOT)/$(SLICE_ECO_PARASITICS)/parasitics FLOW_ECO_SWAPS_ONLY=1,_signoff)
+	$(call flow_openroad,cwa_slice,eco_apply,FLOW_ECO_SOURCE=eco FLOW_ECO_LOG=eco_apply_signoff.log,_signoff)
+	grep '^eco:' $(FLOW_BUILD)/cwa_slice/logs/eco_signoff.log > $@
+
+.PHONY: slice-eco-signoff
+slice-eco-signoff: $(SLICE_SIGNOFF_ECO)
+	$(MAKE) slice-gds
+
 # The final stage reads the ECO's database; FLOW_FINAL_SOURCE = route skips it.
 FLOW_FINAL_SOURCE ?= eco
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$(FLOW_FINAL_SOURCE).odb $(FLOW_COMMON) $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/final.tcl
