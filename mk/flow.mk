@@ -118,9 +118,13 @@ slice-eco-signoff: $(SLICE_SIGNOFF_ECO)
 	$(MAKE) slice-gds
 
 # The final stage reads the ECO's database; FLOW_FINAL_SOURCE = route skips it.
+# The pool's final reads its routed database: the ECO times both corners in
+# one session, which mixes the AXI clock's latency (corners.tcl).
 FLOW_FINAL_SOURCE ?= eco
-$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$(FLOW_FINAL_SOURCE).odb $(FLOW_COMMON) $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/final.tcl
-	$(call flow_openroad,$*,final,FLOW_FINAL_SOURCE=$(FLOW_FINAL_SOURCE))
+FLOW_FINAL_SOURCE_cwa_pool ?= route
+final_source = $(or $(FLOW_FINAL_SOURCE_$(1)),$(FLOW_FINAL_SOURCE))
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call final_source,$$*).odb $(FLOW_COMMON) $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/final.tcl
+	$(call flow_openroad,$*,final,FLOW_FINAL_SOURCE=$(call final_source,$*))
 
 # GDS
 # KLayout streams the DEF with the platform's layer map. Its .lyt names the
