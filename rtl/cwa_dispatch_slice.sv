@@ -209,7 +209,8 @@ module cwa_dispatch_slice
   logic       clock_ready;
   logic       command_free;
   logic       watch_visit;
-  logic       watch_has_word;
+  logic       visit_has_word;
+  logic       next_has_word;
   logic       own_slot_free;
 
   // The channel lookups are AND-OR trees on the one-hot copies, so that no
@@ -235,7 +236,8 @@ module cwa_dispatch_slice
   // comes at least three cycles after an ack, by when staged_words shows the
   // pop (two cycles in the payload store).
   assign watch_visit    = visit_active && !visit_parking && !visit_complete && !visit_capped;
-  assign watch_has_word = watch_visit ? |(has_word & visit_onehot) : |(has_word & next_onehot);
+  assign visit_has_word = |(has_word & visit_onehot);
+  assign next_has_word  = |(has_word & next_onehot);
   assign own_slot_free  = ({1'b0, slot_count} + 6'(visit_parking)) < 6'd16;
 
   // EARLY PICK
@@ -299,12 +301,10 @@ module cwa_dispatch_slice
   // COMMAND CHOICE
   // One command at a time. The slice's own visit comes first, then context moves
   // and discards.
-  logic issue_abort;
   logic issue_next;
   logic take_next;
   logic park_ready;
   logic visit_words_out;
-  logic next_parked_here;
   logic issue_migrate_in;
   logic issue_migrate_out;
   logic issue_discard;
@@ -315,68 +315,108 @@ module cwa_dispatch_slice
   // A visit ends when its channel has no staged word, and a closing visit
   // also when its capped words are out. Reads and a held word of the next
   // channel do not hold the park back.
-  assign park_ready       = !watch_has_word || visit_capped;
+  // A visit that can still park is the watched one unless capped, so its
+  // own staged-word flag stands for the watched one here.
+  assign park_ready       = visit_capped || !visit_has_word;
   assign visit_words_out  = (read_idle || read_next) && (!hold_full || hold_next);
-  assign next_parked_here = next_valid && next_restore && !next_dead;
 
-  always_comb begin
-    issue_abort       = 1'b0;
-    issue_park        = 1'b0;
-    issue_park_next   = 1'b0;
-    issue_next        = 1'b0;
-    issue_migrate_in  = 1'b0;
-    issue_migrate_out = 1'b0;
-    issue_discard     = 1'b0;
-    if (command_free) begin
-      if (visit_active && !visit_over_now && visit_dead && !visit_parking && !end_write_valid)
-        issue_abort = 1'b1;
-      else if (visit_active && !visit_over_now && !visit_dead && !visit_parking && !visit_complete
-               && visit_words_out && park_ready && credits != 2'd0 && !end_write_valid) begin
-        // The slice holds at most one word here, so PARK lands while it folds.
-        // A picked channel parked here is restored by the same command, and
-        // one whose table entry is still on its way is waited for.
-        if (!next_parked_here)
-          issue_park = 1'b1;
-        else if (next_ready)
-          issue_park_next = 1'b1;
+  // EARLY TERMS OF THE CHOICE
+  logic visit_open;
+  logic park_open;
+  logic next_open;
+  logic migrate_in_open;
+  logic discard_open;
+
+  assign visit_open      = command_free && visit_active && !visit_over_now && !visit_parking && !end_write_valid;
+  assign park_open       = visit_open && !visit_complete && visit_words_out && credits != 2'd0;
+  assign next_open       = command_free && next_valid && next_ready && visit_free && (next_restore || own_slot_free);
+  assign migrate_in_open = reserve && migrate_in_request && !migrate_in_issued && !visit_active && !next_valid;
+  assign discard_open    = discard_pending && !discard_write_valid;
+
+  // ONE CHOICE PER VALUE OF THE LATE TERMS
+  // The staged-word test and the two channel enables arrive last, so the
+  // choice is made for all eight of their values and they select at the end.
+  // Case k stands for park_ready = k[2], visit_dead = k[1], next_dead = k[0].
+  logic [7:0]      case_abort;
+  logic [7:0]      case_park;
+  logic [7:0]      case_park_next;
+  logic [7:0]      case_next;
+  logic [7:0]      case_migrate_in;
+  logic [7:0]      case_migrate_out;
+  logic [7:0]      case_discard;
+  logic [7:0]      case_valid;
+  logic [7:0][2:0] case_op;
+  logic [7:0][5:0] case_channel;
+  logic [7:0][3:0] case_slot;
+
+  for (genvar k = 0; k < 8; k++) begin : g_case
+    localparam bit READY = (k / 4) % 2 == 1;
+    localparam bit VISIT_DEAD = (k / 2) % 2 == 1;
+    localparam bit NEXT_DEAD = k % 2 == 1;
+
+    logic park_branch;
+    logic parked_here;
+    logic next_taken;
+    logic others;
+
+    assign parked_here = next_valid && next_restore && !NEXT_DEAD;
+    assign park_branch = park_open && !VISIT_DEAD && READY;
+    assign next_taken  = next_open && !NEXT_DEAD;
+    assign others      = command_free && !(visit_open && VISIT_DEAD) && !park_branch && !next_taken;
+
+    // A picked channel parked here is restored by the PARK itself, and one
+    // whose table entry is still on its way is waited for.
+    assign case_abort[k]       = visit_open && VISIT_DEAD;
+    assign case_park[k]        = park_branch && !parked_here;
+    assign case_park_next[k]   = park_branch && parked_here && next_ready;
+    assign case_next[k]        = !(visit_open && VISIT_DEAD) && !park_branch && next_taken;
+    assign case_migrate_in[k]  = others && migrate_in_open;
+    assign case_migrate_out[k] = others && !migrate_in_open && migrate_out_request;
+    assign case_discard[k]     = others && !migrate_in_open && !migrate_out_request && discard_open;
+    assign case_valid[k]       = case_abort[k] || case_park[k] || case_park_next[k] || case_next[k]
+                                 || case_migrate_in[k] || case_migrate_out[k] || case_discard[k];
+
+    always_comb begin
+      case_op[k]      = CMD_ABORT;
+      case_channel[k] = visit_channel;
+      case_slot[k]    = next_slot;
+      if (case_park[k]) begin
+        case_op[k] = CMD_PARK;
+      end else if (case_park_next[k]) begin
+        case_op[k]      = CMD_PARK_RESTORE;
+        case_channel[k] = next_channel;
+      end else if (case_next[k]) begin
+        case_op[k]      = next_restore ? CMD_RESTORE : CMD_START;
+        case_channel[k] = next_channel;
+      end else if (case_migrate_in[k]) begin
+        case_op[k] = CMD_MIGRATE_IN;
+      end else if (case_migrate_out[k]) begin
+        case_op[k]   = CMD_MIGRATE_OUT;
+        case_slot[k] = migrate_out_slot;
+      end else if (case_discard[k]) begin
+        case_op[k]      = CMD_DISCARD;
+        case_channel[k] = discard_pending_channel;
+        case_slot[k]    = discard_pending_slot;
       end
-      else if (next_valid && next_ready && !next_dead && visit_free && (next_restore || own_slot_free))
-        issue_next = 1'b1;
-      else if (reserve && migrate_in_request && !migrate_in_issued && !visit_active && !next_valid)
-        issue_migrate_in = 1'b1;
-      else if (migrate_out_request)
-        issue_migrate_out = 1'b1;
-      else if (discard_pending && !discard_write_valid)
-        issue_discard = 1'b1;
     end
   end
 
-  always_comb begin
-    command_valid   = issue_abort || issue_park || issue_park_next || issue_next || issue_migrate_in
-                      || issue_migrate_out || issue_discard;
-    command_op      = CMD_ABORT;
-    command_channel = visit_channel;
-    command_slot    = next_slot;
-    command_offset  = next_offset;
-    if (issue_park) begin
-      command_op = CMD_PARK;
-    end else if (issue_park_next) begin
-      command_op      = CMD_PARK_RESTORE;
-      command_channel = next_channel;
-    end else if (issue_next) begin
-      command_op      = next_restore ? CMD_RESTORE : CMD_START;
-      command_channel = next_channel;
-    end else if (issue_migrate_in) begin
-      command_op = CMD_MIGRATE_IN;
-    end else if (issue_migrate_out) begin
-      command_op   = CMD_MIGRATE_OUT;
-      command_slot = migrate_out_slot;
-    end else if (issue_discard) begin
-      command_op      = CMD_DISCARD;
-      command_channel = discard_pending_channel;
-      command_slot    = discard_pending_slot;
-    end
-  end
+  logic [2:0] late;
+
+  assign late = {park_ready, visit_dead, next_dead};
+
+  assign issue_park        = case_park[late];
+  assign issue_park_next   = case_park_next[late];
+  assign issue_next        = case_next[late];
+  assign issue_migrate_in  = case_migrate_in[late];
+  assign issue_migrate_out = case_migrate_out[late];
+  assign issue_discard     = case_discard[late];
+
+  assign command_valid   = case_valid[late];
+  assign command_op      = case_op[late];
+  assign command_channel = case_channel[late];
+  assign command_slot    = case_slot[late];
+  assign command_offset  = next_offset;
 
   assign take_next = issue_next || issue_park_next;
 
@@ -389,15 +429,17 @@ module cwa_dispatch_slice
   logic cancel_next;
   logic table_take_read;
 
-  assign cancel_next = next_valid && next_dead && !release_valid
-                       && (next_ready || (!next_read_sent && !table_take_read));
+  // A dead grant sends no table read, so the read's take is left out here.
+  assign cancel_next = next_valid && next_dead && !release_valid && (next_ready || !next_read_sent);
 
   // PAYLOAD SEND
+  logic send_ready;
+  logic send_visit;
   logic send_allowed;
 
-  assign send_allowed = credits != 2'd0 && clock_ready
-                        && (send_for_next ? issue_next
-                                          : (visit_active && !visit_dead && (!handover || event_parked)));
+  assign send_ready   = credits != 2'd0 && clock_ready;
+  assign send_visit   = visit_active && !visit_dead && (!handover || event_parked);
+  assign send_allowed = send_ready && (send_for_next ? issue_next : send_visit);
   assign send_word    = (hold_alive || arriving) && send_allowed;
   assign payload_send = send_word;
   assign payload_load = arriving;
@@ -409,7 +451,9 @@ module cwa_dispatch_slice
   // Sent in the cycle of its decision, the decision and the store's lookup
   // made one path of 20 cells, 1,453 ps at SS against the 976.6 ps period,
   // in the pool's second clock-tree build.
+  logic       read_free;
   logic       can_read;
+  logic       can_read_taking;
   logic       request_visit;
   logic       request_next;
   logic       visit_pop;
@@ -419,12 +463,20 @@ module cwa_dispatch_slice
   logic       request_pop;
   logic [5:0] read_channel_q;
 
-  assign can_read        = !read_waiting && (!read_flight || read_data_valid)
-                           && (!(hold_full || arriving) || send_word);
-  assign request_visit   = can_read && visit_reading && watch_has_word;
-  assign request_next    = can_read && !watch_visit
+  // can_read is formed for both values of issue_next, which then selects
+  // last. A reading visit is never free, so its request takes the value
+  // without issue_next.
+  assign read_free       = !read_waiting && (!read_flight || read_data_valid);
+  assign can_read        = read_free
+                           && (!(hold_full || arriving)
+                               || ((hold_alive || arriving) && send_ready && !send_for_next && send_visit));
+  assign can_read_taking = read_free
+                           && (!(hold_full || arriving)
+                               || ((hold_alive || arriving) && send_ready && (send_for_next || send_visit)));
+  assign request_visit   = can_read && visit_reading && visit_has_word;
+  assign request_next    = (issue_next ? can_read_taking : can_read) && !watch_visit
                            && next_valid && next_ready && !next_dead && !next_prefetched
-                           && watch_has_word;
+                           && next_has_word;
   assign request_now     = request_visit || request_next;
   assign request_channel = request_next ? next_channel : visit_channel;
 
@@ -827,5 +879,13 @@ module cwa_dispatch_slice
     !(visit_closing && visit_left_zero != (visit_left == 5'd0)));
   visit_count_flags_exact: assert property (@(posedge clk) disable iff (!rst_n)
     !(visit_count_zero != (visit_count_q == 5'd0) || visit_count_low != (visit_count_q <= 5'd2)));
+
+  // The late terms are used in reduced form where the state makes them equal.
+  park_ready_watched: assert property (@(posedge clk) disable iff (!rst_n)
+    !(park_open && park_ready != (visit_capped || !(watch_visit ? visit_has_word : next_has_word))));
+  reading_visit_not_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(visit_reading && issue_next));
+  dead_grant_no_read: assert property (@(posedge clk) disable iff (!rst_n)
+    !(next_dead && table_take_read));
 
 endmodule
