@@ -328,6 +328,7 @@ module cwa_dispatch_slice
   logic discard_open;
 
   assign visit_open      = command_free && visit_active && !visit_over_now && !visit_parking && !end_write_valid;
+  // The slice holds at most one word here, so PARK lands while it folds.
   assign park_open       = visit_open && !visit_complete && visit_words_out && credits != 2'd0;
   assign next_open       = command_free && next_valid && next_ready && visit_free && (next_restore || own_slot_free);
   assign migrate_in_open = reserve && migrate_in_request && !migrate_in_issued && !visit_active && !next_valid;
@@ -337,88 +338,95 @@ module cwa_dispatch_slice
   // The staged-word test and the two channel enables arrive last, so the
   // choice is made for all eight of their values and they select at the end.
   // Case k stands for park_ready = k[2], visit_dead = k[1], next_dead = k[0].
-  logic [7:0]      case_abort;
-  logic [7:0]      case_park;
-  logic [7:0]      case_park_next;
-  logic [7:0]      case_next;
-  logic [7:0]      case_migrate_in;
-  logic [7:0]      case_migrate_out;
-  logic [7:0]      case_discard;
-  logic [7:0]      case_valid;
-  logic [7:0][2:0] case_op;
-  logic [7:0][5:0] case_channel;
-  logic [7:0][3:0] case_slot;
+  localparam int CHOICE_BITS = 21;              // valid, take, six issues, op, channel, slot
+
+  logic [7:0][CHOICE_BITS-1:0] case_choice;
 
   for (genvar k = 0; k < 8; k++) begin : g_case
-    localparam bit READY = (k / 4) % 2 == 1;
+    localparam bit READY      = (k / 4) % 2 == 1;
     localparam bit VISIT_DEAD = (k / 2) % 2 == 1;
-    localparam bit NEXT_DEAD = k % 2 == 1;
+    localparam bit NEXT_DEAD  = k % 2 == 1;
 
-    logic park_branch;
-    logic parked_here;
-    logic next_taken;
-    logic others;
+    logic       park_branch;
+    logic       parked_here;
+    logic       next_taken;
+    logic       others;
+    logic       abort;
+    logic       park;
+    logic       park_restore;
+    logic       start_next;
+    logic       migrate_in;
+    logic       migrate_out;
+    logic       discard;
+    logic       valid;
+    logic [2:0] op;
+    logic [5:0] channel;
+    logic [3:0] slot;
 
     assign parked_here = next_valid && next_restore && !NEXT_DEAD;
     assign park_branch = park_open && !VISIT_DEAD && READY;
     assign next_taken  = next_open && !NEXT_DEAD;
-    assign others      = command_free && !(visit_open && VISIT_DEAD) && !park_branch && !next_taken;
+    assign abort       = visit_open && VISIT_DEAD;
+    assign others      = command_free && !abort && !park_branch && !next_taken;
 
-    // A picked channel parked here is restored by the PARK itself, and one
+    // A picked channel parked here is restored by the same command, and one
     // whose table entry is still on its way is waited for.
-    assign case_abort[k]       = visit_open && VISIT_DEAD;
-    assign case_park[k]        = park_branch && !parked_here;
-    assign case_park_next[k]   = park_branch && parked_here && next_ready;
-    assign case_next[k]        = !(visit_open && VISIT_DEAD) && !park_branch && next_taken;
-    assign case_migrate_in[k]  = others && migrate_in_open;
-    assign case_migrate_out[k] = others && !migrate_in_open && migrate_out_request;
-    assign case_discard[k]     = others && !migrate_in_open && !migrate_out_request && discard_open;
-    assign case_valid[k]       = case_abort[k] || case_park[k] || case_park_next[k] || case_next[k]
-                                 || case_migrate_in[k] || case_migrate_out[k] || case_discard[k];
+    assign park         = park_branch && !parked_here;
+    assign park_restore = park_branch && parked_here && next_ready;
+    assign start_next   = !abort && !park_branch && next_taken;
+    assign migrate_in   = others && migrate_in_open;
+    assign migrate_out  = others && !migrate_in_open && migrate_out_request;
+    assign discard      = others && !migrate_in_open && !migrate_out_request && discard_open;
+    assign valid        = abort || park || park_restore || start_next || migrate_in || migrate_out || discard;
 
     always_comb begin
-      case_op[k]      = CMD_ABORT;
-      case_channel[k] = visit_channel;
-      case_slot[k]    = next_slot;
-      if (case_park[k]) begin
-        case_op[k] = CMD_PARK;
-      end else if (case_park_next[k]) begin
-        case_op[k]      = CMD_PARK_RESTORE;
-        case_channel[k] = next_channel;
-      end else if (case_next[k]) begin
-        case_op[k]      = next_restore ? CMD_RESTORE : CMD_START;
-        case_channel[k] = next_channel;
-      end else if (case_migrate_in[k]) begin
-        case_op[k] = CMD_MIGRATE_IN;
-      end else if (case_migrate_out[k]) begin
-        case_op[k]   = CMD_MIGRATE_OUT;
-        case_slot[k] = migrate_out_slot;
-      end else if (case_discard[k]) begin
-        case_op[k]      = CMD_DISCARD;
-        case_channel[k] = discard_pending_channel;
-        case_slot[k]    = discard_pending_slot;
+      op      = CMD_ABORT;
+      channel = visit_channel;
+      slot    = next_slot;
+      if (park) begin
+        op = CMD_PARK;
+      end else if (park_restore) begin
+        op      = CMD_PARK_RESTORE;
+        channel = next_channel;
+      end else if (start_next) begin
+        op      = next_restore ? CMD_RESTORE : CMD_START;
+        channel = next_channel;
+      end else if (migrate_in) begin
+        op = CMD_MIGRATE_IN;
+      end else if (migrate_out) begin
+        op   = CMD_MIGRATE_OUT;
+        slot = migrate_out_slot;
+      end else if (discard) begin
+        op      = CMD_DISCARD;
+        channel = discard_pending_channel;
+        slot    = discard_pending_slot;
       end
     end
+
+    assign case_choice[k] = {valid, park_restore || start_next, park, park_restore, start_next, migrate_in,
+                             migrate_out, discard, op, channel, slot};
   end
+
+  // Constant selects only, since a variable select of the packed cases puts
+  // index arithmetic in front of the multiplexers.
+  function automatic logic [CHOICE_BITS-1:0] late_pick(input logic [7:0][CHOICE_BITS-1:0] choices,
+                                                       input logic [2:0] select);
+    logic [3:0][CHOICE_BITS-1:0] half;
+    logic [1:0][CHOICE_BITS-1:0] quarter;
+    for (int i = 0; i < 4; i++)
+      half[i] = select[0] ? choices[2*i+1] : choices[2*i];
+    for (int i = 0; i < 2; i++)
+      quarter[i] = select[1] ? half[2*i+1] : half[2*i];
+    return select[2] ? quarter[1] : quarter[0];
+  endfunction
 
   logic [2:0] late;
 
   assign late = {park_ready, visit_dead, next_dead};
 
-  assign issue_park        = case_park[late];
-  assign issue_park_next   = case_park_next[late];
-  assign issue_next        = case_next[late];
-  assign issue_migrate_in  = case_migrate_in[late];
-  assign issue_migrate_out = case_migrate_out[late];
-  assign issue_discard     = case_discard[late];
-
-  assign command_valid   = case_valid[late];
-  assign command_op      = case_op[late];
-  assign command_channel = case_channel[late];
-  assign command_slot    = case_slot[late];
-  assign command_offset  = next_offset;
-
-  assign take_next = issue_next || issue_park_next;
+  assign {command_valid, take_next, issue_park, issue_park_next, issue_next, issue_migrate_in,
+          issue_migrate_out, issue_discard, command_op, command_channel, command_slot} = late_pick(case_choice, late);
+  assign command_offset = next_offset;
 
   assign migrate_in_sent  = issue_migrate_in;
   assign migrate_out_sent = issue_migrate_out;
