@@ -460,8 +460,6 @@ module cwa_dispatch_slice
   // made one path of 20 cells, 1,453 ps at SS against the 976.6 ps period,
   // in the pool's second clock-tree build.
   logic       read_free;
-  logic       can_read;
-  logic       can_read_taking;
   logic       request_visit;
   logic       request_next;
   logic       visit_pop;
@@ -471,20 +469,69 @@ module cwa_dispatch_slice
   logic       request_pop;
   logic [5:0] read_channel_q;
 
-  // can_read is formed for both values of issue_next, which then selects
-  // last. A reading visit is never free, so its request takes the value
-  // without issue_next.
-  assign read_free       = !read_waiting && (!read_flight || read_data_valid);
-  assign can_read        = read_free
-                           && (!(hold_full || arriving)
-                               || ((hold_alive || arriving) && send_ready && !send_for_next && send_visit));
-  assign can_read_taking = read_free
-                           && (!(hold_full || arriving)
-                               || ((hold_alive || arriving) && send_ready && (send_for_next || send_visit)));
-  assign request_visit   = can_read && visit_reading && visit_has_word;
-  assign request_next    = (issue_next ? can_read_taking : can_read) && !watch_visit
-                           && next_valid && next_ready && !next_dead && !next_prefetched
-                           && next_has_word;
+  // The requests are formed for the four values of the two dead flags and
+  // for both values of issue_next, which select at the end with the
+  // staged-word flags. A reading visit is never free, so its request takes
+  // the value without issue_next.
+  logic [3:0] case_request_visit;
+  logic [3:0] case_request_next;        // issue_next low
+  logic [3:0] case_request_next_taken;  // issue_next high
+
+  assign read_free = !read_waiting && (!read_flight || read_data_valid);
+
+  for (genvar k = 0; k < 4; k++) begin : g_request
+    localparam bit VISIT_DEAD = (k / 2) % 2 == 1;
+    localparam bit NEXT_DEAD  = k % 2 == 1;
+
+    logic word_arriving;
+    logic word_held;
+    logic word_sendable;
+    logic reading;
+    logic next_wanted;
+    logic free_staying;
+    logic free_taking;
+
+    assign word_arriving = read_data_valid && !read_drop && (read_next ? !NEXT_DEAD : !VISIT_DEAD);
+    assign word_held     = hold_full && (hold_next ? !NEXT_DEAD : !VISIT_DEAD);
+    assign word_sendable = (word_held || word_arriving) && send_ready;
+    assign reading       = visit_active && !visit_over_now && !VISIT_DEAD && !visit_parking && !visit_complete
+                           && !visit_capped;
+    assign next_wanted   = !watch_visit && next_valid && next_ready && !NEXT_DEAD && !next_prefetched;
+    assign free_staying  = read_free
+                           && (!(hold_full || word_arriving)
+                               || (word_sendable && !send_for_next && visit_active && !VISIT_DEAD
+                                   && (!handover || event_parked)));
+    assign free_taking   = read_free
+                           && (!(hold_full || word_arriving)
+                               || (word_sendable && (send_for_next
+                                                     || (visit_active && !VISIT_DEAD
+                                                         && (!handover || event_parked)))));
+
+    assign case_request_visit[k]      = free_staying && reading;
+    assign case_request_next[k]       = free_staying && next_wanted;
+    assign case_request_next_taken[k] = free_taking && next_wanted;
+  end
+
+  // SELECT BY THE LATE TERMS
+  logic [1:0] request_visit_half;
+  logic [1:0] request_next_half;
+  logic [1:0] request_next_taken_half;
+  logic       request_visit_case;
+  logic       request_next_case;
+
+  for (genvar k = 0; k < 2; k++) begin : g_request_half
+    assign request_visit_half[k]      = next_dead ? case_request_visit[2*k+1] : case_request_visit[2*k];
+    assign request_next_half[k]       = next_dead ? case_request_next[2*k+1] : case_request_next[2*k];
+    assign request_next_taken_half[k] = next_dead ? case_request_next_taken[2*k+1]
+                                                  : case_request_next_taken[2*k];
+  end
+
+  assign request_visit_case = visit_dead ? request_visit_half[1] : request_visit_half[0];
+  assign request_next_case  = issue_next ? (visit_dead ? request_next_taken_half[1] : request_next_taken_half[0])
+                                         : (visit_dead ? request_next_half[1] : request_next_half[0]);
+
+  assign request_visit   = request_visit_case && visit_has_word;
+  assign request_next    = request_next_case && next_has_word;
   assign request_now     = request_visit || request_next;
   assign request_channel = request_next ? next_channel : visit_channel;
 
