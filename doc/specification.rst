@@ -1239,6 +1239,20 @@ RTL changes after the freeze
   ``ready_q``, and a second class, -160 ps, from ``in_valid`` into the
   enable of the clock gate of the entry registers). The pool bench passes
   and prints the same figures as before the change (122.24 bits a cycle).
+- The dispatch engines make their command choice for each of the eight
+  values of three late terms, the visit's staged-word test and the dead
+  flags of the visit and the next grant, which come from the channel
+  enables. These terms then select among the eight results in the last
+  multiplexers. The read requests are formed in the same way for the dead
+  flags and for the issue of the next command, and each request then takes
+  its own channel's staged-word flag at the end. A grant's cancel no longer
+  waits on the take of its table read, which a dead grant never sends (the
+  reason: the pool's eighth run, SS setup with placement parasitics after
+  the clock tree, whose spine paths ran from the staged-word counts and the
+  AXI channel enables through the lookups and the whole decision into the
+  command registers, -54 ps at worst). Assertions hold each reduced term equal to the one it stands
+  for. Every port behaves as before in every cycle, and the pool bench
+  prints the same figures (122.24 bits a cycle).
 
 Verification
 ------------
