@@ -6,13 +6,16 @@ module cwa_channel_flags
   input  logic                    rst_n,
   input  logic [CHANNELS-1:0]     ch_enable,
 
-  // CLAIM: a grant or a discard takes the channel
-  input  logic                    claim_valid,
-  input  logic [5:0]              claim_channel,
-  input  logic                    claim_drain,      // the claim ends in one drain pulse
-  input  logic                    claim_home,       // the channel now belongs to claim_slice
-  input  logic [2:0]              claim_slice,
-  input  logic                    claim_start,      // a new codeword starts: forget the disable
+  // CLAIM BY A GRANT, late in the cycle
+  input  logic                    grant_valid,
+  input  logic [CHANNELS-1:0]     grant_onehot,
+  input  logic                    grant_drain,      // the claim ends in one drain pulse
+  input  logic                    grant_home,       // the channel now belongs to grant_slice
+  input  logic [2:0]              grant_slice,
+  input  logic                    grant_start,      // a new codeword starts: forget the disable
+
+  // CLAIM BY A DISCARD, taken when no grant comes; it ends in one drain pulse
+  input  logic [CHANNELS-1:0]     cleanup_offer,
 
   // UPDATE APPLIED BY THE CHANNEL TABLE
   input  logic                    update_valid,
@@ -55,6 +58,17 @@ module cwa_channel_flags
   assign update_left      = update_total - update_words;
   assign update_remaining = (!update_parked || update_left > 7'd15) ? 4'd15 : update_left[3:0];
 
+  // DECODED UPDATE
+  logic [CHANNELS-1:0] update_onehot;
+  logic                update_write;
+  logic                update_move;
+  logic                update_release;
+
+  assign update_onehot  = update_valid ? CHANNELS'(1) << update_channel : '0;
+  assign update_write   = update_kind == TABLE_WRITE;
+  assign update_move    = update_kind == TABLE_MOVE;
+  assign update_release = update_kind == TABLE_RELEASE;
+
   // DECODED DRAIN PULSES
   logic [CHANNELS-1:0] drain_hit;
 
@@ -70,12 +84,34 @@ module cwa_channel_flags
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic       claim_hit;
+    logic       claim_drain_hit;
+    logic       grant_home_hit;
+    logic       grant_start_hit;
     logic       update_hit;
     logic [1:0] count;
+    logic [1:0] count_held;
+    logic [1:0] count_next;
 
-    assign claim_hit  = claim_valid && claim_channel == 6'(c);
-    assign update_hit = update_valid && update_channel == 6'(c);
-    assign count      = drain_count[c*2 +: 2];
+    assign claim_hit       = grant_valid ? grant_onehot[c] : cleanup_offer[c];
+    assign claim_drain_hit = grant_valid ? grant_onehot[c] && grant_drain : cleanup_offer[c];
+    assign grant_home_hit  = grant_valid && grant_onehot[c] && grant_home;
+    assign grant_start_hit = grant_valid && grant_onehot[c] && grant_start;
+    assign update_hit      = update_onehot[c];
+    assign count           = drain_count[c*2 +: 2];
+
+    // Drain count
+    // The claim and the drain pulse come late, so they pick among counts
+    // prepared from the flops.
+    assign count_held = count - 2'(update_hit && update_release);
+
+    always_comb begin
+      if (claim_drain_hit == drain_hit[c])
+        count_next = count_held;
+      else if (claim_drain_hit)
+        count_next = count_held + 2'd1;
+      else
+        count_next = count_held - 2'd1;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -91,26 +127,23 @@ module cwa_channel_flags
         else if (update_hit)
           busy[c] <= 1'b0;
 
-        drain_count[c*2 +: 2] <= count
-                                 + 2'(claim_hit && claim_drain)
-                                 - 2'(update_hit && update_kind == TABLE_RELEASE)
-                                 - 2'(drain_hit[c]);
+        drain_count[c*2 +: 2] <= count_next;
 
-        if (claim_hit && claim_home)
-          home[c*3 +: 3] <= claim_slice;
-        else if (update_hit && (update_kind == TABLE_WRITE || update_kind == TABLE_MOVE))
+        if (grant_home_hit)
+          home[c*3 +: 3] <= grant_slice;
+        else if (update_hit && (update_write || update_move))
           home[c*3 +: 3] <= update_slice;
 
-        if (update_hit && update_kind == TABLE_WRITE) begin
+        if (update_hit && update_write) begin
           parked[c]           <= update_parked;
           remaining[c*4 +: 4] <= update_remaining;
-        end else if (update_hit && update_kind == TABLE_MOVE) begin
+        end else if (update_hit && update_move) begin
           parked[c] <= 1'b1;
         end
 
         if (!ch_enable[c])
           fresh[c] <= 1'b1;
-        else if (claim_hit && claim_start)
+        else if (grant_start_hit)
           fresh[c] <= 1'b0;
       end
     end

@@ -191,6 +191,9 @@ module cwa_channel_table
   entry_t               s2_new;
   logic                 s2_writes;
 
+  logic                 s2_update;
+  entry_t               s2_applied;       // copy of s2_new
+
   logic                 s3_valid;
   logic [5:0]           s3_channel;
   entry_t               s3_entry;
@@ -247,6 +250,31 @@ module cwa_channel_table
       s2_old <= s1_entry;
   end
 
+  // UPDATE FOR THE FLAGS, FROM FLOPS
+  // The flags decode the update into all 64 channels, so its valid and its new
+  // entry are computed from the S1 values and registered beside s2_new.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s2_update <= 1'b0;
+    else
+      s2_update <= s1_valid && !s1_init && s1_kind != TABLE_READ;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_applied <= s1_entry;
+      if (s1_init) begin
+        s2_applied <= '0;
+      end else if (s1_kind == TABLE_WRITE) begin
+        s2_applied <= s1_fields;
+      end else if (s1_kind == TABLE_MOVE) begin
+        s2_applied.parked <= 1'b1;
+        s2_applied.slice  <= s1_fields.slice;
+        s2_applied.slot   <= s1_fields.slot;
+      end
+    end
+  end
+
   always_comb begin
     s2_new    = s2_old;
     s2_writes = 1'b0;
@@ -295,13 +323,13 @@ module cwa_channel_table
   assign return_slice  = s2_old.slice;
   assign return_slot   = s2_old.slot;
 
-  assign update_valid   = s2_valid && !s2_init && s2_kind != TABLE_READ;
+  assign update_valid   = s2_update;
   assign update_kind    = s2_kind;
   assign update_channel = s2_channel;
-  assign update_words   = s2_new.words;
-  assign update_offset  = s2_new.offset;
-  assign update_parked  = s2_new.parked;
-  assign update_slice   = s2_new.slice;
+  assign update_words   = s2_applied.words;
+  assign update_offset  = s2_applied.offset;
+  assign update_parked  = s2_applied.parked;
+  assign update_slice   = s2_applied.slice;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -309,5 +337,11 @@ module cwa_channel_table
     else if (!init_active && !s0_valid && !s1_valid && !s2_valid)
       ready <= 1'b1;
   end
+
+  // CHECKS
+  update_valid_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    s2_update == (s2_valid && !s2_init && s2_kind != TABLE_READ));
+  update_entry_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    !(s2_valid && s2_applied != s2_new));
 
 endmodule

@@ -122,35 +122,29 @@ module cwa_dispatch
 
   // CLAIMS
   // A grant and a discard never take the same cycle; the discard waits.
-  logic       cleanup_claim;
-  logic [5:0] cleanup_first;
-  logic [5:0] cleanup_channel;
-  logic       claim_valid;
-  logic [5:0] claim_channel;
-  logic       claim_drain;
-  logic       claim_home;
-  logic       claim_start;
+  logic                cleanup_claim;
+  logic [5:0]          cleanup_first;
+  logic [5:0]          cleanup_channel;
+  logic [CHANNELS-1:0] cleanup_onehot;
+  logic [CHANNELS-1:0] cleanup_offer;
+  logic [CHANNELS-1:0] result_onehot;
   logic [SLICES-1:0]   drain_out_valid;
   logic [SLICES*6-1:0] drain_out_channel;
 
-  always_comb begin
-    claim_valid   = result_grant || cleanup_claim;
-    claim_channel = result_grant ? result_channel : cleanup_first;
-    claim_drain   = result_grant ? !result_migrate : 1'b1;
-    claim_home    = result_grant && !result_migrate;
-    claim_start   = result_grant && !result_migrate && !result_restore;
-  end
+  // The granted channel is decoded once here for the flags and all eight engines.
+  assign result_onehot = CHANNELS'(1) << result_channel;
 
   cwa_channel_flags u_flags (
     .clk            (clk),
     .rst_n          (rst_n),
     .ch_enable      (ch_enable),
-    .claim_valid    (claim_valid),
-    .claim_channel  (claim_channel),
-    .claim_drain    (claim_drain),
-    .claim_home     (claim_home),
-    .claim_slice    (result_slice),
-    .claim_start    (claim_start),
+    .grant_valid    (result_grant),
+    .grant_onehot   (result_onehot),
+    .grant_drain    (!result_migrate),
+    .grant_home     (!result_migrate),
+    .grant_slice    (result_slice),
+    .grant_start    (!result_migrate && !result_restore),
+    .cleanup_offer  (cleanup_offer),
     .update_valid   (update_valid),
     .update_kind    (update_kind),
     .update_channel (update_channel),
@@ -177,11 +171,6 @@ module cwa_dispatch
   end
 
   // SLICE ENGINES
-  // The granted channel is decoded once here for all eight engines.
-  logic [CHANNELS-1:0] result_onehot;
-
-  assign result_onehot = CHANNELS'(1) << result_channel;
-
   logic [SLICES-1:0]   slot_ok_own;
   logic [SLICES*5-1:0] bound;
   logic [SLICES-1:0]   discard_valid;
@@ -330,7 +319,19 @@ module cwa_dispatch
     cleanup_first = level_index[6][0];
   end
 
+  // The flags take the lowest candidate as a one-hot vector, found by a prefix
+  // OR, so that the late grant only selects between it and the granted channel.
+  logic [CHANNELS-1:0] cleanup_below;
+
+  always_comb begin
+    cleanup_below = cleanup_candidate;
+    for (int shift = 1; shift < CHANNELS; shift = shift * 2)
+      cleanup_below = cleanup_below | (cleanup_below << shift);
+    cleanup_onehot = cleanup_candidate & ~(cleanup_below << 1);
+  end
+
   assign cleanup_claim = core_ready && cleanup_state == CLEANUP_IDLE && cleanup_found && !result_grant;
+  assign cleanup_offer = (core_ready && cleanup_state == CLEANUP_IDLE) ? cleanup_onehot : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -448,5 +449,9 @@ module cwa_dispatch
   assign count_codeword = {count_high[0], count_low[0]};
   assign count_park     = {count_high[1], count_low[1]};
   assign count_migrate  = {count_high[2], count_low[2]};
+
+  // CHECKS
+  cleanup_onehot_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    cleanup_onehot == (cleanup_found ? CHANNELS'(1) << cleanup_first : CHANNELS'(0)));
 
 endmodule
