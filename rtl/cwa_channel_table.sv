@@ -86,37 +86,69 @@ module cwa_channel_table
   end
 
   // REQUEST ARBITRATION, round robin
+  // The requests come late, so they go through one-hot picks and AND-OR
+  // selects rather than a rotated priority chain and a binary index. The
+  // lowest request at or after the pointer wins, else the lowest of all.
   logic [PORT_BITS-1:0] pointer;
+  logic [PORTS-1:0]     pointer_mask;       // ports at or after the pointer
+  logic [PORTS-1:0]     request_after;
+  logic [PORTS-1:0]     below_after;
+  logic [PORTS-1:0]     below_all;
+  logic [PORTS-1:0]     accept_onehot;
   logic                 accept_valid;
   logic [PORT_BITS-1:0] accept_port;
 
   always_comb begin
-    accept_valid = 1'b0;
-    accept_port  = '0;
-    for (int k = PORTS - 1; k >= 0; k--) begin
-      logic [PORT_BITS:0] index;
-      index = {1'b0, pointer} + (PORT_BITS + 1)'(k);
-      if (index >= (PORT_BITS + 1)'(PORTS))
-        index = index - (PORT_BITS + 1)'(PORTS);
-      if (request_valid[index[PORT_BITS-1:0]]) begin
-        accept_valid = 1'b1;
-        accept_port  = index[PORT_BITS-1:0];
-      end
+    for (int p = 0; p < PORTS; p++)
+      pointer_mask[p] = PORT_BITS'(p) >= pointer;
+    request_after = request_valid & pointer_mask;
+
+    below_after = request_after;
+    below_all   = request_valid;
+    for (int shift = 1; shift < PORTS; shift = shift * 2) begin
+      below_after = below_after | (below_after << shift);
+      below_all   = below_all | (below_all << shift);
     end
-    accept_valid = accept_valid && !init_active;
+
+    if (request_after != '0)
+      accept_onehot = request_after & ~(below_after << 1);
+    else
+      accept_onehot = request_valid & ~(below_all << 1);
+
+    accept_port = '0;
+    for (int p = 0; p < PORTS; p++)
+      accept_port = accept_port | (PORT_BITS'(p) & {PORT_BITS{accept_onehot[p]}});
+
+    accept_valid = request_valid != '0 && !init_active;
   end
 
-  always_comb begin
-    request_ready = '0;
-    if (accept_valid)
-      request_ready[accept_port] = 1'b1;
-  end
+  assign request_ready = init_active ? '0 : accept_onehot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       pointer <= '0;
     else if (accept_valid)
       pointer <= (accept_port == PORT_BITS'(PORTS - 1)) ? '0 : accept_port + 1'b1;
+  end
+
+  // ACCEPTED FIELDS
+  logic [1:0] accept_kind;
+  logic [5:0] accept_channel;
+  entry_t     accept_fields;
+
+  always_comb begin
+    accept_kind    = '0;
+    accept_channel = '0;
+    accept_fields  = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      accept_kind          = accept_kind | (request_kind[p*2 +: 2] & {2{accept_onehot[p]}});
+      accept_channel       = accept_channel | (request_channel[p*6 +: 6] & {6{accept_onehot[p]}});
+      accept_fields.words  = accept_fields.words | (request_words[p*7 +: 7] & {7{accept_onehot[p]}});
+      accept_fields.offset = accept_fields.offset | (request_offset[p*4 +: 4] & {4{accept_onehot[p]}});
+      accept_fields.parked = accept_fields.parked | (request_parked[p] & accept_onehot[p]);
+      accept_fields.slice  = accept_fields.slice | (request_slice[p*3 +: 3] & {3{accept_onehot[p]}});
+      accept_fields.slot   = accept_fields.slot | (request_slot[p*4 +: 4] & {4{accept_onehot[p]}});
+    end
   end
 
   // S0: ACCEPTED OPERATION, READ ADDRESS PRESENTED
@@ -144,14 +176,10 @@ module cwa_channel_table
       s0_channel <= init_channel;
       s0_fields  <= '0;
     end else if (accept_valid) begin
-      s0_kind          <= request_kind[accept_port*2 +: 2];
-      s0_port          <= accept_port;
-      s0_channel       <= request_channel[accept_port*6 +: 6];
-      s0_fields.words  <= request_words[accept_port*7 +: 7];
-      s0_fields.offset <= request_offset[accept_port*4 +: 4];
-      s0_fields.parked <= request_parked[accept_port];
-      s0_fields.slice  <= request_slice[accept_port*3 +: 3];
-      s0_fields.slot   <= request_slot[accept_port*4 +: 4];
+      s0_kind    <= accept_kind;
+      s0_port    <= accept_port;
+      s0_channel <= accept_channel;
+      s0_fields  <= accept_fields;
     end
   end
 
