@@ -1239,6 +1239,21 @@ RTL changes after the freeze
   ``ready_q``, and a second class, -160 ps, from ``in_valid`` into the
   enable of the clock gate of the entry registers). The pool bench passes
   and prints the same figures as before the change (122.24 bits a cycle).
+- The channel table registers the update that it hands to the channel flags
+  (its valid and the modified entry, beside ``s2_new``), and the flags decode
+  it once for all channels. A claim reaches the flags as two one-hot vectors,
+  the granted channel and the lowest discard candidate, so the late grant
+  only selects between them, and each drain count picks among counts
+  prepared from its flops. The table's request arbiter picks its port as a
+  one-hot vector and selects the request's fields by AND-OR. The reason is
+  the pool's eighth run, after its clock tree and setup repair, whose worst
+  setup paths ran from the table's update kind through the update decode into
+  every channel's ``remaining`` register (-58 ps at SS) and from the AXI
+  registers through the grant into the drain counts and the table's S0
+  registers (-38 to -15 ps). The registered update adds 16 flops. Assertions
+  hold it and the one-hot candidate equal to what they stand for. Every port
+  behaves as before in every cycle, and the pool bench prints the same
+  figures (122.24 bits a cycle).
 
 Verification
 ------------

@@ -99,7 +99,6 @@ module cwa_channel_flags
     assign update_hit      = update_onehot[c];
     assign count           = drain_count[c*2 +: 2];
 
-    // Drain count
     // The claim and the drain pulse come late, so they pick among counts
     // prepared from the flops.
     assign count_held = count - 2'(update_hit && update_release);
