@@ -86,37 +86,69 @@ module cwa_channel_table
   end
 
   // REQUEST ARBITRATION, round robin
+  // The requests come late, so they go through one-hot picks and AND-OR
+  // selects rather than a rotated priority chain and a binary index. The
+  // lowest request at or after the pointer wins, else the lowest of all.
   logic [PORT_BITS-1:0] pointer;
+  logic [PORTS-1:0]     pointer_mask;       // ports at or after the pointer
+  logic [PORTS-1:0]     request_after;
+  logic [PORTS-1:0]     below_after;
+  logic [PORTS-1:0]     below_all;
+  logic [PORTS-1:0]     accept_onehot;
   logic                 accept_valid;
   logic [PORT_BITS-1:0] accept_port;
 
   always_comb begin
-    accept_valid = 1'b0;
-    accept_port  = '0;
-    for (int k = PORTS - 1; k >= 0; k--) begin
-      logic [PORT_BITS:0] index;
-      index = {1'b0, pointer} + (PORT_BITS + 1)'(k);
-      if (index >= (PORT_BITS + 1)'(PORTS))
-        index = index - (PORT_BITS + 1)'(PORTS);
-      if (request_valid[index[PORT_BITS-1:0]]) begin
-        accept_valid = 1'b1;
-        accept_port  = index[PORT_BITS-1:0];
-      end
+    for (int p = 0; p < PORTS; p++)
+      pointer_mask[p] = PORT_BITS'(p) >= pointer;
+    request_after = request_valid & pointer_mask;
+
+    below_after = request_after;
+    below_all   = request_valid;
+    for (int shift = 1; shift < PORTS; shift = shift * 2) begin
+      below_after = below_after | (below_after << shift);
+      below_all   = below_all | (below_all << shift);
     end
-    accept_valid = accept_valid && !init_active;
+
+    if (request_after != '0)
+      accept_onehot = request_after & ~(below_after << 1);
+    else
+      accept_onehot = request_valid & ~(below_all << 1);
+
+    accept_port = '0;
+    for (int p = 0; p < PORTS; p++)
+      accept_port = accept_port | (PORT_BITS'(p) & {PORT_BITS{accept_onehot[p]}});
+
+    accept_valid = request_valid != '0 && !init_active;
   end
 
-  always_comb begin
-    request_ready = '0;
-    if (accept_valid)
-      request_ready[accept_port] = 1'b1;
-  end
+  assign request_ready = init_active ? '0 : accept_onehot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       pointer <= '0;
     else if (accept_valid)
       pointer <= (accept_port == PORT_BITS'(PORTS - 1)) ? '0 : accept_port + 1'b1;
+  end
+
+  // ACCEPTED FIELDS
+  logic [1:0] accept_kind;
+  logic [5:0] accept_channel;
+  entry_t     accept_fields;
+
+  always_comb begin
+    accept_kind    = '0;
+    accept_channel = '0;
+    accept_fields  = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      accept_kind          = accept_kind | (request_kind[p*2 +: 2] & {2{accept_onehot[p]}});
+      accept_channel       = accept_channel | (request_channel[p*6 +: 6] & {6{accept_onehot[p]}});
+      accept_fields.words  = accept_fields.words | (request_words[p*7 +: 7] & {7{accept_onehot[p]}});
+      accept_fields.offset = accept_fields.offset | (request_offset[p*4 +: 4] & {4{accept_onehot[p]}});
+      accept_fields.parked = accept_fields.parked | (request_parked[p] & accept_onehot[p]);
+      accept_fields.slice  = accept_fields.slice | (request_slice[p*3 +: 3] & {3{accept_onehot[p]}});
+      accept_fields.slot   = accept_fields.slot | (request_slot[p*4 +: 4] & {4{accept_onehot[p]}});
+    end
   end
 
   // S0: ACCEPTED OPERATION, READ ADDRESS PRESENTED
@@ -144,14 +176,10 @@ module cwa_channel_table
       s0_channel <= init_channel;
       s0_fields  <= '0;
     end else if (accept_valid) begin
-      s0_kind          <= request_kind[accept_port*2 +: 2];
-      s0_port          <= accept_port;
-      s0_channel       <= request_channel[accept_port*6 +: 6];
-      s0_fields.words  <= request_words[accept_port*7 +: 7];
-      s0_fields.offset <= request_offset[accept_port*4 +: 4];
-      s0_fields.parked <= request_parked[accept_port];
-      s0_fields.slice  <= request_slice[accept_port*3 +: 3];
-      s0_fields.slot   <= request_slot[accept_port*4 +: 4];
+      s0_kind    <= accept_kind;
+      s0_port    <= accept_port;
+      s0_channel <= accept_channel;
+      s0_fields  <= accept_fields;
     end
   end
 
@@ -190,6 +218,9 @@ module cwa_channel_table
   entry_t               s2_old;
   entry_t               s2_new;
   logic                 s2_writes;
+
+  logic                 s2_update;
+  entry_t               s2_applied;       // copy of s2_new
 
   logic                 s3_valid;
   logic [5:0]           s3_channel;
@@ -247,6 +278,31 @@ module cwa_channel_table
       s2_old <= s1_entry;
   end
 
+  // UPDATE FOR THE FLAGS, FROM FLOPS
+  // The flags decode the update into all 64 channels, so its valid and its new
+  // entry are computed from the S1 values and registered beside s2_new.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s2_update <= 1'b0;
+    else
+      s2_update <= s1_valid && !s1_init && s1_kind != TABLE_READ;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_applied <= s1_entry;
+      if (s1_init) begin
+        s2_applied <= '0;
+      end else if (s1_kind == TABLE_WRITE) begin
+        s2_applied <= s1_fields;
+      end else if (s1_kind == TABLE_MOVE) begin
+        s2_applied.parked <= 1'b1;
+        s2_applied.slice  <= s1_fields.slice;
+        s2_applied.slot   <= s1_fields.slot;
+      end
+    end
+  end
+
   always_comb begin
     s2_new    = s2_old;
     s2_writes = 1'b0;
@@ -295,13 +351,13 @@ module cwa_channel_table
   assign return_slice  = s2_old.slice;
   assign return_slot   = s2_old.slot;
 
-  assign update_valid   = s2_valid && !s2_init && s2_kind != TABLE_READ;
+  assign update_valid   = s2_update;
   assign update_kind    = s2_kind;
   assign update_channel = s2_channel;
-  assign update_words   = s2_new.words;
-  assign update_offset  = s2_new.offset;
-  assign update_parked  = s2_new.parked;
-  assign update_slice   = s2_new.slice;
+  assign update_words   = s2_applied.words;
+  assign update_offset  = s2_applied.offset;
+  assign update_parked  = s2_applied.parked;
+  assign update_slice   = s2_applied.slice;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -309,5 +365,11 @@ module cwa_channel_table
     else if (!init_active && !s0_valid && !s1_valid && !s2_valid)
       ready <= 1'b1;
   end
+
+  // CHECKS
+  update_valid_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    s2_update == (s2_valid && !s2_init && s2_kind != TABLE_READ));
+  update_entry_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    !(s2_valid && s2_applied != s2_new));
 
 endmodule
