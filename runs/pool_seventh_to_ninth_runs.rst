@@ -1,0 +1,114 @@
+Pool, seventh to ninth runs
+===========================
+
+The build folder was lost with its machine, so the pool was built again
+from synthesis in each run. Every run placed the abstract of the eighth
+slice run (the LEF written from the routed slice equals the one written
+from its final database), and every timing figure below is the flow's own,
+at SS for setup and at FF for hold, with placement or global-route
+parasitics; they are estimates. The repairs now load one corner a session
+(``flow/scripts/repair_corner.tcl``): the tree and its setup repair at SS,
+then hold at FF, then setup at SS again.
+
+Seventh run: false hold at the slices, late clock-gate enables
+-------------------------------------------------------------
+
+The first views came from the slice's routed database before its ECO, with
+an ideal clock: the abstract script propagated the tree only for a final
+database. A routed slice's clock pin carries only its tree's root, so the
+pool's view-shifting for placed views did not apply either, and every arc
+lacked the slice's internal latency. Hold at FF read -141.8 ps before
+repair (TNS -187 ns), at the slice outputs, for example::
+
+    u_slice6/clk                 157.2
+    u_slice6/mig_data[125]  57.4  214.6 v
+    g_slice[6].u_port.mig_data_q[125] hold   363.0  slack -148.1
+
+A routed database other than final now gets the tree and an extraction too
+(``flow/scripts/abstract.tcl``); the same arc then reads 160 ps at FF.
+
+Setup after the tree's repair was -161.6 ps (TNS -59.6 ns). Of the worst
+endpoints, 41 clock gates' enables failed, the worst -155.4 ps: the gate is
+clocked at 343.7 ps and its flops about 150 ps later, while the enable, the
+dispatch engines' decision (``staged_words`` through 17 cells), arrives
+with the late spine flops. Synthesis now leaves the engines' visit, next
+and park registers, the slice ports' command registers and the arbiter's
+held pick with their enables as multiplexers (``CLOCK_GATE_EXCLUDE`` in
+``flow/cwa_pool.mk``; 281 gates instead of 338). The scan input's
+functional setup (-74 ps at placement) was taken out with a written reason
+(``flow/sdc/cwa_pool_func.sdc``). The run was stopped after the hold
+session.
+
+Eighth run: the tree and the global route
+-----------------------------------------
+
+RTL as at the seventh run (the ingress and engine lookups of the RTL
+changes after the freeze), views from the final slice from the hold
+session on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - stage
+     - setup WNS at SS
+     - hold WNS at FF
+     - note
+   * - placement repair (ideal clock)
+     - +0.3 ps
+     -
+     - die 542.322 x 279.72 um
+   * - tree, after setup repair
+     - -77.3 ps (TNS -28.2 ns)
+     - -79.5 ps before repair
+     - spine flops 470.7 mean, 537.6 max, 95.2 ps without the earliest
+   * - after hold repair
+     - -185.5 ps
+     - +5.7 ps
+     - 2,806 hold buffers (286 um2)
+   * - after the second setup repair
+     - -62.1 ps (TNS -19.9 ns)
+     -
+     -
+   * - global route, before repair
+     - -797.2 ps
+     -
+     - 176 overflow edges, 129 of them on M6
+   * - global route, after repair and routing again
+     - -424.9 ps (TNS -39.3 ns)
+     - -158.1 ps
+     - 82,000 nets
+
+The overflow lies over the north of the spine (x 240 to 300 um, y 180 to
+280 um), where the payload store, its four SRAM banks and the ingress stand
+and the 128-bit payload buses leave for all eight slices; over the slices
+only M6 and M7 are free. The repair at global route reached -61.8 ps in its
+own session, but the route that follows it detours nets around the hot
+spot, and the worst path then ran from ``u_ingress.read_slot`` into the
+payload store's incoming word through an AND2 driving 41.5 fF (671 ps).
+The routing after the hold repair moved the tree's late leaves too: the
+spine's spread without the earliest flop was 198.7 ps at FF. This run was
+routed as the fallback.
+
+Ninth run: the shorter decision paths
+-------------------------------------
+
+Two more RTL changes after the freeze, both cycle-exact (the pool bench's
+logs and figures identical): the channel table's update leaves from flops
+and the channel flags decode it once, with one-hot claims; and the
+engines' command choice and read requests are computed for each value of
+their late terms and selected at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - stage
+     - setup WNS at SS
+     - hold WNS at FF
+     - note
+   * - tree, after setup repair
+     - -25.7 ps (TNS -0.6 ns)
+     - -70.8 ps before repair
+     - spine flops 523.8 mean, 567.2 max, 73.1 ps without the earliest;
+       AXI flops 31.1 ps
