@@ -19,7 +19,12 @@ drives three kinds of branch:
   flops (Budget). The tree builder makes the tree below. The fine-grained
   gates that synthesis adds are cloned by position until each drives at
   most 32 flops within 20 um (half perimeter), and each clone stands amid
-  its flops at the bottom of the tree.
+  its flops at the bottom of the tree. A gate still stands about 150 ps
+  before its flops, and an enable must arrive by then. Synthesis therefore
+  leaves the registers that a late decision loads (the dispatch engines'
+  visit, next and park registers, the slice ports' command registers and
+  the arbiter's held pick) without gates, their enables as multiplexers
+  (``CLOCK_GATE_EXCLUDE``; 281 gates instead of 338, seventh pool run).
 - The divider in ``cwa_clock_root``, which starts the ``axi_clk`` tree. Its
   flop hangs on the tap of the spine's root line that brings the AXI
   registers to the spine's mean, so that the 1,450 register bits that cross
