@@ -112,3 +112,53 @@ their late terms and selected at the end.
      - -70.8 ps before repair
      - spine flops 523.8 mean, 567.2 max, 73.1 ps without the earliest;
        AXI flops 31.1 ps
+   * - after hold repair
+     - -137.6 ps
+     - -0.9 ps
+     -
+   * - after the second setup repair
+     - +0.1 ps (TNS 0)
+     -
+     -
+   * - global route, before repair
+     - -197.1 ps (TNS -44.1 ns)
+     -
+     - 173 overflow edges, over the same spot
+   * - global route, after repair and routing again
+     - -946.8 ps (TNS -48.5 ns)
+     - -138.4 ps before the hold repair
+     - the hold session was stopped
+
+The tree stage now closes setup at SS in the flow's estimate, and the
+spine's spread (73.1 ps without the earliest flop) and the AXI tree's
+(31.1 ps) meet the 80 ps target there. The global route undoes it. The
+worst classes after it all carry the 128-bit payload words::
+
+    -946.8   11  migrator_table_slice[*]  -> g_slice[*].u_port.pl_data[*]
+    -486.7  106  u_ingress.read_slot      -> u_payload_store.incoming_data[*]
+    -250.6   11  in_data[*]               -> u_ingress.entry_data[*]
+    -241.6   11  AXI registers            -> payload banks' wd_in[*]
+    -229.3   15  u_migrator.state[*]      -> g_slice[*].u_port.pl_data[*]
+     -83.1    6  AXI registers            -> g_slice[*].u_port.cmd_channel[*]
+
+A select fans out to 128 multiplexers, whose outputs then cross the
+congested north of the spine to registers beside the slices or the banks.
+The repair sizes and buffers against the estimate before the route, and the
+route that follows detours the same nets around the hot spot, so each
+repair at global route moves the worst slack by hundreds of picoseconds
+either way. The cause is the floorplan and the payload paths, not the
+repair: the payload store and the ingress share the north of the spine with
+every 128-bit bus to eight slices, and over the slices only M6 and M7 are
+free. What the next build needs:
+
+- the payload banks and the slice ports' payload registers placed so that
+  each bus crosses the spine once (banks toward the middle of the spine,
+  the ports' payload registers on the spine's edge beside their slice), or
+  a register stage on the payload path, which the visit budget would have
+  to absorb (Visit handover);
+- the selects (``read_slot``, ``migrator_table_slice``, the migrator's
+  state) registered as one-hot copies near the multiplexers they drive;
+- a cell density limit in the north of the spine, judged on the
+  congestion map at placement.
+
+The ninth run was not routed. The eighth run was routed as it stood (below).
