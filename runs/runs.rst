@@ -213,7 +213,44 @@ Runs
      - not run
      - spine 99.954 um wide
 
+   * - slice, eighth run (make only)
+     - slice
+     - sign-off
+     - +19.4 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 4,844.9 cells + 3,112 SRAMs
+   * - pool, seventh run (views without the slice tree)
+     - pool
+     - clock tree
+     - -161.6 after the tree
+     - -59,631
+     - -141.8 (false, at the slice outputs)
+     - not run
+     - not run
+     - die 542.3 x 279.7 um
+   * - pool, eighth run (ungated late registers)
+     - pool
+     - detailed route
+     - -62.1 after the tree, -424.9 at global route
+     - -39,264
+     - -158.1
+     - 176
+     - see record
+     - die 542.322 x 279.72 um
+   * - pool, ninth run (shorter decision paths)
+     - pool
+     - global route
+     - +0.1 after the tree, -946.8 at global route
+     - -48,465
+     - -0.9 after the tree, -138.4 at global route
+     - 173
+     - not run
+     - die 544.212 x 279.72 um
+
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.

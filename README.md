@@ -14,7 +14,7 @@ the eight slices).
 
 ![routed slice](runs/slice_routed.png)
 
-The routed slice (seventh run, 216.2 x 64.8 um): SRAM 0 stands
+The routed slice (eighth run, 216.1 x 64.8 um): SRAM 0 stands
 against the inner edge with the spine-side pins in the strip above it, and
 SRAM 1 near the outer edge, both with their pins toward the parity logic
 between them.
@@ -26,25 +26,26 @@ the west ones mirrored, around the 96.2 um spine with its payload banks and
 channel table.
 
 **Neither level is signed off at the commit of these figures.** The slice
-passes every sign-off check on the changed RTL (seventh run after its sixth
-ECO round, runs/slice_seventh_run.rst), but its verdict is SIGNOFF OPEN,
-since its die is 6 um2 over the outline goal after the RTL grew, which stays
-pending until the goal follows. The pool's last
-sign-off run is the third build's (runs/pool_third_build.rst); its fourth
-build reached global route, and was built again to global route with its
-corner fixed (runs/pool_fourth_build.rst), where setup misses by about
-200 to 400 ps. Every miss stands in signoff/pending with its figure. The
-table gives what has been measured and where.
+passes every sign-off check (eighth run, built by the make rules alone:
+setup +19.4 ps, hold +7.2 ps, runs/slice_eighth_run.rst), but its verdict
+is SIGNOFF OPEN, since its die is 2.8 um2 over the outline goal after the
+RTL grew, which stays pending until the goal follows. The pool's last
+sign-off run is the third build's (runs/pool_third_build.rst). Its ninth
+run closes setup and hold after the clock tree in the flow's estimate, and
+loses setup at global route, where the 128-bit payload paths cross a
+congested part of the spine (runs/pool_seventh_to_ninth_runs.rst). Every
+miss stands in signoff/pending with its figure. The table gives what has
+been measured and where.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +2.6 ps (seventh run after its sixth ECO round, changed RTL); pool -191.6 ps after the tree's repair and -413.7 ps at global route before repair (fifth run, flow's estimate); pool sign-off, third build: -338.4 ps in mode func, 1,770 of 24,792 endpoints (third build, `u_ingress.read_slot` into a clock gate's enable); flat across both levels -338.4 ps func, -495.1 ps shift (`rst_n` to `in_ready`), 12 of 16 block sides below zero in func | signoff runs of both levels, make checks-flat-timing |
-| hold at FF with OCV | slack >= 0 | slice +0.03 ps (seventh run after its sixth ECO round; 20 endpoints under 1 ps); pool, third build: -15.6 ps at FF (`eg4_credit` into slice 4, 31 endpoints) and -97.4 ps at SS (`scan_in[8]` into the first AXI flop of its chain); flat -8.5 ps func (11 endpoints), -63.7 ps shift (75), -5.2 and -8.1 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
-| insertion delay | 595 ps (clk), 714 ps (axi_clk) | slice flops 275.9 to 338.6 ps from the slice's clock port (SRAMs 233.0 and 238.9 ps; seventh run, flow's final report); pool fifth run at the tree stage: spine flops up to 570.4 ps, slice flops about 566 ps; third build: flat across both levels: clk up to 677.2 ps at a slice 4 flop, over the limit; axi_clk up to 653.0 ps | make checks-clock (slice final netlist and SPEF), make checks-flat-clock |
-| skew | 80 ps in a level, 100 ps across | slice 62.6 ps (seventh run; 58.5 ps in the sixth, alone and in each slice of the pool); spine 114.3 ps at the pool's fifth tree stage without the divider flop; third build: spine 465.9 ps, of which the eight slice gate enable flops at the root (209.6 ps) make most: the other spine flops spread about 100 ps after the tree; across levels 467.6 ps; axi_clk 36.6 ps | make checks-clock, make checks-flat-clock, runs/pool_third_build.rst |
-| hold buffers | under 10% of cell area | slice 2.5% (1,215 cells, 123.9 um2; seventh run, flow's final report), 2.34% in the sixth run (make checks-hold); pool spine 2.57% (2,624 cells, 266.9 um2 of 10,374.5 um2) | make checks-hold on each level's final.odb |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +19.4 ps (eighth run, sign-off); pool +0.1 ps after the tree's repairs and -946.8 ps at global route after repair (ninth run, flow's estimate); pool sign-off, third build: -338.4 ps in mode func, 1,770 of 24,792 endpoints (third build, `u_ingress.read_slot` into a clock gate's enable); flat across both levels -338.4 ps func, -495.1 ps shift (`rst_n` to `in_ready`), 12 of 16 block sides below zero in func | signoff runs of both levels, make checks-flat-timing |
+| hold at FF with OCV | slack >= 0 | slice +7.2 ps (eighth run, sign-off); pool -0.9 ps after the tree's hold repair (ninth run, flow's estimate); pool, third build: -15.6 ps at FF (`eg4_credit` into slice 4, 31 endpoints) and -97.4 ps at SS (`scan_in[8]` into the first AXI flop of its chain); flat -8.5 ps func (11 endpoints), -63.7 ps shift (75), -5.2 and -8.1 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
+| insertion delay | 595 ps (clk), 714 ps (axi_clk) | slice flops 263.1 to 318.6 ps from the slice's clock port (SRAMs 233.0 and 220.0 ps; eighth run, flow's final report); pool ninth run at the tree stage: spine flops up to 567.2 ps (mean 523.8), AXI flops up to 540.2 ps; third build: flat across both levels: clk up to 677.2 ps at a slice 4 flop, over the limit; axi_clk up to 653.0 ps | make checks-clock (slice final netlist and SPEF), make checks-flat-clock |
+| skew | 80 ps in a level, 100 ps across | slice 55.5 ps (eighth run); spine 73.1 ps and AXI 31.1 ps at the pool's ninth tree stage without the divider flop; third build: spine 465.9 ps, of which the eight slice gate enable flops at the root (209.6 ps) make most: the other spine flops spread about 100 ps after the tree; across levels 467.6 ps; axi_clk 36.6 ps | make checks-clock, make checks-flat-clock, runs/pool_third_build.rst |
+| hold buffers | under 10% of cell area | slice 1.8% (843 cells, 86.0 um2; eighth run, flow's final report), 2.34% in the sixth run (make checks-hold); pool spine 2.57% (2,624 cells, 266.9 um2 of 10,374.5 um2) | make checks-hold on each level's final.odb |
 | idle power | at most 15% of the sustained run's | 7.41% over the spine and all eight slices (13.07 mW against 176.34 mW; spine 51.88%, each slice 0.8%), on the third pool build and the sixth slice run | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
 | SLVT share | at most 25% of cells | slice 17.51%, pool spine 12.08% | make checks-slvt on each level's final.odb |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.35% (2.43 mV); pool VDD 5.55% (38.9 mV at the channel table's register file), VSS 2.14% | signoff runs of both levels |
@@ -54,27 +55,28 @@ table gives what has been measured and where.
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
 | coverage | 90% of lines and branches | slice 99.7% lines, 99.4% branches; pool 98.8% lines, 98.0% branches; both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
 | mutants | 26 of 30, 14 of 20 in control | slice passes; pool 26 of 30 and 17 of 20 in control, with the gated-clock and scan-shift checks of the pool bench (4 survivors listed in the bench record) | signoff mutant check of both levels |
-| slice size | about 23,000 cells | 27,984 cells after synthesis (27,859 before the visit handover), 4,928.6 um2 of cells routed | make slice-synth, signoff run of the slice |
-| spine size | about 60,000 cells (planned), 120,000 at most | 70,365 synthesized cells on the RTL with the visit handover (64,234 before); the pool comes to about 290,000 placed cells | make pool-synth |
-| slice utilization | 54% at floorplan | 53.82% of the scan netlist on the 214.0 x 63.7 um core (die 216.162 x 64.8 um, 14,007.3 um2 against the die-area goal of 14,001), seventh run | make checks-utilization |
-| spine utilization | 56% at floorplan | the spine set to 99.954 um at 56% of its scan netlist (die 538.812 x 279.72 um, 150,716.5 um2 against the goal of 149,615), fifth pool run; 56.17% on 96.2 um in the third build | make pool-place |
+| slice size | about 23,000 cells | 28,009 cells after synthesis (27,859 before the visit handover), 4,844.9 um2 of cells routed (eighth run) | make slice-synth, signoff run of the slice |
+| spine size | about 60,000 cells (planned), 120,000 at most | 74,954 synthesized cells on the RTL after the path changes (ninth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
+| slice utilization | 54% at floorplan | 54% of the scan netlist on the 213.9 x 63.7 um core (die 216.108 x 64.8 um, 14,003.8 um2 against the die-area goal of 14,001), eighth run | make checks-utilization |
+| spine utilization | 56% at floorplan | the spine set to 105.462 um at 56% of its scan netlist (die 544.212 x 279.72 um, 152,227.0 um2 against the goal of 149,615), ninth pool run; 56.17% on 96.2 um in the third build | make pool-place |
 
 The SRAM views are typical-only abstracts, so every timing and power figure
 that involves an SRAM is an estimate.
 
 ### Slice sign-off
 
-`signoff run signoff/cwa_slice.toml -j 8 --record` on the seventh run, after
-its sixth ECO round (runs/slice_seventh_run.rst, figures in runs/signoff.csv):
+`signoff run signoff/cwa_slice.toml -j 6 --record` on the eighth run, built
+from the committed files by `make slice-route` and `make slice-eco-signoff`
+(runs/slice_eighth_run.rst, figures in runs/signoff.csv):
 
     SIGNOFF OPEN cwa_slice (not signed off): 27 passed; open: goals
-    OPEN  goals        die_area_um2: 14007 (at most 14001)
-    figures: setup_slack_ns=0.002573 hold_slack_ns=2.9e-05 cell_area_um2=4928.6 power_mw=30.302
+    OPEN  goals        die_area_um2: 14004 (at most 14001)
+    figures: setup_slack_ns=0.019439 hold_slack_ns=0.007193 cell_area_um2=4844.9 power_mw=30.041
 
 Every check passes, bench, equiv, gatesim, lvs, drc, ir, slack, electrical
 and clocks among them. The sixth routed run, on the RTL before the visit
 handover, was signed off (SIGNOFF PASS, setup +14.5 ps, hold +11.3 ps,
-runs/slice_sixth_run.rst); its database was replaced by the seventh run.
+runs/slice_sixth_run.rst).
 
 ### Pool sign-off
 
@@ -118,15 +120,27 @@ checks-idle-power TARGET_LEVEL=cwa_pool`, idle run 11.84 mW against
 
 RTL freeze is declared (doc/specification.rst, RTL freeze): later RTL
 changes need a reason from a report, a review finding or a failing test.
-Six changes have been made since, each with its reason in the
-specification, among them the visit handover for the ingress goal (122.24
-against 128 bits a cycle after three attempts) and, from the pool's third
-sign-off run, the registered `axi_clk_sync` and the payload store's
-incoming word. The next slice run should close hold and slew with margin
-before detailed routing, so that its ECO needs swaps only. The pool's next
-build needs the long paths into the AXI read data and the NOW counter
-shortened, the spine's spread brought under 80 ps, the grid fed at the bump
-points in the sign-off configuration, and then its route and ECO.
+Ten changes have been made since, each with its reason in the
+specification. The last four shorten the spine's decision paths with
+one-hot copies and late selects and keep every port's behaviour in every
+cycle (the pool bench's logs and figures are identical); the pool's
+synthesis also leaves the registers that a late decision loads without
+clock gates (doc/clock_plan.rst). The function-mode SDC of the pool holds
+no setup check on `scan_in`, with its reason.
+
+The pool's next build needs its 128-bit payload paths rearranged, since
+they cross the congested north of the spine to every slice and global
+route then undoes the tree stage's closure (runs/pool_seventh_to_ninth_runs.rst):
+banks and payload registers placed so that each bus crosses the spine once,
+the selects registered as one-hot copies beside their multiplexers, and a
+density limit in the north of the spine. The ECO on the routed pool is not
+run: the ECO times both corners in one session, which mixes the AXI clock's
+latency, so the pool's final stage reads its routed database.
+
+Not run in this state: the pool's sign-off, flat timing and the flat clock
+checks on a new routed pool, idle power over the spine and the slices, the
+pool's mutants, a `make signoff` from a clean checkout, `make handoff` and
+`signoff run --release`.
 
 Known weaknesses of the benches: the pool bench judges the visit handover
 at the pool's ports alone, so it places the pick window from the egress of an
