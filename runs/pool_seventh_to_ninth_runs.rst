@@ -161,4 +161,31 @@ free. What the next build needs:
 - a cell density limit in the north of the spine, judged on the
   congestion map at placement.
 
-The ninth run was not routed. The eighth run was routed as it stood (below).
+The ninth run was not routed. The eighth run was routed as it stood, on
+6 threads: the detailed router's passes left 56,203 violations after the
+first, then 68,521, 29,810, 29,539 and 16,038 after the fourth
+optimization pass (about 15 minutes a pass), so it converges slowly on the
+congested spot, and no final database or sign-off run of the pool came from
+this state.
+
+Bank orientation, judged at placement
+-------------------------------------
+
+To test the first item, the ninth run's placement was repeated with the
+payload banks turned so that their pin edges face the strips beside the
+slices instead of the channel between the bank columns, and with the strips
+at 60% density instead of 30% (the pins' logic then stands there). Both
+placements were routed globally from ``detail.odb`` with the flow's layer
+adjustments and 20 congestion iterations (clock and scan nets still
+unbuffered there, the same in both):
+
+- present floorplan (banks' pins toward the channel): 1,162 congested
+  edges, nearly all in the east half of the spine's north (x 280 to
+  300 um, y 160 to 280 um); the global route took about 30 minutes;
+- banks turned, strips at 60%: the global route had not finished after
+  56 minutes, when the session's time for it ran out, so no figure was
+  read. The longer run suggests more overflow iterations, not fewer; the
+  change was not adopted, and the files of the flow are unchanged.
+
+Not run: the pool's final stage, its sign-off, flat timing and the flat
+clock checks, idle power, the pool's mutants and the ECO on the routed pool.
