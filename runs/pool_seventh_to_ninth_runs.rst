@@ -183,7 +183,7 @@ unbuffered there, the same in both):
   edges, nearly all in the east half of the spine's north (x 280 to
   300 um, y 160 to 280 um); the global route took about 30 minutes;
 - banks turned, strips at 60%: the global route had not finished after
-  56 minutes, when the session's time for it ran out, so no figure was
+  56 minutes, when it was stopped, so no figure was
   read. The longer run suggests more overflow iterations, not fewer; the
   change was not adopted, and the files of the flow are unchanged.
 
