@@ -118,9 +118,14 @@ set bank_channel 20.0
 set bank_gap_y 20.0                 ;# between the two banks of a column
 # Over a bank only M6 runs east-west, so every net between the strip beside a
 # bank column and the rest of the spine crosses on M6. The strips keep room
-# for the slices' pin escape and their port logic, and general logic is held
-# to this density there.
-set strip_density 30                ;# percent
+# for the slices' pin escape and their port registers, and general logic is
+# held to this density there. At 30% the placer packed the channel between
+# the bank columns to 60 to 86% of its area and left the strips at 20 to 30%
+# (ninth pool run), so the strips take more and the channel less.
+set strip_density 55                ;# percent
+# The channel between the bank columns carries every bank's pins: general
+# logic there is held to this density (100: no limit).
+set channel_density 45             ;# percent
 set regfile_master fakeregfile_64x64
 # The register file's 208 signal pins stand 96 nm apart on its west edge. Cells
 # are kept this far from that edge, so that the router can leave the read
@@ -133,6 +138,9 @@ set regfile_pin_room 4.32
 # edge beside their slice.
 set pin_pitch_horizontal 0.192
 set pin_pitch_vertical 0.144
+# Width over which the pins of the north and south edges spread, centred
+# on the spine, um.
+set pin_span {north 96.0 south 96.0}
 set north_pins {in_valid in_channel in_data in_ready}
 set south_pins {s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_awprot s_axi_wvalid s_axi_wready
                 s_axi_wdata s_axi_wstrb s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid
@@ -177,6 +185,12 @@ set case_inputs {test_mode scan_en}
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.70
+set place_routability 1            ;# global placement reads a congestion estimate
+# The registers of each slice's ports stand beside their slice, each near
+# its slice pin (flow/scripts/cwa_pool/port_registers.tcl).
+set port_registers 1
+set port_register_lane 1.62         ;# um between the registers and the slice's halo
+set port_register_depth 6.0         ;# um, at most, from there into the spine
 set repair_max_utilization 100  ;# the slices alone fill most of the core
 set repair_max_displacement {60 30} ;# um, legalization after repair
 

@@ -65,6 +65,7 @@ set case_inputs {test_mode}         ;# held by the flow's SDC, buffered by hand
 set min_routing_layer M2
 set max_routing_layer M5
 set place_density 0.70
+set place_routability 0
 set repair_max_utilization 75  ;# of the core, cells and macros
 
 # REPORT

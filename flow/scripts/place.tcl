@@ -15,8 +15,21 @@ foreach port $case_inputs {
   }
 }
 
+# PORT REGISTERS
+# A level may place registers by its own script before the placer runs.
+if {[info exists port_registers] && $port_registers} {
+  source $root/flow/scripts/$level/port_registers.tcl
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven {*}[expr {$place_routability ? "-routability_driven" : ""}] \
+  -density $place_density -pad_left 1 -pad_right 1
+
+if {[info exists port_registers] && $port_registers} {
+  foreach inst $port_register_insts {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # SCAN CHAINS
 source $root/flow/scripts/stitch.tcl

@@ -98,7 +98,8 @@ set index 0
 foreach chain $scan_chains {
   lassign $chain in_port out_port
   set flops [lrange $sorted [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
-  set coordinates [lmap inst $flops {lindex [centre $inst] [expr {1 - $split_index}]}]
+  # The bands divide the coordinate across them, the one the chains split.
+  set coordinates [lmap inst $flops {lindex [centre $inst] $split_index}]
   set low [tcl::mathfunc::min {*}$coordinates]
   set high [expr {[tcl::mathfunc::max {*}$coordinates] + 1}]
   set ordered [serpentine $flops $axis [dict get $scan_order bands] $low $high]

@@ -138,6 +138,17 @@ puts [format "strips beside the banks: %.2f and %.2f um wide, %.2f um tall, dens
   [microns [expr {$west_edge - round($spine_west * $dbu)}]] [microns [expr {round($spine_east * $dbu) - $east_edge}]] \
   [microns [expr {$strip_north - $strip_south}]] $strip_density]
 
+# The channel between the bank columns holds the banks' pin logic, with
+# every bank's 267 pins on its two sides: its cell density is held lower.
+if {$channel_density < 100} {
+  set channel_south [expr {[tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]]}]
+  set channel [odb::dbBlockage_create $block [expr {round(($west_x + $bank_width) * $dbu)}] $channel_south \
+    [expr {round($east_x * $dbu)}] $strip_north]
+  $channel setSoft
+  $channel setMaxDensity $channel_density
+  puts [format "channel between the banks: %.2f um wide, density %d %%" [expr {$east_x - $west_x - $bank_width}] $channel_density]
+}
+
 foreach {x0 x1} [list 0 [expr {round($x_west * $dbu)}] [expr {round(($x_east + $slice_width) * $dbu)}] [expr {round($die_width * $dbu)}]] {
   set strip [odb::dbBlockage_create $block $x0 [expr {round($margin_y * $dbu)}] $x1 $strip_north]
   $strip setSoft
@@ -210,6 +221,11 @@ foreach {edge names} [list north $north_pins south $south_pins] {
   set y [expr {$edge eq "north" ? $die_height - $pin_length / 2.0 : $pin_length / 2.0}]
   set middle [expr {round(($spine_middle - 0.012) / $track)}]
   set step [expr {round($pin_pitch_horizontal / $track)}]
+  # Pins spread over the span that their edge allows, so that a bus enters
+  # the spine over its width rather than at one spot.
+  set span [dict get $pin_span $edge]
+  set reach [expr {max($centre, [llength $pins] - 1 - $centre, 1)}]
+  set step [expr {max($step, int(floor($span / 2.0 / $reach / $track)))}]
   set index 0
   foreach pin $pins {
     set x [expr {0.012 + ($middle + ($index - $centre) * $step) * $track}]
