@@ -209,12 +209,13 @@ pool-bumps: $(FLOW_BUILD)/cwa_pool/pdn.odb
 # The pool's own clock tree and global-route scripts replace the shared ones.
 FLOW_POOL_CLOCKS := $(FLOW_ROOT)/flow/scripts/cwa_pool/clock_report.tcl $(FLOW_ROOT)/flow/scripts/cwa_pool/clone_gates.tcl
 # Each repair loads one corner (flow/scripts/repair_corner.tcl): the tree
-# and its setup repair at SS, hold at FF, setup at SS again; at global
+# at SS, its setup repair at SS, hold at FF, setup at SS again; at global
 # route, setup at SS and then hold at FF, which routes the nets again.
 FLOW_REPAIR_CORNER := $(FLOW_ROOT)/flow/scripts/repair_corner.tcl
 $(FLOW_BUILD)/cwa_pool/cts.odb: $(FLOW_BUILD)/cwa_pool/detail.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
   $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/cts.tcl $(FLOW_ROOT)/flow/scripts/restitch.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER)
 	$(call flow_openroad,cwa_pool,cts)
+	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=setup FLOW_REPAIR_FROM=cts_tree FLOW_REPAIR_TO=cts_setup,_tree_setup)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_FROM=cts_setup FLOW_REPAIR_TO=cts_hold,_hold)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=setup FLOW_REPAIR_FROM=cts_hold FLOW_REPAIR_TO=cts,_setup)
 # Its repair ran past half an hour on the first tree.

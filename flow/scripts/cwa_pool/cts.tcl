@@ -722,18 +722,7 @@ report_clock_skew -setup -scenes slow
 source $root/flow/scripts/restitch.tcl
 estimate_parasitics -placement
 
-# The clock structure is kept before repair, to look at it alone.
-write_db $build/cts_tree.odb
-
-# REPAIR
-# Setup at SS, against the tree's real latencies and the port budgets
-# measured from them. Hold follows at FF alone (repair_corner.tcl), then
-# setup once more.
-repair_electrical
-repair_timing -setup -setup_margin 0 {*}$setup_repair_options -max_utilization $repair_max_utilization
-detailed_placement -max_displacement $repair_max_displacement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-report_corner_slacks $build/reports/cts_slack_setup.txt
-save_stage cts_setup
+# The repairs run in sessions of their own (repair_corner.tcl), setup at SS
+# first. In this session, repair_design crashed on a pin of a scan buffer
+# that the restitch had removed (tenth pool run).
+save_stage cts_tree
