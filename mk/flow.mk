@@ -117,11 +117,18 @@ $(SLICE_SIGNOFF_ECO): $(FLOW_BUILD)/cwa_slice/route.odb $(FLOW_ROOT)/flow/script
 slice-eco-signoff: $(SLICE_SIGNOFF_ECO)
 	$(MAKE) slice-gds
 
+# The pool's ECO loads the slow corner alone (FLOW_ECO_CORNERS = slow): with
+# both loaded, the AXI clock's latency mixes them (corners.tcl). Its rounds
+# leave flops and hold buffers in their flavour and make no hold repair.
+$(FLOW_BUILD)/cwa_pool/eco.odb: $(FLOW_BUILD)/cwa_pool/route.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
+  $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/eco_apply.tcl
+	$(call flow_openroad,cwa_pool,eco,FLOW_ECO_CORNERS=slow)
+	$(call flow_openroad,cwa_pool,eco_apply)
+	$(call flow_openroad,cwa_pool,eco,FLOW_ECO_SOURCE=eco FLOW_ECO_CORNERS=slow,_2)
+	$(call flow_openroad,cwa_pool,eco_apply,FLOW_ECO_SOURCE=eco FLOW_ECO_LOG=eco_apply_2.log,_2)
+
 # The final stage reads the ECO's database; FLOW_FINAL_SOURCE = route skips it.
-# The pool's final reads its routed database: the ECO times both corners in
-# one session, which mixes the AXI clock's latency (corners.tcl).
 FLOW_FINAL_SOURCE ?= eco
-FLOW_FINAL_SOURCE_cwa_pool ?= route
 final_source = $(or $(FLOW_FINAL_SOURCE_$(1)),$(FLOW_FINAL_SOURCE))
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call final_source,$$*).odb $(FLOW_COMMON) $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/final.tcl
 	$(call flow_openroad,$*,final,FLOW_FINAL_SOURCE=$(call final_source,$*))

@@ -5,7 +5,13 @@ source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $root/flow/scripts/corners.tcl
 # FLOW_ECO_SOURCE = eco runs a second round on the ECO's own database.
 set eco_source [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "route"}]
-open_stage_corners $eco_source
+# FLOW_ECO_CORNERS = slow loads that corner alone, as the pool needs: with
+# both loaded, the AXI clock's latency mixes them (corners.tcl). Such a
+# round makes no change that hold would judge: hold buffers and flops keep
+# their flavour, and the hold repairs are left out.
+set eco_corners [expr {[info exists ::env(FLOW_ECO_CORNERS)] ? $::env(FLOW_ECO_CORNERS) : ""}]
+open_stage_corners $eco_source $eco_corners
+set eco_hold_view [dict exists $loaded_corners fast]
 if {$eco_source eq "route"} {
   # a routed repair of an earlier run must not speak for this one
   file delete $build/reports/eco_route_drc.rpt
@@ -26,14 +32,14 @@ write_spef $build/eco_routed.spef
 # left 13 endpoints at -1.4 ps that it never saw.
 if {[info exists ::env(FLOW_ECO_PARASITICS)]} {
   set parasitics $::env(FLOW_ECO_PARASITICS)
-  dict for {name kit_corner} $corner_names {
+  dict for {name kit_corner} $loaded_corners {
     if {![file exists $parasitics/$kit_corner.spef]} {
       error "eco: no $parasitics/$kit_corner.spef"
     }
     read_spef -corner $name $parasitics/$kit_corner.spef
   }
 } else {
-  foreach name [dict keys $corner_names] {
+  foreach name [dict keys $loaded_corners] {
     read_spef -corner $name $build/eco_routed.spef
   }
 }
@@ -97,6 +103,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # run's worst setup path from rst_n ran through a 106 ps RVT hold
     # buffer, and every other cell on it was SLVT already.
     if {[regexp {^hold} $name] || [regexp {^(DFF|SDF)} $master_name]} {
+      if {!$eco_hold_view} continue
       set room [hold_room [get_cells $name]]
       if {$room < $eco_hold_guard} {
         puts [format "eco: %s kept, %.1f ps of hold through it" $name $room]
@@ -156,7 +163,9 @@ for {set round 1} {$round <= 2} {incr round} {
       # (the seventh slice run: an LVT SDFHx1 drove 23.9 fF at 309 ps).
       if {[regexp {^(clkbuf|delaybuf|hold)} $name] || [regexp {^(ICG|DHL|DLL)} $master_name]} continue
       set faster [faster_master $master_name]
-      if {$faster ne "" && [regexp {^(DFF|SDF)} $master_name]} {
+      if {$faster ne "" && [regexp {^(DFF|SDF)} $master_name] && !$eco_hold_view} {
+        set faster ""
+      } elseif {$faster ne "" && [regexp {^(DFF|SDF)} $master_name]} {
         set room [hold_room $inst]
         if {$room < $eco_hold_guard} {
           puts [format "eco: flop %s kept for slew, %.1f ps of hold from it" $name $room]
@@ -206,7 +215,7 @@ proc setup_room {inst} {
 }
 
 set hold_swaps 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= ($eco_hold_view ? 3 : 0)} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max [expr {$eco_hold_target * 1e-12}]]
   if {![llength $ends]} {
     break
@@ -264,9 +273,11 @@ for {set round 1} {$round <= 3} {incr round} {
 # seventh slice run: three endpoints behind RVT gates at -1.3 ps).
 set hold_pins [dict create]
 set hold_ends {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
-    -slack_max $eco_hold_buffer_below] {
-  lappend hold_ends [get_full_name [$path_end pin]]
+if {$eco_hold_view} {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
+      -slack_max $eco_hold_buffer_below] {
+    lappend hold_ends [get_full_name [$path_end pin]]
+  }
 }
 foreach pin_name $hold_ends {
   set room 1e9
@@ -280,7 +291,7 @@ foreach pin_name $hold_ends {
 close $swap_file
 report_corner_slacks $build/reports/eco_after.txt
 set after_setup [sta::worst_slack -scene slow -max]
-set after_hold [sta::worst_slack -scene fast -min]
+set after_hold [expr {$eco_hold_view ? [sta::worst_slack -scene fast -min] : 0.0}]
 
 # NETS FOR THE ROUTED ECO
 # A capacitance miss cannot be mended by a threshold swap: the libraries give
@@ -293,7 +304,7 @@ set after_hold [sta::worst_slack -scene fast -min]
 set eco_nets [open $build/eco_nets.txt w]
 adjust_rc -cc_factor [expr {1.0 + $eco_cap_margin / 100.0}] -gndc_factor [expr {1.0 + $eco_cap_margin / 100.0}]
 write_spef $build/eco_cap_margin.spef
-foreach name [dict keys $corner_names] {
+foreach name [dict keys $loaded_corners] {
   read_spef -corner $name $build/eco_cap_margin.spef
 }
 set report $build/reports/eco_capacitance.txt
