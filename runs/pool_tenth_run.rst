@@ -1,0 +1,151 @@
+Pool, tenth run
+===============
+
+The ninth run closed setup after the tree and lost it at global route over
+the north of the spine (``pool_seventh_to_ninth_runs.rst``). Before the
+tenth run, the placements of the eighth and ninth runs were read again to
+find what fills that spot. Every figure here is the flow's own, at SS for
+setup and at FF for hold, with placement or global-route parasitics and
+typical-only SRAM views: they are estimates.
+
+What stood in the congested spot
+--------------------------------
+
+A global route of each placed database, on four threads with the flow's
+layer adjustments and five congestion iterations, was read by the edges it
+reports as congested (``global_route -congestion_report_file``). The nets
+through those edges were listed with their pins and positions.
+
+- The eighth run's placed database gave 1,217 congested edges (total
+  overflow 1,485), almost all over the east bank column (x 280 to 300 um,
+  y 160 to 280 um). 630 of the 1,064 nets in them carried a scan input.
+  The stitch at placement (``flow/scripts/stitch.tcl``) cut its bands from
+  the range of the wrong coordinate, so all flops of the east chain fell
+  into one band and were linked in order of height alone, zigzagging across
+  the east bank column: 152,520 um of scan links, 2,587 of them over 20 um.
+  The tree stage's restitch, which cuts its bands correctly, left
+  33,355 um, so the global route after the tree never saw the zigzag, but
+  the placement stage's repair and every judgement of a placement did. With
+  the bands cut across the split coordinate, the same placement gave
+  31,496 um of scan links (14 over 20 um) and 2 congested edges.
+- The eighth run's database after the tree (``cts.odb``) gave 247 congested
+  edges (overflow 273) over the upper bank row, both columns and the channel
+  between them (x 240 to 300 um, y 200 to 280 um). Of its 1,373 nets, 373
+  end at the D pin of a slice port's payload register
+  (``g_slice[k].u_port.pl_data``), driven by the read multiplexers beside
+  the banks; the ingress's entry registers, the bank write data and hold
+  buffers make most of the rest.
+- The payload registers of six slices stood beside the upper banks, not
+  beside their slices. Mean height of the 128 ``pl_data`` registers of each
+  slice in the ninth run's placement, against the slice's own span:
+
+  ====== ================= ==================
+  slice  registers, mean y slice, y span (um)
+  ====== ================= ==================
+  0      269.1             212.7 to 277.5
+  1      232.1             142.6 to 207.4
+  2      231.8             72.3 to 137.1
+  3      231.8             2.2 to 67.0
+  4      265.9             212.7 to 277.5
+  5      231.9             142.6 to 207.4
+  6      232.0             72.3 to 137.1
+  7      231.8             2.2 to 67.0
+  ====== ================= ==================
+
+  Each register sits between the read multiplexers by the banks and a slice
+  pin up to 200 um away; the placer drew the six groups of 128 north to the
+  multiplexers, so 768 words' bits crowded the strips and the channel beside
+  the upper banks, where only M6 runs east-west over a bank.
+
+Changes for the tenth run
+-------------------------
+
+- Slice port registers (``flow/scripts/cwa_pool/port_registers.tcl``):
+  before global placement, the 280 registers of each slice's ports are
+  placed in a column beside the slice's inner edge, each in the row nearest
+  to the slice pin it drives or samples, at most 6 um deep, FIRM through
+  global placement and movable afterwards. The multiplexers and the rest of
+  the spine are placed around them.
+- Scan bands cut across the split coordinate at placement, as at the
+  restitch.
+- Strips beside the banks at 55% density instead of 30%, and the channel
+  between the bank columns at 45% (it was packed to 60 to 86%), the north
+  and south pins spread over 96 um of the spine, and global placement
+  routability-driven.
+
+Judged on the eighth run's netlist before the tenth run: the placement with
+the denser strips, the thinner channel, the pins spread and a
+routability-driven placement, without the stitch fix, gave 408 congested
+edges against 1,217; a channel widened to 32 um with narrower strips gave
+1,208 and was not taken. With the port registers, their means lie at the
+slice pins' heights (slice 2: 128.2 um, slice 3: 58.6 um).
+
+The tenth run was built from the ninth run's netlist (74,954 cells, the
+RTL at the ninth run) on the eighth slice run's routed abstract, on eight
+threads. Its first tree stage crashed: the restitch removed 33 scan buffers
+that fed only the old scan inputs, and ``repair_design`` in the same session
+then stopped with signal 11 on a pin of one of them
+(``odb::dbITerm::getInst`` under ``rsz::RepairDesign::repairDriver``). The
+tree stage now ends at ``cts_tree.odb`` and the setup repair after it runs
+in a session of its own; the run went on from the tree that had been
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - stage
+     - setup WNS at SS
+     - hold WNS at FF
+     - note
+   * - placement, before repair (ideal clock)
+     - -115.3 ps (ninth: -147.6)
+     -
+     - port registers beside the slices
+   * - placement repair
+     - +0.07 ps
+     -
+     - floorplan check passes, utilization 56.22%
+   * - tree, before repair
+     - -155.8 ps
+     -
+     - spine flops mean 523.7, max 578.3, 83.8 ps without the
+       earliest; AXI flops 50.8 ps; 8 congested edges in a global
+       route of this database
+   * - after setup repair
+     - -25.5 ps (TNS -2.3 ns)
+     - -79.5 ps before repair
+     -
+   * - after hold repair
+     - -98.1 ps
+     - +2.6 ps
+     - 1,628 hold buffers
+   * - after the second setup repair
+     - -9.8 ps (TNS -0.13 ns)
+     -
+     -
+   * - global route, before repair
+     - -110.6 ps (TNS -6.7 ns)
+     -
+     - no overflow (ninth: 173 edges)
+   * - after repair and routing again
+     - -39.3 ps (TNS -0.30 ns)
+     - -14.7 ps before the hold repair
+     - no overflow
+   * - after the hold repair and routing again
+     - -78.8 ps (TNS -0.71 ns)
+     - -15.7 ps (TNS -0.03 ns)
+     - 1,771 hold buffers, no overflow
+
+The global route has no overflow at any step, against 173 edges in the
+ninth run, and the repairs at global route move the slack by tens of
+picoseconds instead of hundreds. The worst setup paths after it run inside
+the payload store, from the read lookup's targets through the bank
+arbitration to the pop registers (``target_position`` to ``pop_channel``,
+eleven levels), with the launching flop 90 ps later on the tree than the
+capturing one::
+
+    562.3  u_payload_store.target_position[20]/CLK
+   1503.4  u_payload_store.pop_channel[7]/D      arrival
+   1424.6                                        required (capture clock 471.7)
+    -78.8  slack
