@@ -149,3 +149,18 @@ capturing one::
    1503.4  u_payload_store.pop_channel[7]/D      arrival
    1424.6                                        required (capture clock 471.7)
     -78.8  slack
+
+Detailed route
+--------------
+
+``make pool-route`` on eight threads took 2 h 35 min (2 h 30 min in the
+detailed router, 30 GB at its peak). Violations after each pass:
+
+    46,228  13,332  12,346  3,209  2,152  1,582  1,186  1,087  878  707
+       319     230     217    172     63     57     57     57   22   20
+        20       4       4      4      4      4      4      0
+
+The eighth run's route on the congested floorplan stood at 14,191 after its
+fifth pass and was stopped. The last hundreds sat south of the lower west
+bank (x 220 to 300 um, y 60 to 100 um in the report of the fifth pass),
+where the dispatch engines' logic is placed at about 70% of the area.

@@ -30,10 +30,12 @@ passes every sign-off check (eighth run, built by the make rules alone:
 setup +19.4 ps, hold +7.2 ps, runs/slice_eighth_run.rst), but its verdict
 is SIGNOFF OPEN, since its die is 2.8 um2 over the outline goal after the
 RTL grew, which stays pending until the goal follows. The pool's last
-sign-off run is the third build's (runs/pool_third_build.rst). Its ninth
-run closes setup and hold after the clock tree in the flow's estimate, and
-loses setup at global route, where the 128-bit payload paths cross a
-congested part of the spine (runs/pool_seventh_to_ninth_runs.rst). Every
+sign-off run is the third build's (runs/pool_third_build.rst). Its tenth
+run places each slice port's registers beside their slice and routes
+globally with no overflow (the ninth had 173 congested edges over the
+north of the spine), with setup at -78.8 ps and hold at -15.7 ps in the
+flow's global-route estimate; its detailed route and sign-off are in
+runs/pool_tenth_run.rst. Every
 miss stands in signoff/pending with its figure. The table gives what has
 been measured and where.
 
@@ -41,10 +43,10 @@ been measured and where.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +19.4 ps (eighth run, sign-off); pool +0.1 ps after the tree's repairs and -946.8 ps at global route after repair (ninth run, flow's estimate); pool sign-off, third build: -338.4 ps in mode func, 1,770 of 24,792 endpoints (third build, `u_ingress.read_slot` into a clock gate's enable); flat across both levels -338.4 ps func, -495.1 ps shift (`rst_n` to `in_ready`), 12 of 16 block sides below zero in func | signoff runs of both levels, make checks-flat-timing |
-| hold at FF with OCV | slack >= 0 | slice +7.2 ps (eighth run, sign-off); pool -0.9 ps after the tree's hold repair (ninth run, flow's estimate); pool, third build: -15.6 ps at FF (`eg4_credit` into slice 4, 31 endpoints) and -97.4 ps at SS (`scan_in[8]` into the first AXI flop of its chain); flat -8.5 ps func (11 endpoints), -63.7 ps shift (75), -5.2 and -8.1 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +19.4 ps (eighth run, sign-off); pool -9.8 ps after the tree's repairs and -78.8 ps at global route after its repairs (tenth run, flow's estimate; ninth run -946.8 ps there); pool sign-off, third build: -338.4 ps in mode func, 1,770 of 24,792 endpoints (third build, `u_ingress.read_slot` into a clock gate's enable); flat across both levels -338.4 ps func, -495.1 ps shift (`rst_n` to `in_ready`), 12 of 16 block sides below zero in func | signoff runs of both levels, make checks-flat-timing |
+| hold at FF with OCV | slack >= 0 | slice +7.2 ps (eighth run, sign-off); pool +2.6 ps after the tree's hold repair and -15.7 ps at global route (tenth run, flow's estimate); pool, third build: -15.6 ps at FF (`eg4_credit` into slice 4, 31 endpoints) and -97.4 ps at SS (`scan_in[8]` into the first AXI flop of its chain); flat -8.5 ps func (11 endpoints), -63.7 ps shift (75), -5.2 and -8.1 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
 | insertion delay | 595 ps (clk), 714 ps (axi_clk) | slice flops 263.1 to 318.6 ps from the slice's clock port (SRAMs 233.0 and 220.0 ps; eighth run, flow's final report); pool ninth run at the tree stage: spine flops up to 567.2 ps (mean 523.8), AXI flops up to 540.2 ps; third build: flat across both levels: clk up to 677.2 ps at a slice 4 flop, over the limit; axi_clk up to 653.0 ps | make checks-clock (slice final netlist and SPEF), make checks-flat-clock |
-| skew | 80 ps in a level, 100 ps across | slice 55.5 ps (eighth run); spine 73.1 ps and AXI 31.1 ps at the pool's ninth tree stage without the divider flop; third build: spine 465.9 ps, of which the eight slice gate enable flops at the root (209.6 ps) make most: the other spine flops spread about 100 ps after the tree; across levels 467.6 ps; axi_clk 36.6 ps | make checks-clock, make checks-flat-clock, runs/pool_third_build.rst |
+| skew | 80 ps in a level, 100 ps across | slice 55.5 ps (eighth run); spine 83.8 ps and AXI 50.8 ps at the pool's tenth tree stage (ninth: 73.1 and 31.1 ps) without the divider flop; third build: spine 465.9 ps, of which the eight slice gate enable flops at the root (209.6 ps) make most: the other spine flops spread about 100 ps after the tree; across levels 467.6 ps; axi_clk 36.6 ps | make checks-clock, make checks-flat-clock, runs/pool_third_build.rst |
 | hold buffers | under 10% of cell area | slice 1.8% (843 cells, 86.0 um2; eighth run, flow's final report), 2.34% in the sixth run (make checks-hold); pool spine 2.57% (2,624 cells, 266.9 um2 of 10,374.5 um2) | make checks-hold on each level's final.odb |
 | idle power | at most 15% of the sustained run's | 7.41% over the spine and all eight slices (13.07 mW against 176.34 mW; spine 51.88%, each slice 0.8%), on the third pool build and the sixth slice run | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
 | SLVT share | at most 25% of cells | slice 17.51%, pool spine 12.08% | make checks-slvt on each level's final.odb |
@@ -128,14 +130,18 @@ synthesis also leaves the registers that a late decision loads without
 clock gates (doc/clock_plan.rst). The function-mode SDC of the pool holds
 no setup check on `scan_in`, with its reason.
 
-The pool's next build needs its 128-bit payload paths rearranged, since
-they cross the congested north of the spine to every slice and global
-route then undoes the tree stage's closure (runs/pool_seventh_to_ninth_runs.rst):
-banks and payload registers placed so that each bus crosses the spine once,
-the selects registered as one-hot copies beside their multiplexers, and a
-density limit in the north of the spine. The ECO on the routed pool is not
-run: the ECO times both corners in one session, which mixes the AXI clock's
-latency, so the pool's final stage reads its routed database.
+The congestion of the ninth run came from the payload registers of six
+slices, which the placer drew beside the upper payload banks, 100 to 200 um
+from their slices, and from a scan stitch at placement that zigzagged
+across the east bank column (runs/pool_tenth_run.rst). The pool's flow now
+places the port registers beside their slices before global placement,
+cuts the scan bands across the right coordinate, and holds the channel
+between the bank columns to 45% density. The pool's ECO now loads the slow
+corner alone (`FLOW_ECO_CORNERS = slow`), so that the AXI clock's latency
+no longer mixes the corners, and `make pool-final` reads its result; the
+tenth run did not run it. The stitch and placement scripts changed after
+the eighth slice run, which was built with the earlier ones and was not
+built again.
 
 Not run in this state: the pool's sign-off, flat timing and the flat clock
 checks on a new routed pool, idle power over the spine and the slices, the
