@@ -21,9 +21,9 @@ between them.
 
 ![routed pool](runs/pool_routed.png)
 
-The routed pool (third build, 534.9 x 279.7 um): four slices on each side,
-the west ones mirrored, around the 96.2 um spine with its payload banks and
-channel table.
+The routed pool (tenth run, 544.2 x 279.7 um): four slices on each side,
+the west ones mirrored, around the 105.5 um spine with its payload banks and
+channel table, and each slice's port registers in a column beside it.
 
 **Neither level is signed off at the commit of these figures.** The slice
 passes every sign-off check (eighth run, built by the make rules alone:
