@@ -164,3 +164,66 @@ The eighth run's route on the congested floorplan stood at 14,191 after its
 fifth pass and was stopped. The last hundreds sat south of the lower west
 bank (x 220 to 300 um, y 60 to 100 um in the report of the fifth pass),
 where the dispatch engines' logic is placed at about 70% of the area.
+
+Final and sign-off
+------------------
+
+The final stage read the routed database (``FLOW_FINAL_SOURCE_cwa_pool =
+route`` on the command line): the pool's ECO, which now loads the slow
+corner alone, was written during this run and not run on it. The final
+stage's own report, with both corners loaded in one session, read setup
+-97.2 ps and hold -157.3 ps; the hold figure carries the AXI clock's mixed
+latency (``flow/scripts/corners.tcl``) and is not sign-off's.
+
+``signoff run signoff/cwa_pool.toml -j 8 --record`` on the final database
+and GDS, with the eighth slice run's abstract and GDS. Figures read from
+its timing, crossing and IR reports while the run went on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - tenth run
+     - third build (last sign-off)
+   * - setup, func, SS
+     - -97.2 ps, 5 endpoints in the report: ``target_position`` to
+       ``pop_channel`` in the payload store, ``staged_words`` to the
+       dispatch engine's ``visit_onehot``
+     - -338.4 ps
+   * - hold, func, FF
+     - -15.8 ps (``ch_offset`` to ``dl_time``, scan ports)
+     - -15.6 ps
+   * - hold, func, SS
+     - -31.2 ps, slice 0's ``mig_data`` into its port register now
+       beside the slice
+     - -97.4 ps (``scan_in[8]``)
+   * - hold, shift, FF
+     - -80.4 ps (scan links after the restitch)
+     - -63.7 ps (flat)
+   * - setup, shift
+     - +4,409 ps
+     - -495.1 ps
+   * - slew at SS
+     - 95 pins, worst 396.6 ps against 320
+     - 551 pins, worst 6.41 ns
+   * - capacitance
+     - no pin over its limit
+     - 2 pins
+   * - static IR drop
+     - VDD 9.60% (67.2 mV at the channel table's register file),
+       VSS 5.69% (39.9 mV at x 243.8, y 267.8 um), fed at the bumps
+     - VDD 5.55%, VSS 2.14%, fed at the block pins
+   * - crossings
+     - fails on ``scan_in[0..7]`` into the slices' ``scan_in``, seen as
+       asynchronous in mode func since its SDC holds no setup check on
+       the scan inputs
+     - passed with the reset entries
+   * - detailed routing
+     - no violation left by the router
+     - 2 end-of-line markers
+
+Passed by the time of this record: lock, placement, size, grid,
+structure, design, equiv, parasitics, corners, bench, coverage, power and
+lvs. Macros failed one item of 16; electrical, slack and ir are open on
+their pending rows.
