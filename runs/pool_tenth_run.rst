@@ -227,3 +227,18 @@ Passed by the time of this record: lock, placement, size, grid,
 structure, design, equiv, parasitics, corners, bench, coverage, power and
 lvs. Macros failed one item of 16; electrical, slack and ir are open on
 their pending rows.
+
+Later in the same run:
+
+- routing failed one item of 7: sign-off's own check of the routed layout
+  in tiles reads 220 markers that the router did not report (133
+  end-of-line keep-out, 26 corner spacing, 25 metal spacing, 21 minimum
+  width, 15 end-of-line spacing), for example on M2 at (256.24,
+  54.97 um) and M3 at (222.41, 190.95 um) on ``g_slice[4].u_port.pl_data[111]``;
+- gatesim failed one item of 18: the four idle runs of the final netlist
+  (``ones``, ``seed1`` to ``seed3``) stop on the slice input check of
+  ``u_slice7`` (``cwa_slice_input``, a payload word presented while the
+  port is not free) at 4,116 ns; the other runs of the final netlist and
+  every run of the synthesized netlist pass. The cause was not found in
+  this run;
+- rtl passed.

@@ -82,6 +82,23 @@ runs/slice_sixth_run.rst).
 
 ### Pool sign-off
 
+`signoff run signoff/cwa_pool.toml -j 8 --record` on the tenth pool run's
+final database, routed with no violation by the router
+(runs/pool_tenth_run.rst): setup -97.2 ps in mode func at SS (third
+build -338.4 ps), hold -15.8 ps at FF and -31.2 ps at SS in func and
+-80.4 ps at FF in shift, 95 slew pins (worst 396.6 ps), no capacitance
+miss, IR drop 9.60% on VDD and 5.69% on VSS fed at the bumps. Lock,
+placement, size, grid, structure, design, equiv, parasitics, corners,
+bench, coverage, power, lvs, rtl, exceptions, constrained and sdc pass;
+crossings (the scan inputs into the slices in mode func), macros (one item),
+routing (220 markers of sign-off's own check in tiles) and gatesim (the
+four idle runs of the final netlist at slice 7's input check) fail; slack,
+electrical, ir and clocks are open on their pending rows. The run's verdict
+and its drc, mutants and levels checks are in the record where they had
+finished when it was written.
+
+Earlier, the third pool build:
+
 `signoff run signoff/cwa_pool.toml -j 8 --record`, third pool build, on the
 routed pool with the routed slice's views (runs/pool_third_build.rst):
 
@@ -143,10 +160,9 @@ tenth run did not run it. The stitch and placement scripts changed after
 the eighth slice run, which was built with the earlier ones and was not
 built again.
 
-Not run in this state: the pool's sign-off, flat timing and the flat clock
-checks on a new routed pool, idle power over the spine and the slices, the
-pool's mutants, a `make signoff` from a clean checkout, `make handoff` and
-`signoff run --release`.
+Not run in this state: the pool's ECO on the tenth run, flat timing and
+the flat clock checks and idle power on its final files, a `make signoff`
+from a clean checkout, `make handoff` and `signoff run --release`.
 
 Known weaknesses of the benches: the pool bench judges the visit handover
 at the pool's ports alone, so it places the pick window from the egress of an
