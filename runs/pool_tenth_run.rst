@@ -242,3 +242,14 @@ Later in the same run:
   every run of the synthesized netlist pass. The cause was not found in
   this run;
 - rtl passed.
+- exceptions, constrained and sdc passed; clocks passed 12 of 13 items
+  (open on its pending row);
+- mutants failed one item of 2, with survivors in the slice port's reset,
+  the deadline tracker's write and order, the LDPC window and the dispatch
+  engine's early pick and visit count (survivors 9, 13, 27, 94, 99 and 109
+  among those listed).
+
+The drc and levels checks had not finished, and the run had given no
+verdict, when this record was written; the session ended before them, so
+no verdict of this sign-off run is recorded and ``runs/signoff.csv`` has no
+row for it.
