@@ -43,7 +43,8 @@ module cwa_slice
 
   // SCAN
   // The chain is stitched after placement. Until then scan_in only reaches
-  // scan_out through one flop, and test_mode and scan_en have no load.
+  // scan_out through one flop, and test_mode and scan_en have no load in
+  // the netlist (test_mode drives only the input unit's port check).
   logic scan_q;
 
   always_ff @(posedge clk) begin
@@ -167,6 +168,7 @@ module cwa_slice
   cwa_slice_input u_input (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .pl_valid        (pl_valid),
     .pl_data         (pl_data),
     .word_valid      (word_valid),

@@ -4,6 +4,7 @@ module cwa_slice_input
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_mode,         // drives only the port check
 
   input  logic                           pl_valid,
   input  logic [127:0]                   pl_data,
@@ -86,15 +87,21 @@ module cwa_slice_input
   // read high for a cycle before the reset reaches it, and the pool's
   // gate-level runs start so. The flag drives only the check, so synthesis
   // removes it with the check.
+  // Test mode stops the check until the next reset: while the chains shift
+  // and capture, the spine's port registers carry scan data, and the pool's
+  // gate-level idle run (its scan shift) drove pl_valid against a busy port
+  // in four of four seeds.
   logic reset_seen_q = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (test_mode)
+      reset_seen_q <= 1'b0;
+    else if (!rst_n)
       reset_seen_q <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen_q)
+    if (rst_n && reset_seen_q && !test_mode)
       assert (!pl_valid || port_free);
   end
 

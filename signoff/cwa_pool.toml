@@ -63,6 +63,13 @@ from = ["axi_rst_n"]
 to = ["u_clock_root.u_axi_reset.sync_q", "u_clock_root.u_divider_reset.sync_q"]
 reason = "axi_rst_n is asserted asynchronously and released through the two-flop reset synchronizers of the AXI clock and of the AXI divider (cwa_reset_sync)"
 
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan_in is a test input: in function mode scan_en holds every scan flop on its data input, so the first chain flop inside each slice captures nothing from it (the function SDC false-paths its setup for that reason); the slice is a macro here, so its scan multiplexer is not visible to the search. Its setup is timed in shift mode"
+
 [power]
 # Each SRAM at full rate, an estimate (the views carry no power).
 macro_mw.fakeram_256x128 = 2.0
