@@ -284,6 +284,7 @@ set eco_hold_target 3               ;# ps of hold slack that the hold swaps aim 
 set eco_hold_setup_room 60          ;# ps of setup slack a cell needs to be slowed for hold
 set eco_hold_buffer_below 1.0       ;# ps, hold slack below which an endpoint gets a delay cell
 set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_hold_setup_margin 10        ;# ps of setup at SS that a path keeps beside its delay cells (eco_hold.tcl)
 set eco_paths 200                   ;# worst endpoints swept a round
 set eco_slew_margin 5               ;# percent of the slew limit kept in hand
 set eco_cap_margin 5                ;# percent added to wire capacitance for the capacitance check

@@ -441,6 +441,29 @@ checks-flat-clock-bad:
 	  --level-skew $(CLOCK_SKEW_LEVEL) --across-skew $(CLOCK_SKEW_ACROSS) --level-pattern '$(FLAT_CLOCK_LEVEL)' \
 	  --own-level spine),flat_clock,CLOCK TARGETS miss: clk skew over all levels)
 
+# ROUTING MARKERS
+# Stands in for sign-off's routing check on the pool while that check's
+# markers depend on its window (signoff/pending, the row starting 'tool:'):
+# each place that sign-off marked is checked again by the router's checker
+# in a window of 1.5 um on each side. The bad case moves the cell nearest
+# the first marker one site east, onto its neighbours' wires; it needs the
+# pool's sign-off folder and is not part of CI.
+.PHONY: checks-routing-markers checks-routing-markers-bad
+MARKER_LEVEL ?= cwa_pool
+MARKER_SIGNOFF = build/signoff/$(MARKER_LEVEL)
+MARKER_ENV = MARKER_ODB=$(MARKER_SIGNOFF)/layout/final.odb MARKER_REPORTS='$(MARKER_SIGNOFF)/routing/tile*.rpt'
+
+checks-routing-markers:
+	@mkdir -p $(CHECKS_BUILD)/routing_markers
+	$(MARKER_ENV) MARKER_OUT=$(CHECKS_BUILD)/routing_markers timeout $(CHECKS_TIMEOUT) openroad -no_init -threads 4 -exit \
+	  tests/routing/marker_windows.tcl > $(CHECKS_BUILD)/routing_markers/check.log 2>&1 \
+	  || { grep -E 'ROUTING MARKERS|Error' $(CHECKS_BUILD)/routing_markers/check.log | tail -5; exit 1; }
+	@grep '^ROUTING MARKERS' $(CHECKS_BUILD)/routing_markers/check.log | tail -1
+
+checks-routing-markers-bad:
+	$(call expect_failure,$(MARKER_ENV) MARKER_BREAK=1 MARKER_OUT=$(CHECKS_BUILD)/bad/routing_markers timeout $(CHECKS_TIMEOUT) \
+	  openroad -no_init -threads 4 -exit tests/routing/marker_windows.tcl,routing_markers,ROUTING MARKERS FAIL)
+
 # SIGN-OFF CHECKS
 # Every check above on the final files of both levels. Each one runs even
 # after another has failed, and a check that cannot run fails. Idle power is
@@ -452,7 +475,8 @@ SIGNOFF_CHECKS = \
   "checks-scan SCAN_LEVEL=cwa_slice SCAN_NETLIST=build/flow/cwa_slice/final.v" \
   "checks-scan SCAN_LEVEL=cwa_pool SCAN_NETLIST=build/flow/cwa_pool/final.v SCAN_BLOCK_NETLIST=build/flow/cwa_slice/final.v" \
   $(foreach level,cwa_slice cwa_pool,$(foreach check,hold slvt utilization,"checks-$(check) TARGET_LEVEL=$(level)")) \
-  "checks-idle-power TARGET_LEVEL=cwa_pool"
+  "checks-idle-power TARGET_LEVEL=cwa_pool" \
+  "checks-routing-markers MARKER_LEVEL=cwa_pool"
 
 checks-signoff: $(CHECKS_CELLS)
 	@failed=0; total=0; \
@@ -462,4 +486,4 @@ checks-signoff: $(CHECKS_CELLS)
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== failed: $$check"; }; \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "CHECKS SIGNOFF FAIL: $$failed of $$total checks failed (lines '== failed')"; exit 1; fi; \
-	echo "CHECKS SIGNOFF PASS: $$total checks: flat timing, clock targets, scan at both levels, hold, SLVT, utilization, idle power"
+	echo "CHECKS SIGNOFF PASS: $$total checks: flat timing, clock targets, scan at both levels, hold, SLVT, utilization, idle power, routing markers"

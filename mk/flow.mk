@@ -119,13 +119,26 @@ slice-eco-signoff: $(SLICE_SIGNOFF_ECO)
 
 # The pool's ECO loads the slow corner alone (FLOW_ECO_CORNERS = slow): with
 # both loaded, the AXI clock's latency mixes them (corners.tcl). Its rounds
-# leave flops and hold buffers in their flavour and make no hold repair.
+# leave flops and hold buffers in their flavour and make no hold repair, and
+# they keep every wire (FLOW_ECO_NO_ROUTE = 1, eco.tcl): threshold swaps
+# alone. The delay cells that eco_hold.tcl chooses need a routed round,
+# which at the pool routes the whole block again, and are not in the rule.
 $(FLOW_BUILD)/cwa_pool/eco.odb: $(FLOW_BUILD)/cwa_pool/route.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
   $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/eco_apply.tcl
-	$(call flow_openroad,cwa_pool,eco,FLOW_ECO_CORNERS=slow)
+	$(call flow_openroad,cwa_pool,eco,FLOW_ECO_CORNERS=slow FLOW_ECO_NO_ROUTE=1)
 	$(call flow_openroad,cwa_pool,eco_apply)
-	$(call flow_openroad,cwa_pool,eco,FLOW_ECO_SOURCE=eco FLOW_ECO_CORNERS=slow,_2)
+	$(call flow_openroad,cwa_pool,eco,FLOW_ECO_SOURCE=eco FLOW_ECO_CORNERS=slow FLOW_ECO_NO_ROUTE=1,_2)
 	$(call flow_openroad,cwa_pool,eco_apply,FLOW_ECO_SOURCE=eco FLOW_ECO_LOG=eco_apply_2.log,_2)
+
+# A trial of the delay cells on the ECO's database, outside the rule above:
+# scan inputs in shift at FF, then function at FF and at SS, one corner and
+# one mode a session, and one routed round (eco_hold.tcl).
+.PHONY: pool-eco-hold
+pool-eco-hold:
+	$(call flow_openroad,cwa_pool,eco_hold,FLOW_ECO_HOLD_STEP=shift FLOW_SDC=flow/sdc/cwa_pool_shift.sdc,_shift)
+	$(call flow_openroad,cwa_pool,eco_hold,FLOW_ECO_HOLD_STEP=fast FLOW_SDC=flow/sdc/cwa_pool_func.sdc,_fast)
+	$(call flow_openroad,cwa_pool,eco_hold,FLOW_ECO_HOLD_STEP=slow FLOW_SDC=flow/sdc/cwa_pool_func.sdc,_slow)
+	$(call flow_openroad,cwa_pool,eco_apply,FLOW_ECO_SOURCE=eco FLOW_ECO_LOG=eco_apply_hold.log,_hold)
 
 # The final stage reads the ECO's database; FLOW_FINAL_SOURCE = route skips it.
 FLOW_FINAL_SOURCE ?= eco

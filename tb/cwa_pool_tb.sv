@@ -1543,10 +1543,11 @@ module cwa_pool_tb;
   // SCAN SHIFT
   // Random bits are shifted into every chain with test_mode and scan_en high.
   // The length and inversion of a chain are not known here, so after every
-  // 64 shifts each delay up to 6,143 cycles is tried in both polarities
+  // 64 shifts each delay up to 8,191 cycles is tried in both polarities
   // against the last 64 bits out. A chain passes at the first delay that
-  // matches all of them.
-  localparam int SHIFT_DEPTH    = 6144;
+  // matches all of them. The spine's two chains hold 6,414 flops each in the
+  // tenth pool run, past the 6,144 that the search first allowed.
+  localparam int SHIFT_DEPTH    = 8192;
   localparam int SHIFT_EVIDENCE = 64;
 
   bit shift_in  [10][SHIFT_DEPTH + SHIFT_EVIDENCE];
@@ -1642,7 +1643,8 @@ module cwa_pool_tb;
     int          now;
     int unsigned start;
 
-    watchdog_cycles = 12000;
+    // the idle window, then the scan shift of up to SHIFT_DEPTH + 64 cycles
+    watchdog_cycles = 4400 + SHIFT_DEPTH + SHIFT_EVIDENCE + 2000;
     start_up();
     set_sides(64'hAAAA_AAAA_AAAA_AAAA);
     set_enables('1);

@@ -338,6 +338,22 @@ if {$eco_source eq "route" && [file exists $drc_report]} {
   close $file
 }
 close $eco_nets
+# FLOW_ECO_NO_ROUTE = 1 keeps every wire as well, and lists the repairs that
+# would need new wires in the log without failing. At the pool a routed
+# repair routes the whole block again (some 2.5 hours and 28 GB): the tenth
+# run's first routed round stopped on a pin that a new buffer had cut off
+# (DRT-1231), and the route that followed started again from 10,802
+# violations at 30% of its first pass.
+if {[info exists ::env(FLOW_ECO_NO_ROUTE)] && $::env(FLOW_ECO_NO_ROUTE)} {
+  set file [open $build/eco_nets.txt]
+  set left [string trim [read $file]]
+  close $file
+  if {$left ne ""} {
+    puts "eco: repairs left out, since they need new wires:\n$left"
+    set file [open $build/eco_nets.txt w]
+    close $file
+  }
+}
 # FLOW_ECO_SWAPS_ONLY = 1 keeps every wire: the repairs that would need new
 # wires are listed in the log and left out, and the round fails if the swaps
 # leave a negative slack or a slew or capacitance miss, so that a routed

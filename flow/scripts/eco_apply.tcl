@@ -79,8 +79,10 @@ if {[llength $repairs]} {
         }
       }
     } elseif {$kind eq "hold"} {
-      # The platform's *xp* pattern bars the HB delay cells.
-      unset_dont_use [get_lib_cells */$eco_hold_cell]
+      # The platform's *xp* pattern bars the HB delay cells. eco_hold.tcl
+      # names the cell of each entry; eco.tcl's entries take eco_hold_cell.
+      set hold_cell [expr {[llength $repair] > 3 ? [lindex $repair 3] : $eco_hold_cell}]
+      unset_dont_use [get_lib_cells */$hold_cell]
       set load [lindex $repair 2]
       set inst [find_inst [file dirname $load]]
       if {$inst eq "NULL"} {
@@ -89,7 +91,7 @@ if {[llength $repairs]} {
       set iterm [$inst findITerm [file tail $load]]
       lassign [$iterm getAvgXY] - x y
       incr buffers
-      insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $load] -buffer_name eco_hold_$buffers \
+      insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $load] -buffer_name eco_hold_$buffers \
         -net_name eco_hold_net_$buffers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       lappend touched $net_name
       foreach candidate [$block getNets] {
