@@ -1052,10 +1052,107 @@ from the divider in the root and runs its own tree, which a mux feeds from
 ``clk`` in test mode. SRAM clock pins are clocked earlier than the flops
 beside them, so that their inputs meet the 50 ps hold without buffer chains.
 
-The targets are set in the clock plan, *Clock plan of the Izmir-CWA pool*,
-which gives the gate enables, the test mux, the insertion delay at each slice
-clock pin and SRAM clock pin, and the port-register insertion derived from
-the port budgets.
+The clock plan, *Clock plan of the Izmir-CWA pool*, gives the root, the
+gates, the trunks and the measured insertion at each slice clock pin and
+SRAM clock pin. The derivation of its targets follows here.
+
+Clock budget derivation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivation behind the targets of the clock plan. The measured figures
+are in the clock plan.
+
+The path that bounds everything is the trunk from the ``clk`` port at the
+south edge to the pin of slice 0 (and of its mirror, slice 4): about 272 um
+in a straight line and 305 um along the trunk's L, wherever the root stands
+along the spine. We budget it first, at SS (0.63 V, 100 C), counted from the
+``clk`` port, and derive the rest from it:
+
+- The port's driving cell and the root net bring ``clk`` to the gates in
+  about 40 ps, and the gate takes about 30 ps.
+- Six repeater stages of about 50 um take about 27 ps each with the tree
+  stage's M5 wire estimate, and the last hop into the pin about 20 ps. The
+  aim is 200 ps at the pin of slice 0. The stages above add up to about
+  250 ps, and that is what the tree stage measures.
+- The slice's view puts its latest flop 292.6 ps behind its pin, and its
+  flops spread over about 60 ps (58.5 ps in each slice, third build, flat).
+  The slice flops therefore stand between the pin plus 233 ps and the pin
+  plus 293 ps. The slice tree was planned to come down to about 260 ps from
+  its pin to its latest flop. The seventh slice run's BUFx16f and BUFx24
+  tree read 241.8 ps from the port at the tree stage but 338.6 ps routed
+  (275.9 to 338.6 ps, 62.6 ps of spread), and its view puts the latest flop
+  about 297 ps behind the pin, so the plan keeps the present figure.
+- The latest ``clk`` flop must stay 25 ps below the 595 ps limit, for
+  legalization and routing. With the present view the trunk may take up to
+  277 ps, and with the planned slice tree 310 ps.
+- The spine's flops are centred on the slice flops by the line at the
+  spine's root, which is sized from the slice latency, and never the other
+  way round. With 60 ps of spread in the slices and at most 80 ps in the
+  spine, all ``clk`` flops then lie within 100 ps of each other.
+- The payload banks and the channel table are clocked 110 ps ahead of the
+  spine's mean (SRAM clock pins, below).
+- The divider flop hangs on the root line's tap that brings the AXI
+  registers nearest the spine's mean, with delay buffers in front of it
+  where no tap is late enough.
+
+The limits are 595 ps for the core clock and 714 ps for the AXI clock. Skew
+must stay within 80 ps among the flops of a slice or of the spine, and within
+100 ps across the two levels. SRAM clock pins are left out of the skew, since
+they are placed early on purpose and are held to their own targets. The
+divider flop is left out too: it starts the AXI tree and sits on the root
+line, and it is no longer on a port path.
+
+SRAM clock pins, derivation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every SRAM input needs 50 ps of hold at every corner, and its inputs come from
+a register placed right before the macro. At FF, with 5% derates on the clock
+and data paths, 8 ps of hold uncertainty, a clock-to-output of 30 ps and flops
+at about 190 ps, the SRAM clock must arrive at least about 45 ps before the
+flops beside it. The read side sets the other bound. The SRAM output (218 ps,
+less 10% for the typical-only view) must not reach the next flop before that
+flop's own hold, which allows the SRAM clock to be up to about 170 ps early at
+FF. An early SRAM clock also gives the read path into the parity register more
+time.
+
+Inside a slice the SRAM pins cannot be much earlier than the slice pin itself.
+We therefore clock the SRAM pins 110 ps ahead of the flops at SS, which scales
+to about 60 ps at FF.
+
+Port registers, derivation
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off counts every port budget from the mean clock arrival at the
+registers of the level, and holds each port register within 5% of the period
+(48.8 ps for ``clk``, 97.7 ps for ``axi_clk``) of that mean at every corner.
+The absolute insertion therefore does not eat the ingress and egress
+budgets, and the chip matches it at ``clk`` (integration notes). The first
+plan clocked the port registers early (300 ps for egress, 320 ps for
+ingress, derived from pin timing), which the 5% rule does not allow. Every
+port register stays on the balanced trees instead. ``axi_clk_sync`` goes to
+a flop of the spine's tree, not to the divider flop, which stands on the
+root line (375.2 ps from the port registers' mean in the third build's
+sign-off).
+
+Other constraints on the targets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- About 1,450 register bits (``ENABLE``, ``SIDE``, ``OFFSET``, ``URGENCY``,
+  ``NOW``) cross from ``axi_clk`` to ``clk`` in one core cycle. The AXI tree is
+  balanced to the spine's flops, to avoid adding hold delay to every one of
+  them.
+- The spine-side register of each slice port is kept at the insertion of the
+  slice's port register. At FF with 5% OCV on about 170 ps of clock path that
+  the two do not share, the hold margin is only the clock-to-output of about
+  30 ps.
+- Hold buffers must stay under 10% of cell area. Both points above and the
+  early SRAM pins serve that limit.
+
+Once the levels are routed, the clock targets check (``tests/targets``) and
+sign-off's ``clocks`` check measure insertion at every slice clock pin and
+SRAM clock pin and the skew within each level and across levels, from the
+flat timing run.
+
 
 Power
 -----

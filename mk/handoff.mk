@@ -90,3 +90,13 @@ port-budgets: $(FLAT_BUILD)/func_SS/summary.txt $(FLAT_BUILD)/func_FF/summary.tx
 	  --shift-sdc flow/sdc/cwa_slice_shift.sdc --slice-clock $(FLAT_SLICE)/reports/final_clock.txt \
 	  --run "$(PORT_BUDGETS_RUN)" --command "make port-budgets" --output $(PORT_BUDGETS_DOC)
 endif
+
+# CLOCK TABLE
+# The measured half of the clock plan, read from the flat timing sessions in
+# mode func at SS and FF, into doc/clock_measured.inc. CLOCK_TABLE_RUN names
+# the builds that those files come from.
+CLOCK_TABLE_RUN ?=
+.PHONY: clock-table
+clock-table: $(FLAT_BUILD)/func_SS/summary.txt $(FLAT_BUILD)/func_FF/summary.txt
+	@test -n "$(strip $(CLOCK_TABLE_RUN))" || { echo "CLOCK TABLE FAIL: CLOCK_TABLE_RUN must name the builds that the flat run reads"; exit 1; }
+	$(CHECKS_PYTHON) tests/timing/clock_table.py $(FLAT_BUILD) --run "$(CLOCK_TABLE_RUN)" --output doc/clock_measured.inc
