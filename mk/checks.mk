@@ -442,10 +442,11 @@ checks-flat-clock-bad:
 	  --own-level spine),flat_clock,CLOCK TARGETS miss: clk skew over all levels)
 
 # ROUTING MARKERS
-# Stands in for sign-off's routing check on the pool while that check's
-# markers depend on its window (signoff/pending, the row starting 'tool:'):
-# each place that sign-off marked is checked again by the router's checker
-# in a window of 1.5 um on each side. The bad case moves the cell nearest
+# A diagnosis of sign-off's routing markers, outside checks-signoff: each
+# place that sign-off marked is checked again by the router's checker in a
+# window of 1.5 um on each side. The tenth pool run's first sign-off read 220
+# markers that no window showed, and its second, on the same wires after
+# threshold swaps alone, read none (runs/pool_tenth_run.rst). The bad case moves the cell nearest
 # the first marker one site east, onto its neighbours' wires; it needs the
 # pool's sign-off folder and is not part of CI.
 .PHONY: checks-routing-markers checks-routing-markers-bad
@@ -475,8 +476,7 @@ SIGNOFF_CHECKS = \
   "checks-scan SCAN_LEVEL=cwa_slice SCAN_NETLIST=build/flow/cwa_slice/final.v" \
   "checks-scan SCAN_LEVEL=cwa_pool SCAN_NETLIST=build/flow/cwa_pool/final.v SCAN_BLOCK_NETLIST=build/flow/cwa_slice/final.v" \
   $(foreach level,cwa_slice cwa_pool,$(foreach check,hold slvt utilization,"checks-$(check) TARGET_LEVEL=$(level)")) \
-  "checks-idle-power TARGET_LEVEL=cwa_pool" \
-  "checks-routing-markers MARKER_LEVEL=cwa_pool"
+  "checks-idle-power TARGET_LEVEL=cwa_pool"
 
 checks-signoff: $(CHECKS_CELLS)
 	@failed=0; total=0; \
@@ -486,4 +486,4 @@ checks-signoff: $(CHECKS_CELLS)
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== failed: $$check"; }; \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "CHECKS SIGNOFF FAIL: $$failed of $$total checks failed (lines '== failed')"; exit 1; fi; \
-	echo "CHECKS SIGNOFF PASS: $$total checks: flat timing, clock targets, scan at both levels, hold, SLVT, utilization, idle power, routing markers"
+	echo "CHECKS SIGNOFF PASS: $$total checks: flat timing, clock targets, scan at both levels, hold, SLVT, utilization, idle power"

@@ -253,3 +253,92 @@ The drc and levels checks had not finished, and the run had given no
 verdict, when this record was written; the session ended before them, so
 no verdict of this sign-off run is recorded and ``runs/signoff.csv`` has no
 row for it.
+
+ECO and the second sign-off
+---------------------------
+
+In a later session the pool's ECO ran on the routed database, loading the
+slow corner alone (``FLOW_ECO_CORNERS = slow``). Its first routed round
+inserted buffers on 13 slew nets whose drivers are SLVT already and started
+the detailed router, which routes the whole pool again at the pool's size
+(28 GB): it stopped on a pin that a new buffer had cut off (DRT-1231,
+``dl_time[373]/D``), and the route that followed restarted from 10,802
+violations at 30% of its first pass. The round was stopped, and the rule
+now keeps every wire (``FLOW_ECO_NO_ROUTE = 1``): two rounds of threshold
+swaps only, then the final stage and the GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ECO round (slow corner alone, flow's extraction)
+     - setup WNS / TNS at SS
+     - swaps
+   * - before
+     - -97.2 ps / -12.7 ns
+     -
+   * - first round
+     - -83.6 ps / -1.80 ns
+     - 401 for setup, 30 slew drivers to SLVT
+   * - second round
+     - -83.6 ps / -1.02 ns
+     - 176 for setup
+
+The worst path, ``u_payload_store.placed_bank[0]`` into ``pop_channel[7]``,
+is SLVT from end to end, so swaps cannot move it.
+
+``signoff run signoff/cwa_pool.toml -j 8 --record`` on the ECO's final
+database and GDS, commit 33a56e4 with the slice's eighth run:
+
+    SIGNOFF FAIL cwa_pool (not signed off): 21 passed; failed: mutants, drc, levels;
+      open: ir, slack, clocks, electrical, goals
+    figures: setup_slack_ns=-0.083635 hold_slack_ns=-0.084533 cell_area_um2=12246
+      power_mw=298.69 wire_length_um=9.8912e+05 timed_endpoints=57010
+
+- Passed: lock, placement, size, grid, structure, design, crossings (with
+  the static entry for ``scan_in`` into the slices), equiv, parasitics,
+  corners, bench, coverage, power, lvs, macros, gatesim (18 of 18, with the
+  slice port check stopped in test mode and the bench's scan search to
+  8,192 cycles), routing, rtl, exceptions, constrained and sdc.
+- routing passes 6 of 6 on the same wires whose first sign-off read 220
+  markers. Those markers were checked again before the second run with
+  ``make checks-routing-markers``: the router's checker found none of the
+  180 places in a window of 1.5 um on each side, with the database's grid,
+  with sign-off's grid of 2.428 um and after sign-off's DEF round trip,
+  while sign-off's first strip checked whole on its grid showed the same 22.
+  The markers depended on the window, not on the layout. The check's bad
+  case (a cell moved one site onto its neighbours' wires) fails as it
+  should.
+- drc fails only because its pending row has nothing left to hold: the
+  deck finds no judged marker on the 319 windows it ran. The row is
+  removed.
+- levels fails because the slice's report predates the slice RTL change
+  (the port check's test-mode term); the slice is signed off again on the
+  same GDS in the same session (below in the README).
+- mutants: 25 of 30 in the draw of all logic (83.3%, at least 85%) and 17
+  of 20 in control; survivors 2, 3, 9, 13 and 27 have no better test yet
+  and stand in signoff/pending.
+- slack is open: setup -83.6 ps at SS (42 of 28,124 endpoints, TNS
+  -1.02 ns); hold -23.7 ps at FF and -10.4 ps at SS in func, -84.5 ps at
+  FF in shift (422 endpoints), output hold -19.1 ps at ``scan_out[9]``.
+- electrical is open: 45 slew pins at SS, worst 369 ps (95 and 396.6 ps
+  before).
+- clocks is open on one item: port skew 53.3 ps at SS at 6 of 430 port
+  registers against 48.8 ps (375.2 ps in the third build).
+- ir is open with the same figures as the first run (VDD 9.60%, VSS 5.69%).
+
+The shift hold misses have one cause. In test mode the AXI tree takes
+``clk`` through ``u_clock_root.u_axi_divider.u_test_mux`` from the second
+buffer of the root line, while in function it comes from the divider flop
+one clock-to-output later, so the AXI registers stand about 180 ps before
+the core registers at FF (173 ps against 315 ps in the flat run), and every
+scan link from an AXI register into a core register misses hold. Delay
+cells at those scan inputs need a routed ECO; taking the mux's ``clk``
+input from a later tap is the fix at the cause, for the next clock tree.
+
+``flow/scripts/eco_hold.tcl`` (``make pool-eco-hold``) chooses delay cells
+one corner and one mode a session. Its shift session on the ECO's database
+found 89 endpoints under 3 ps, 85 of them data inputs, and only 4 scan
+inputs, against the 422 scan inputs that sign-off and the flat run read: the
+session does not yet see the test-mode clock as sign-off does, and the
+cause was not found in this session. It was not applied.

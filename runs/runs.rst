@@ -258,6 +258,15 @@ Runs
      - 0
      - see record
      - die 544.212 x 279.72 um
+   * - pool, tenth run, ECO of threshold swaps
+     - pool
+     - sign-off (SIGNOFF FAIL: mutants, drc's pending row, levels)
+     - -83.6 (sign-off)
+     - -1,018 (sign-off)
+     - -23.7 func, -84.5 shift (sign-off)
+     - 0
+     - routing passes
+     - cells 12,246.2
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,

@@ -1,20 +1,22 @@
 name,figure,value
 cwa_pool,bench_idle_end_ns,4039.7
 cwa_pool,bench_idle_start_ns,133.8
-cwa_pool,bench_ingress_bits_per_cycle,120.36
-cwa_pool,cell_area_um2,10374.5
-cwa_pool,core_area_um2,147303
-cwa_pool,die_area_um2,149614
-cwa_pool,excepted_endpoints,18
-cwa_pool,exceptions,6
-cwa_pool,hold_slack_ns,-0.097391
+cwa_pool,bench_ingress_bits_per_cycle,122.24
+cwa_pool,bench_visit_cost_cycles,16.16
+cwa_pool,bench_visit_words,6.61
+cwa_pool,cell_area_um2,12246.2
+cwa_pool,core_area_um2,149876
+cwa_pool,die_area_um2,152227
+cwa_pool,excepted_endpoints,30
+cwa_pool,exceptions,8
+cwa_pool,hold_slack_ns,-0.084533
 cwa_pool,max_delays_ns,0.976562
 cwa_pool,period_ns,0.976562
-cwa_pool,power_mw,40.3332
-cwa_pool,setup_slack_ns,-0.495071
-cwa_pool,synth_cells,64234
-cwa_pool,timed_endpoints,50359
-cwa_pool,wire_length_um,824380
+cwa_pool,power_mw,298.694
+cwa_pool,setup_slack_ns,-0.083635
+cwa_pool,synth_cells,74941
+cwa_pool,timed_endpoints,57010
+cwa_pool,wire_length_um,989115
 cwa_slice,bench_codeword_period_cycles,668
 cwa_slice,bench_park_restore_cycles,13
 cwa_slice,bench_tail_latency_cycles,82

@@ -1,7 +1,7 @@
 # ROUTING MARKERS IN WINDOWS
-# Stands in for sign-off's routing check where that check reports markers
-# that depend on its checking window (signoff/pending, the row starting
-# 'tool:'). Each marker of sign-off's reports is checked again by the
+# A diagnosis of sign-off's routing check where that check reports markers
+# that may depend on its checking window (the tenth pool run's first
+# sign-off, runs/pool_tenth_run.rst). Each marker of sign-off's reports is checked again by the
 # router's checker in a window of MARKER_WINDOW um on each side of it, on
 # the same database and with the database's own GCell grid. The check
 # passes only if no window shows a marker. It judges only the places that
