@@ -11,10 +11,10 @@ codeword encoder pool*. These notes cover what the chip must provide around
 the pool and what it receives.
 
 Every figure below names the run that produced it. The pool's figures come
-from its third build, which is routed but not signed off, and the slice's
-from its sixth routed run, which is signed off. Both levels are being built
-again, so the figures stand for those runs and will change with the next
-build.
+from its tenth run after its ECO of threshold swaps, which is routed and not
+signed off, and the slice's from its eighth run, which passes every sign-off
+check and misses only its die-area goal by 2.8 um2 (runs/pool_tenth_run.rst,
+runs/slice_eighth_run.rst).
 
 Outline and pins
 ----------------
@@ -27,14 +27,14 @@ Outline and pins
      - die (um)
      - source
    * - ``cwa_pool``
-     - 534.87 x 279.72
-     - third pool build
+     - 544.212 x 279.72
+     - tenth pool run
    * - ``cwa_slice``
-     - 216.054 x 64.8
-     - sixth slice run
+     - 216.108 x 64.8
+     - eighth slice run
 
-Every signal pin sits on the die edge. The table gives the pins of the third
-pool build's final layout, with their layer and their span along the edge
+Every signal pin sits on the die edge. The table gives the pins of the tenth
+pool run's final layout, with their layer and their span along the edge
 (x from the west edge, y from the south edge).
 
 .. list-table::
@@ -50,14 +50,14 @@ pool build's final layout, with their layer and their span along the edge
      - ``in_valid``, ``in_channel[5:0]``, ``in_data[127:0]``, ``in_ready``
      - 136
      - M5
-     - x 254.4 to 280.3
+     - x 226.4 to 317.1
    * - south
      - ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_clk_sync``, ``test_mode``,
        ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``, ``ev_valid``,
        ``ev_channel[5:0]``, ``ev_time[19:0]`` and the 112 ``s_axi_*`` pins
      - 165
      - M5
-     - x 245.7 to 277.2
+     - x 228.7 to 291.7
    * - east
      - ``egK_*`` for K = 0 to 3
      - 168
@@ -70,7 +70,8 @@ pool build's final layout, with their layer and their span along the edge
      - see below
 
 On the south edge the AXI pins lie west of the clock and reset group
-(``clk`` at x = 267.4 um) and the timing-event pins east of it. Each egress
+(``clk`` at x = 272.1 um; the AXI pins at x 228.7 to 271.3 um, the
+timing-event pins at 281.7 to 291.7 um) and the timing-event pins east of it. Each egress
 group has 42 pins (``egK_valid``, ``egK_data[31:0]``, ``egK_channel[5:0]``,
 ``egK_first``, ``egK_last`` and ``egK_credit``) beside its slice: groups 0
 and 4 at y = 242.3 to 248.2 um, 1 and 5 at 172.1 to 178.0 um, 2 and 6 at
@@ -98,25 +99,23 @@ delay.
      - TT (ps)
      - FF (ps)
      - source
-   * - ``clk`` registers of the pool
-     - 572.7
-     - 432.2
-     - 354.1
-     - sign-off, third pool build
-   * - ``axi_clk`` registers of the pool
-     - 586.6
-     - 413.6
-     - 318.2
-     - sign-off, third pool build
+   * - ``clk`` port registers of the pool
+     - 526.1
+     - 402.4
+     - 332.5
+     - sign-off, tenth pool run after its ECO
+   * - ``axi_clk`` port registers of the pool
+     - 470.7
+     - 336.7
+     - 262.9
+     - sign-off, tenth pool run after its ECO
 
-Sign-off takes each register's latency midway between early and late, with
-5% OCV, and counts the slices as their abstracts, so the means are those of
-the spine's registers. The flat timing run on the final files of both levels
-reads the same means for the spine (572.7 ps at SS and 354.1 ps at FF for
-``clk``), and puts the slices' own registers 555.2 to 603.8 ps behind the
-``clk`` pin at SS (*Slice port budgets*). The latency is expected to fall at
-the next build, whose clock tree is planned for about 340 ps at the
-registers (*Clock plan of the Izmir-CWA pool*).
+Sign-off takes each port register's latency midway between early and late,
+with 5% OCV, and counts the slices as their abstracts, so the means are those
+of the spine's port registers. The flat run on the final files of both
+levels puts the slices' own registers 511.6 to 578.6 ps behind the ``clk``
+pin at SS and the spine's 478.9 to 632.9 ps (*Clock plan of the Izmir-CWA
+pool*, Measured).
 
 ``axi_clk`` is made inside the pool by dividing ``clk`` by two, and it is
 not an output. The AXI master outside the pool must run on the same divided
@@ -243,20 +242,21 @@ on no chain.
      - inverts
    * - 0 to 7
      - slice K, ``scan_in[K]`` to ``scan_out[K]``
-     - 5,799 each
-     - yes
+     - 5,800 each
+     - no
    * - 8
      - the spine
-     - 5,663
-     - yes
+     - 6,414
+     - no
    * - 9
      - the spine
-     - 5,662
+     - 6,414
      - no
 
 The scan flops of ASAP7 have only an inverted output, so a chain may invert.
-The lengths and inversions are those of the scan stage of the sixth slice
-run and the third pool build, and they change with the netlist.
+The lengths and inversions are those of the eighth slice run and the tenth
+pool run (``make checks-scan`` shifts all ten chains of the final netlists),
+and they change with the netlist.
 
 Supply and IR drop
 ------------------
@@ -283,14 +283,15 @@ the chip's.
    * - ``cwa_slice``
      - 1%
      - 0.35% (2.43 mV) on each rail
-     - sign-off, sixth slice run
+     - sign-off, eighth slice run
    * - ``cwa_pool``
      - 2%
-     - VDD 5.55% (38.9 mV at the channel table's register file), VSS 2.14%
-     - sign-off, third pool build
+     - VDD 9.60% (67.2 mV at the channel table's register file), VSS 5.69%
+       (39.9 mV in the spine's north-west)
+     - sign-off, tenth pool run
 
-Both sign-off runs fed each rail with ideal supplies at the level's own pin
-shapes (42 on M5 in the slice, 13 on M9 in the pool), not at bump points,
+The slice's sign-off fed each rail with ideal supplies at its own pin shapes
+(42 on M5); the pool's fed VDD at 50 and VSS at 55 bump points on M9,
 and took the SRAM power from their views alone. The 2 mW per SRAM and the
 bump pitch are not yet in the sign-off configurations, so both figures are
 estimates on that account too.
@@ -309,7 +310,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final files,
-one folder a level, with a manifest of the inputs:
+one folder a level, with a manifest of the inputs. It ran on the tenth pool
+run after its ECO and the eighth slice run and left eleven files a level:
 
 - the final database of each level, its GDS and its netlist
 - the slice's abstract LEF, and an abstract LEF of the pool
@@ -338,43 +340,37 @@ of the Izmir-CWA pool*.
 Pending items
 -------------
 
-The slice is signed off (sixth slice run). The pool is not, and every miss
-of its third build stands on the pending list with its figure:
+The slice passes every sign-off check (eighth slice run) and misses its
+die-area goal by 2.8 um2. The pool is not signed off; every miss stands on
+the pending list (signoff/pending) with its figure:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - item
-     - figure, third pool build
+     - figure, tenth pool run after its ECO (sign-off)
    * - setup and hold
-     - setup -338.4 ps at SS in mode func (1,770 of 24,792 endpoints, into
-       the enable of a spine clock gate), shift output setup -495.1 ps
-       (``rst_n`` to ``in_ready``), hold -97.4 ps at SS (``scan_in[8]``) and
-       -15.6 ps at FF (``eg4_credit`` into slice 4), removal -97.1 ps at the
-       AXI divider's reset synchronizer in shift
+     - setup -83.6 ps at SS in mode func (42 of 28,124 endpoints, in the
+       payload store); hold -23.7 ps at FF and -10.4 ps at SS in func,
+       -84.5 ps at FF in shift (422 scan links from the AXI registers, which
+       test mode clocks about 180 ps early), output hold -19.1 ps at
+       ``scan_out[9]``
    * - electrical
-     - slew at 551 pins, worst 6.41 ns at the spine clock gates' test
-       enables, and capacitance at 2 pins, worst 26.0 fF against 23.04 fF
+     - slew at 45 pins at SS, worst 369 ps against 320 ps
    * - clocks
-     - port skew 375.2 ps at SS against 48.8 ps at the AXI divider flop,
-       and clock slew 179.8 ps at TT against 60 ps at 22 spine flops
+     - port skew 53.3 ps at SS against 48.8 ps at 6 of 430 port registers
    * - IR drop
-     - VDD 5.55%, VSS 2.14%, against 2%
-   * - routing
-     - 2 end-of-line violations on M4 at the register file's pins
-   * - DRC
-     - 534 markers of M6.W.2 and 123 of V7.M7.EN.1 in the spine's grid
-   * - slice abstract
-     - the pool was placed and routed on the placed slice's abstract, which
-       differs from the routed slice's in 11 items
+     - VDD 9.60%, VSS 5.69%, against 2%
    * - mutants
-     - 24 of 30 caught (80%, at least 85%)
+     - 25 of 30 caught (83.3%, at least 85%)
    * - ingress rate
-     - 120.36 payload bits a cycle against 128 in the pool bench's workload
+     - 122.24 payload bits a cycle against 128 in the pool bench's workload
        run
+   * - die area
+     - pool 152,227.0 um2 against 149,615; slice 14,003.8 um2 against
+       14,001, both after the RTL grew
 
-Flat timing across both levels (the flat timing run recorded with the third
-pool build) reads setup -338.4 ps in func and -495.1 ps in shift at SS, hold
--8.5 ps in func and -63.7 ps in shift at FF, and a ``clk`` insertion of
-677.2 ps against 595 ps.
+Flat timing across both levels on the same final files reads setup -83.6 ps
+in func at SS, hold -29.2 ps in func and -84.9 ps in shift at FF, and a
+``clk`` insertion of 632.9 ps against 595 ps at a spine flop.
