@@ -2012,10 +2012,12 @@ module cwa_pool_tb;
   // DEADLINES
   task automatic test_deadlines();
     // Expected service order. Channel 22 has 3 words and an urgent deadline;
-    // 26, 24 and 28 have 3 words and no urgency, so only an idle slice with
-    // no channel at 12 words takes them, best first.
+    // 26, 24, 28 and 54 have 3 words and no urgency, so only an idle slice
+    // with no channel at 12 words takes them, best first. 28 and 54 have no
+    // deadline: 54 is the channel that a deadline written to the wrong
+    // channel reaches last, and it must still rank behind 28.
     int          blockers [4] = '{32, 33, 34, 35};
-    int          ranked [14] = '{14, 12, 22, 10, 18, 20, 8, 2, 4, 6, 16, 26, 24, 28};
+    int          ranked [15] = '{14, 12, 22, 10, 18, 20, 8, 2, 4, 6, 16, 26, 24, 28, 54};
     localparam int OFFSET_CHANNEL = 14;
     localparam int URGENT  = 22;
     localparam int CLEARED = 4;         // deadline cleared by a disable
@@ -2024,6 +2026,7 @@ module cwa_pool_tb;
     localparam int NEAR    = 26;        // inside the default margin, outside the one written
     localparam int LATE    = 24;
     localparam int NONE    = 28;
+    localparam int NONE_HIGH = 54;      // no deadline either, the higher channel number
     localparam int EMPTY   = 30;
     logic [63:0] mask;
     logic [31:0] status;
@@ -2076,7 +2079,8 @@ module cwa_pool_tb;
     mark_egress();
     for (int i = 0; i < 12; i++)
       foreach (ranked[r])
-        if (i < 3 || (ranked[r] != URGENT && ranked[r] != NEAR && ranked[r] != LATE && ranked[r] != NONE))
+        if (i < 3 || (ranked[r] != URGENT && ranked[r] != NEAR && ranked[r] != LATE && ranked[r] != NONE &&
+                      ranked[r] != NONE_HIGH))
           offer_words(ranked[r], 1);
     wait_plan_empty(400);
     wait_cycles(50);
@@ -2090,11 +2094,11 @@ module cwa_pool_tb;
     // credits back: the slices take the channels in order
     for (int k = 0; k < 4; k++)
       credit_mode[k] = 0;
-    check_rank_order(ranked, 14, "deadlines");
+    check_rank_order(ranked, 15, "deadlines");
     wait_cycles(300);
     foreach (ranked[r])
-      expect_served(ranked[r], (ranked[r] == URGENT || ranked[r] == NEAR || ranked[r] == LATE || ranked[r] == NONE)
-                    ? 12 : 48, "deadlines");
+      expect_served(ranked[r], (ranked[r] == URGENT || ranked[r] == NEAR || ranked[r] == LATE || ranked[r] == NONE ||
+                                ranked[r] == NONE_HIGH) ? 12 : 48, "deadlines");
 
     // an urgent channel with nothing staged is not granted
     wait_slices(8'hFF, 8'h00, "deadlines");
