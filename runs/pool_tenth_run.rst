@@ -339,6 +339,34 @@ input from a later tap is the fix at the cause, for the next clock tree.
 ``flow/scripts/eco_hold.tcl`` (``make pool-eco-hold``) chooses delay cells
 one corner and one mode a session. Its shift session on the ECO's database
 found 89 endpoints under 3 ps, 85 of them data inputs, and only 4 scan
-inputs, against the 422 scan inputs that sign-off and the flat run read: the
-session does not yet see the test-mode clock as sign-off does, and the
-cause was not found in this session. It was not applied.
+inputs, against the 422 scan inputs that sign-off and the flat run read. In
+the flow's session on the database, with the shift SDC, the test mux reads
+1 at its test select and 0 on the divider side, yet no path starts at the
+clock pin of ``ch_offset[529]``, the launching AXI register of sign-off's
+worst shift path: the session does not carry the clock to the AXI
+registers in shift as sign-off, reading the netlist, does. The cause was not
+found, and the cells were not applied.
+
+Mutants after the sign-off: with a second channel without a deadline
+(channel 54, ranked behind 28) in the bench's deadlines run, ``signoff run
+signoff/cwa_pool.toml --only mutants`` at d269096 catches mutant 13 and
+reaches 26 of 30 (17 of 20 in control), and asks for the pending row to go.
+Survivors 2, 3, 9 and 27 remain without a better test.
+
+Our own checks on the ECO's final files, with the eighth slice run:
+
+- ``make checks-flat-timing``: fails, func setup -83.6 ps at SS (912
+  endpoints; -38.0 ps across the slice boundary on 8 of 16 sides), func
+  hold -29.2 ps at FF (45), shift hold -84.9 ps at FF (463);
+- ``make checks-flat-clock``: fails, ``clk`` insertion up to 632.9 ps at a
+  spine flop (947 over 595 ps), spine skew 510.2 ps with the divider flop
+  (154.0 ps without it); axi_clk 536.3 ps and 57.4 ps pass;
+- ``make checks-scan`` passes at both levels (slice one chain of 5,800
+  flops; pool ten chains, 59,228 flops);
+- hold buffers 1.48% of the pool's cell area and 1.78% of the slice's, SLVT
+  11.19% and 12.10%, spine utilization 56.15% and slice 53.83%: all pass;
+- ``make checks-idle-power``: passes, idle standard-cell power 9.45% of the
+  workload's over the spine and all eight slices (20.17 mW against
+  213.49 mW at TT; spine 59.77%, each slice about 0.75%). The bench binary
+  was built before the deadlines run gained channel 54, which the idle and
+  workload runs do not use.

@@ -34,8 +34,8 @@ run after its ECO of threshold swaps (runs/pool_tenth_run.rst): SIGNOFF
 FAIL, with 21 checks passed, routing and DRC among them; setup misses by
 83.6 ps at SS, hold by 23.7 ps in function and 84.5 ps in shift at FF,
 static IR drop stands at 9.60% against 2%, port skew at 53.3 ps against
-48.8, slew at 45 pins, mutants at 25 of 30 against 26, and the ingress
-rate at 122.24 bits a cycle against 128. Every miss stands in
+48.8, slew at 45 pins, and the ingress rate at 122.24 bits a cycle against
+128. Every miss stands in
 signoff/pending with its figure and cause.
 
 ## Targets and results
@@ -47,7 +47,7 @@ signoff/pending with its figure and cause.
 | insertion delay | 595 ps (clk), 714 ps (axi_clk) | flat across both levels on the tenth pool run after its ECO and the eighth slice run: slice flops 511.6 to 578.6 ps, slice clock pins 298.0 to 306.4 ps; spine flops up to 632.9 ps, over the limit (947 spine flops over 595 ps); axi_clk up to 536.3 ps (doc/clock_plan.rst) | make checks-flat-clock, make clock-table |
 | skew | 80 ps in a level, 100 ps across | same flat run: each slice 58.6 ps, spine 154.0 ps without the divider flop (510.2 ps with it, as the check counts), axi_clk 57.4 ps; port registers within 53.3 ps of their mean at 6 of 430 against 48.8 ps (sign-off) | make checks-flat-clock, signoff clocks check |
 | hold buffers | under 10% of cell area | slice 1.78% (843 cells, 86.0 um2, eighth run); pool 1.48% (1,771 cells, 180.8 um2 of 12,246.2 um2, tenth run after its ECO) | make checks-hold on each level's final.odb |
-| idle power | at most 15% of the sustained run's | 7.41% over the spine and all eight slices (13.07 mW against 176.34 mW; spine 51.88%, each slice 0.8%), on the third pool build and the sixth slice run | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
+| idle power | at most 15% of the sustained run's | 9.45% over the spine and all eight slices (20.17 mW against 213.49 mW at TT; spine 59.77%, each slice about 0.75%), on the tenth pool run after its ECO and the eighth slice run, each slice with its own activity from the pool bench's idle and workload windows | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
 | SLVT share | at most 25% of cells | slice 12.10% (eighth run), pool 11.19% (tenth run after its ECO) | make checks-slvt on each level's final.odb |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.35% (2.43 mV); pool VDD 9.60% (67.2 mV at the channel table's register file) and VSS 5.69%, fed at the bumps (tenth run) | signoff runs of both levels |
 | ingress rate | at least 128 bits a cycle | 122.24 bits a cycle after three attempts at the visit handover (120.36 before); a visit costs 16.2 cycles and carries 6.6 words (`visit_cost_cycles`, `visit_words`) | pool bench, run `workload`; signoff/pending |
@@ -55,7 +55,7 @@ signoff/pending with its figure and cause.
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
 | coverage | 90% of lines and branches | slice 99.7% lines, 99.4% branches; pool 98.8% lines, 98.0% branches; both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
-| mutants | 26 of 30, 14 of 20 in control | slice passes; pool 25 of 30 and 17 of 20 in control (tenth run after its ECO, sign-off), survivors 2, 3, 9, 13 and 27 without a better test | signoff mutant check of both levels |
+| mutants | 26 of 30, 14 of 20 in control | slice passes; pool 26 of 30 and 17 of 20 in control with the deadlines run's second channel without a deadline (`signoff --only mutants` at d269096; 25 of 30 in the tenth run's sign-off before it), survivors 2, 3, 9 and 27 | signoff mutant check of both levels |
 | slice size | about 23,000 cells | 28,009 cells after synthesis (27,859 before the visit handover), 4,844.9 um2 of cells routed (eighth run) | make slice-synth, signoff run of the slice |
 | spine size | about 60,000 cells (planned), 120,000 at most | 74,954 synthesized cells on the RTL after the path changes (ninth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
 | slice utilization | 54% at floorplan | 53.83% of the scan netlist on the 213.9 x 63.7 um core (die 216.108 x 64.8 um, 14,003.8 um2 against the die-area goal of 14,001), eighth run | make checks-utilization |
@@ -99,7 +99,9 @@ parasitics, corners, bench, coverage, power, lvs, macros, gatesim (18 of
 pending row, which had nothing left to hold and is removed; levels failed
 because the slice's report predated a change to the slice RTL that drives
 only a simulation check, and the slice was signed off again on the same
-GDS (Slice sign-off). mutants caught 25 of 30 (at least 26). slack,
+GDS (Slice sign-off). mutants caught 25 of 30 (at least 26); with a
+second channel without a deadline in the bench's deadlines run, 26 (`signoff
+run --only mutants`). slack,
 electrical, clocks, ir and the goals are open on their pending rows, with
 the figures of the table.
 
@@ -112,8 +114,8 @@ Our own checks on the same final files (`make checks-signoff` in parts):
 scan shift passes at both levels (slice 5,800 flops; pool 10 chains and
 59,228 flops with the slices' netlists), hold-buffer and SLVT shares and
 utilization pass; flat timing and the flat clock targets fail as the table
-gives; the idle-power run on these files had not finished when this was
-written.
+gives; idle standard-cell power is 9.45% of the workload's over the spine
+and all eight slices and passes (`make checks-idle-power`).
 
 ### Status
 
@@ -150,7 +152,7 @@ the root, which a later tap would cure in the next clock tree.
 Not run in this state: a `make signoff` from a clean checkout (a full
 rebuild of both levels takes longer than a session), a rebuild of the pool
 with the clock and grid fixes that the open items call for, and better
-tests for the five surviving mutants. `signoff run --release` was run at
+tests for the four surviving mutants. `signoff run --release` was run at
 both levels and is recorded in runs/release_1_0.rst.
 
 Known weaknesses of the benches: the pool bench judges the visit handover
