@@ -362,8 +362,6 @@ the pending list (signoff/pending) with its figure:
      - port skew 53.3 ps at SS against 48.8 ps at 6 of 430 port registers
    * - IR drop
      - VDD 9.60%, VSS 5.69%, against 2%
-   * - mutants
-     - 25 of 30 caught (83.3%, at least 85%)
    * - ingress rate
      - 122.24 payload bits a cycle against 128 in the pool bench's workload
        run
