@@ -1291,6 +1291,12 @@ RTL changes after the freeze
   register reads its power-up value). The check's flag is removed with the
   check in synthesis; the slice's sign-off passed again on the changed RTL
   and the same layout, and the pool's gate-level runs pass.
+- The same check stops in test mode until the next reset (the reason: the
+  pool's gate-level idle runs of the tenth pool run failed at it in four of
+  four seeds while the chains shifted, since the spine's port registers
+  carry scan data then). ``test_mode`` drives only the check, which
+  synthesis removes; the slice's sign-off passed again on the same layout
+  and the pool's gate-level runs pass 18 of 18.
 - The slice takes PARK_RESTORE on the free command code 7, and the dispatch
   engines pick a slice's next channel early and make idle slices wait before
   short visits (Visit handover and Visit length). The reason is the failing

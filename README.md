@@ -121,10 +121,11 @@ and all eight slices and passes (`make checks-idle-power`).
 
 RTL freeze is declared (doc/specification.rst, RTL freeze): later RTL
 changes need a reason from a report, a review finding or a failing test.
-Ten changes have been made since, each with its reason in the
-specification. The last four shorten the spine's decision paths with
+Eleven changes have been made since, each with its reason in the
+specification. Four of them shorten the spine's decision paths with
 one-hot copies and late selects and keep every port's behaviour in every
-cycle (the pool bench's logs and figures are identical); the pool's
+cycle (the pool bench's logs and figures are identical), and the last stops
+the slice's input check in test mode; the pool's
 synthesis also leaves the registers that a late decision loads without
 clock gates (doc/clock_plan.rst). The function-mode SDC of the pool holds
 no setup check on `scan_in`, with its reason.
