@@ -370,3 +370,21 @@ Our own checks on the ECO's final files, with the eighth slice run:
   213.49 mW at TT; spine 59.77%, each slice about 0.75%). The bench binary
   was built before the deadlines run gained channel 54, which the idle and
   workload runs do not use.
+
+Second full sign-off
+--------------------
+
+``signoff run signoff/cwa_pool.toml -j 6 --record`` at commit c03d256, on
+the same final files, after the bench's deadlines change and with the
+pending rows for routing, drc and mutants removed:
+
+    SIGNOFF FAIL cwa_pool (not signed off): 23 passed; failed: levels;
+      open: ir, slack, clocks, electrical, goals
+
+mutants pass (2 of 2 items) and drc passes (3 of 3; 319 of the 1,595
+windows, as the deck draws them). levels read the slice's release run,
+which had been written to ``build/signoff/release_slice``, and failed on its
+FAIL; with that folder moved out of ``build/signoff``, ``signoff run
+signoff/cwa_pool.toml --only levels`` reads ``build/signoff/cwa_slice`` and
+is open on the slice's die-area row. The figures are those of the first
+ECO sign-off.

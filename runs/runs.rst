@@ -260,7 +260,7 @@ Runs
      - die 544.212 x 279.72 um
    * - pool, tenth run, ECO of threshold swaps
      - pool
-     - sign-off (SIGNOFF FAIL: mutants, drc's pending row, levels)
+     - sign-off (23 passed; open on the pending rows; levels read the slice's release report)
      - -83.6 (sign-off)
      - -1,018 (sign-off)
      - -23.7 func, -84.5 shift (sign-off)

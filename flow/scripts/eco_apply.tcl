@@ -59,6 +59,12 @@ if {[llength $repairs]} {
     set kind [lindex $repair 0]
     set net_name [lindex $repair 1]
     set net [$block findNet $net_name]
+    # Names read from the timer carry bus brackets bare, the database's
+    # escaped (as find_inst in common.tcl).
+    if {$net eq "NULL"} {
+      set net_name [string map {[ \\[ ] \\]} $net_name]
+      set net [$block findNet $net_name]
+    }
     if {$net eq "NULL"} {
       error "eco: no net $net_name"
     }
@@ -110,6 +116,17 @@ if {[llength $repairs]} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  # Nets named by an earlier attempt whose route stopped on a pin without an
+  # access point (FLOW_ECO_FRESH_RETRY, below) lose their wires too.
+  if {[file exists $build/eco_reroute.txt]} {
+    set file [open $build/eco_reroute.txt]
+    foreach name [split [string trim [read $file]] "\n"] {
+      if {$name ne "" && [$block findNet $name] ne "NULL"} {
+        lappend touched $name
+      }
+    }
+    close $file
+  }
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -148,6 +165,21 @@ if {[llength $repairs]} {
     close $file
     if {$attempt > 4 || ![llength $pins]} {
       error "eco: detailed route failed: $message"
+    }
+    # At the pool a second route in the same session started from a
+    # damaged database (10,802 violations at 30% of its first pass, tenth
+    # pool run). FLOW_ECO_FRESH_RETRY = 1 lists the pins' nets for the next
+    # attempt, which starts again from the saved database.
+    if {[info exists ::env(FLOW_ECO_FRESH_RETRY)] && $::env(FLOW_ECO_FRESH_RETRY)} {
+      set file [open $build/eco_reroute.txt a]
+      foreach line $pins {
+        set iterm [$block findITerm [lindex [split $line] 1]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          puts $file [[$iterm getNet] getName]
+        }
+      }
+      close $file
+      error "eco: route stopped on [llength $pins] pins without access points; their nets are listed for the next attempt"
     }
     global_route -start_incremental
     foreach line $pins {
