@@ -388,3 +388,17 @@ FAIL; with that folder moved out of ``build/signoff``, ``signoff run
 signoff/cwa_pool.toml --only levels`` reads ``build/signoff/cwa_slice`` and
 is open on the slice's die-area row. The figures are those of the first
 ECO sign-off.
+
+Trial of delay cells on the routed pool
+---------------------------------------
+
+On a copy of the ECO's database, outside the build folder, the 74 cells
+that ``eco_hold.tcl`` chose (66 function endpoints, one HB cell each, and
+8 cells at four scan inputs) and buffers on the 13 slew nets were inserted
+and routed by ``eco_apply.tcl``, six threads. The first attempt's route
+stopped at 60% of its first pass on ``dl_time[373]/D`` (DRT-1231) and
+listed its net; the second, from the saved database with that net's wires
+removed, passed that point and stood at 168 violations at 80% of its second
+pass after 34 minutes, when it was stopped to leave memory to the release
+run (28 GB at its peak beside sign-off's). Its result was not read, and the
+pool's final files are those of the ECO of threshold swaps.
