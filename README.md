@@ -188,8 +188,8 @@ tests need pytest.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` of both levels, the pool's idle-power run (`signoff/cwa_pool_idle.toml`) and our own checks (hours); it fails while the pool misses its targets. The pool's third build went from detailed route straight to its final stage (`FLOW_FINAL_SOURCE=route`), without the ECO |
 
 `build/` is scratch and never committed; CI starts with it empty. Its last
-run on a clean clone (`.ci/run`, empty HOME) passed in 492 s at commit
-c06d632, with the pool's mutant run sharing the machine.
+run on a clean clone (`.ci/run`, empty HOME) passed in 422 s at commit
+6abcbdb, with the pool's release run sharing the machine.
 
 ## Hand-off
 
