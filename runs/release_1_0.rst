@@ -28,16 +28,18 @@ Pool
 
 ``signoff run signoff/cwa_pool.toml --release -j 4 --out`` to a folder
 outside ``build/signoff``, at commit 5e1204f on the tenth pool run after its
-ECO, with the eighth slice run. When this record was written, its drc,
-levels and goals checks had not finished, and it had given no verdict.
-Finished checks: lock, placement, size, structure, design, crossings,
-equiv, grid, lvs, parasitics, corners, coverage, power, routing, bench,
-macros, rtl, exceptions, constrained, sdc, gatesim and mutants pass;
-electrical, slack, ir and clocks fail, since the release bars allow no
-pending row, on the figures of the second full sign-off (setup -83.6 ps,
-hold -84.5 ps, 45 slew pins, IR drop 9.60%, port skew 53.3 ps). The goals
-(ingress rate and die area) and levels (the slice is not signed off) cannot
-pass these bars either.
+ECO, with the eighth slice run:
+
+    SIGNOFF FAIL cwa_pool (not signed off): 24 passed; failed: ir, slack, clocks,
+      electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Lock, placement, size, structure, design, crossings, equiv, grid, lvs,
+parasitics, corners, coverage, power, routing, bench, macros, rtl,
+exceptions, constrained, sdc, gatesim, mutants and drc pass. electrical,
+slack, ir and clocks fail, since the release bars allow no pending row, on
+the figures of the second full sign-off (setup -83.6 ps, hold -84.5 ps, 45
+slew pins, IR drop 9.60%, port skew 53.3 ps); the goals fail on the ingress
+rate and the die area, and levels on the slice, which is not signed off.
 
 Hand-off
 --------
