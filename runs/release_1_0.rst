@@ -35,7 +35,7 @@ ECO, with the eighth slice run:
 
 Lock, placement, size, structure, design, crossings, equiv, grid, lvs,
 parasitics, corners, coverage, power, routing, bench, macros, rtl,
-exceptions, constrained, sdc, gatesim, mutants and drc pass. electrical,
+exceptions, constrained, sdc, gatesim, mutants, drc and record pass. electrical,
 slack, ir and clocks fail, since the release bars allow no pending row, on
 the figures of the second full sign-off (setup -83.6 ps, hold -84.5 ps, 45
 slew pins, IR drop 9.60%, port skew 53.3 ps); the goals fail on the ingress
