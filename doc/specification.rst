@@ -1371,6 +1371,17 @@ RTL changes after the freeze
   hold it and the one-hot candidate equal to what they stand for. Every port
   behaves as before in every cycle, and the pool bench prints the same
   figures (122.24 bits a cycle).
+- The payload store registers each slice's target bank with the target's
+  position, and a bank that writes in a cycle drops its grant after the
+  arbitration instead of masking the requests before it (the reason: the
+  tenth pool run's sign-off after its ECO, whose worst setup paths, -83.6 ps
+  at SS and SLVT from end to end, ran from the placed word's bank and from
+  the target positions through the bank adder, the request masks and the
+  round-robin pick into ``pop_channel``). The registered bank adds 16 flops,
+  and an assertion holds it equal to the bank of the target's channel and
+  position while the lookup is valid. Every port behaves as before in every
+  cycle: the pool bench's run logs are the same as before the change, line
+  for line, with 122.24 bits a cycle.
 
 Verification
 ------------

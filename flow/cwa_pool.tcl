@@ -160,7 +160,13 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
 # bank channel's logic 10 um along their length, 16.2 mV of drop at SS in the
 # third build's sign-off. M8 carries no signals, so its pitch is halved.
 set strap_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 5.4}
-set strap_m9 {width 1.6 spacing 1.6 pitch 43.2 offset 10.8}
+# M9 straps alternate every 5 um, VSS first at 5 um from the die's west edge,
+# so that a strap of each rail lies under the centre of every bump of that
+# rail (bumps.tcl: VDD at multiples of 50 um, VSS half a pitch off). At a
+# pair every 43.2 um the spine's centre line had no VDD strap under any bump,
+# and the register file at its south end drew its current from bumps 45 um
+# away along 1.6 um of M9 (9.60% of drop in the tenth run's sign-off).
+set strap_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 5.0}
 # The stack from M5 to M8 is held to this many rows of cuts: its M6 pad may be
 # at most 0.64 um tall, and a full M8 strap's height gave 1.54 um.
 set stack_rows 8
@@ -242,14 +248,27 @@ set leaf_rounds 2
 set gate_lift_rounds 2
 set gate_lift_tolerance 10.0        ;# ps at SS
 set leaf_buffer BUFx4_ASAP7_75t_L
+# At global route the latest spine flop is held this far under the limit, for
+# detailed routing and extraction, by at most this many stages taken out of
+# the spine's root line (clock_balance.tcl).
+set groute_insertion_margin 30.0    ;# ps at SS
+set groute_line_trim_limit 3
+set groute_leaf_buffer BUFx4_ASAP7_75t_L
 set axi_clock_mux u_clock_root.u_axi_divider.u_test_mux
 set axi_mux_divided_pin B1
 set axi_mux_clock_pin A1
+# The mux's clock input is delayed to the divided edge in steps of about
+# this much at SS.
+set test_clock_buffer BUFx4_ASAP7_75t_L
+set test_clock_step 15.0            ;# ps at SS
 # SRAM clock pins hang on the tree this much ahead of the spine's flop mean,
 # for the 50 ps of input hold and the read path.
 set sram_clock_pins {fakeram_256x128 clk fakeregfile_64x64 {rclk wclk}}
 set sram_clock_lead 110             ;# ps at SS
-set hold_margin 10                  ;# ps
+# The tenth run lost up to 24 ps of hold at FF between global route and
+# sign-off, and a routed hold ECO at the pool routes the whole block again.
+set hold_margin 25                  ;# ps at FF
+set hold_margin_slow 10             ;# ps at SS
 set slew_margin 30                  ;# percent, as in the slice
 # Repair at global route, against the routed estimate, keeps this much setup.
 set groute_setup_margin 30          ;# ps

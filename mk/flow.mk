@@ -227,10 +227,13 @@ pool-bumps: $(FLOW_BUILD)/cwa_pool/pdn.odb
 	$(call flow_openroad,cwa_pool,bumps,FLOW_BUMPS_SOURCE=pdn)
 
 # The pool's own clock tree and global-route scripts replace the shared ones.
-FLOW_POOL_CLOCKS := $(FLOW_ROOT)/flow/scripts/cwa_pool/clock_report.tcl $(FLOW_ROOT)/flow/scripts/cwa_pool/clone_gates.tcl
+FLOW_POOL_CLOCKS := $(FLOW_ROOT)/flow/scripts/cwa_pool/clock_report.tcl $(FLOW_ROOT)/flow/scripts/cwa_pool/clone_gates.tcl \
+  $(FLOW_ROOT)/flow/scripts/cwa_pool/clock_balance.tcl
 # Each repair loads one corner (flow/scripts/repair_corner.tcl): the tree
 # at SS, its setup repair at SS, hold at FF, setup at SS again; at global
-# route, setup at SS and then hold at FF, which routes the nets again.
+# route, setup at SS, then hold at FF and hold at SS, each of which routes
+# the nets again. Sign-off times hold at both corners, and the tenth run
+# missed it at SS on slice 0's migration inputs.
 FLOW_REPAIR_CORNER := $(FLOW_ROOT)/flow/scripts/repair_corner.tcl
 $(FLOW_BUILD)/cwa_pool/cts.odb: $(FLOW_BUILD)/cwa_pool/detail.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
   $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/cts.tcl $(FLOW_ROOT)/flow/scripts/restitch.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER)
@@ -243,7 +246,8 @@ $(FLOW_BUILD)/cwa_pool/cts.odb: FLOW_TIMEOUT := 7200
 $(FLOW_BUILD)/cwa_pool/groute.odb: $(FLOW_BUILD)/cwa_pool/cts.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
   $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/groute.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER)
 	$(call flow_openroad,cwa_pool,groute)
-	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_FROM=groute_setup FLOW_REPAIR_TO=groute FLOW_REPAIR_ROUTE=1,_hold)
+	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_FROM=groute_setup FLOW_REPAIR_TO=groute_hold FLOW_REPAIR_ROUTE=1,_hold)
+	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_CORNER=slow FLOW_REPAIR_FROM=groute_hold FLOW_REPAIR_TO=groute FLOW_REPAIR_ROUTE=1,_hold_slow)
 $(FLOW_BUILD)/cwa_pool/groute.odb: FLOW_TIMEOUT := 7200
 # The pool routes on the flow's six threads, not the slice's eight.
 $(FLOW_BUILD)/cwa_pool/route.odb: FLOW_THREADS := 6

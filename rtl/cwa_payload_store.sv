@@ -192,19 +192,20 @@ module cwa_payload_store
         if (serving[i]) begin
           target_channel[S]  <= channel;
           target_position[S] <= position;
+          target_bank[S]     <= bank_of(channel[1:0], position[1:0]);
           target_pop[S]      <= pop;
         end else if (lookup_open[S] && lookup_hit[S]) begin
           target_channel[S]  <= cache_channel[S];
           target_position[S] <= cache_position[S];
+          target_bank[S]     <= bank_of(cache_channel[S][1:0], cache_position[S][1:0]);
           target_pop[S]      <= rd_pop[S];
         end
       end
     end
   end
 
+  // The target's bank is registered with its position, off the bank arbitration's path.
   for (genvar s = 0; s < SLICES; s++) begin : g_lookup_valid
-    assign target_bank[s] = bank_of(target_channel[s][1:0], target_position[s][1:0]);
-
     always_ff @(posedge clk) begin
       if (!rst_n)
         lookup_valid[s] <= 1'b0;
@@ -237,31 +238,40 @@ module cwa_payload_store
     assign target_address[s] = {target_channel[s], target_position[s][3:2]};
   end
 
+  // A bank that writes grants nothing. The write is applied after the arbitration
+  // rather than to its requests, so that it stays off the long path to the pop registers.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [SLICES-1:0] request;
     logic [SLICES-1:0] masked;
     logic [SLICES-1:0] pick;
+    logic [SLICES-1:0] winner;
+    logic              requested;
     logic [7:0]        read_address;
+    logic              winner_pop;
     logic              read_pop;
 
     assign bank_write[b] = placed_valid && placed_bank == 2'(b);
 
     for (genvar s = 0; s < SLICES; s++) begin : g_request
-      assign request[s] = lookup_valid[s] && target_bank[s] == 2'(b) && !bank_write[b];
+      assign request[s] = lookup_valid[s] && target_bank[s] == 2'(b);
     end
 
-    assign masked   = request & priority_mask[b];
-    assign pick     = (masked != '0) ? masked : request;
-    assign grant[b] = pick & (~pick + 1'b1);
+    assign masked    = request & priority_mask[b];
+    assign pick      = (masked != '0) ? masked : request;
+    assign winner    = pick & (~pick + 1'b1);
+    assign requested = request != '0 && !bank_write[b];
+    assign grant[b]  = bank_write[b] ? '0 : winner;
 
     always_comb begin
       read_address = '0;
-      read_pop     = 1'b0;
+      winner_pop   = 1'b0;
       for (int s = 0; s < SLICES; s++) begin
-        read_address = read_address | (grant[b][s] ? target_address[s] : 8'd0);
-        read_pop     = read_pop | (grant[b][s] & target_pop[s]);
+        read_address = read_address | (winner[s] ? target_address[s] : 8'd0);
+        winner_pop   = winner_pop | (winner[s] & target_pop[s]);
       end
     end
+
+    assign read_pop = winner_pop && !bank_write[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -272,9 +282,9 @@ module cwa_payload_store
         read_slice_second[b] <= '0;
         pop_valid[b]         <= 1'b0;
       end else begin
-        if (request != '0)
-          priority_mask[b] <= ~((grant[b] << 1) - 1'b1);
-        bank_chip_enable[b]  <= bank_write[b] | (request != '0);
+        if (requested)
+          priority_mask[b] <= ~((winner << 1) - 1'b1);
+        bank_chip_enable[b]  <= bank_write[b] | requested;
         bank_write_enable[b] <= bank_write[b];
         read_slice_first[b]  <= grant[b];
         read_slice_second[b] <= read_slice_first[b];
@@ -285,7 +295,7 @@ module cwa_payload_store
     always_ff @(posedge clk) begin
       if (bank_write[b])
         bank_address[b] <= placed_address;
-      else if (request != '0)
+      else if (requested)
         bank_address[b] <= read_address;
       if (read_pop)
         pop_channel[b] <= read_address[7:2];
@@ -406,6 +416,12 @@ module cwa_payload_store
     always @(posedge clk) begin
       if (rst_n)
         request_dropped: assert (!lookup_valid[s] || rd_req[s]);
+    end
+
+    always @(posedge clk) begin
+      if (rst_n)
+        target_bank_exact: assert (!lookup_valid[s]
+                                   || target_bank[s] == bank_of(target_channel[s][1:0], target_position[s][1:0]));
     end
 
     for (genvar t = s + 1; t < SLICES; t++) begin : g_pair

@@ -8,6 +8,8 @@
 #   FLOW_REPAIR_ROUTE  1: the parasitics come from the global route that the
 #                      stage read carries, and the nets are routed globally
 #                      again after the repair
+#   FLOW_REPAIR_CORNER slow or fast, for hold at SS (default: setup at
+#                      slow, hold at fast)
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $root/flow/scripts/corners.tcl
 set repair $::env(FLOW_REPAIR)
@@ -17,7 +19,8 @@ set routed [expr {[info exists ::env(FLOW_REPAIR_ROUTE)] && $::env(FLOW_REPAIR_R
 if {$repair ni {setup hold}} {
   error "repair_corner: FLOW_REPAIR is $repair, not setup or hold"
 }
-open_stage_corners $from [expr {$repair eq "setup" ? "slow" : "fast"}]
+set corner [expr {[info exists ::env(FLOW_REPAIR_CORNER)] ? $::env(FLOW_REPAIR_CORNER) : ($repair eq "setup" ? "slow" : "fast")}]
+open_stage_corners $from $corner
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -40,7 +43,8 @@ if {$repair eq "setup"} {
   # The HB delay cells, which the platform's list bars, serve hold repair.
   set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  set margin [expr {$corner eq "slow" && [info exists hold_margin_slow] ? $hold_margin_slow : $hold_margin}]
+  repair_timing -hold -hold_margin $margin -max_utilization $repair_max_utilization
   set_dont_use $delay_cells
   # Hold buffers are checked for slew and capacitance too.
   repair_electrical

@@ -661,6 +661,34 @@ while {$axi_mean < $spine_mean - $delay_line_step / 2.0 && $divider_delays < 8} 
 puts [format "AXI flop mean %.1f ps at SS, %d delay buffers before the divider, spine flop mean %.1f ps" \
   $axi_mean $divider_delays $spine_mean]
 
+# TEST-MODE CLOCK OF THE AXI TREE
+# In test mode the mux passes clk from the divider's own tap, one clock-to-
+# output and the inverters ahead of the divided edge, so the AXI registers
+# stood about 60 ps further ahead of the core registers at FF than in
+# function and every scan link from one into a core register missed hold
+# (tenth pool run). Delay buffers in front of the mux's clock input alone
+# bring its edge to the divided edge's arrival at the other input.
+set divided_pin [get_pins $axi_clock_mux/$axi_mux_divided_pin]
+proc divided_arrival {} {
+  get_property $::divided_pin arrival_max_rise
+}
+set test_delays 0
+set test_arrival [latency $axi_clock_mux/$axi_mux_clock_pin]
+set divided [divided_arrival]
+puts [format "AXI mux: clk at %s %.1f ps, divided edge at %s %.1f ps at SS" \
+  $axi_mux_clock_pin $test_arrival $axi_mux_divided_pin $divided]
+while {$test_arrival < $divided - $test_clock_step / 2.0 && $test_delays < 12} {
+  incr test_delays
+  lassign [$axi_mux getLocation] x y
+  buffer_loads [$mux_clock getNet] [list $mux_clock] $test_clock_buffer clk_test_delay_$test_delays \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27 * $test_delays}]
+  estimate_parasitics -placement
+  set test_arrival [latency $axi_clock_mux/$axi_mux_clock_pin]
+  set divided [divided_arrival]
+}
+puts [format "AXI mux: %d delay buffers on %s, clk at %.1f ps against the divided edge at %.1f ps at SS" \
+  $test_delays $axi_mux_clock_pin $test_arrival $divided]
+
 # SRAM CLOCKS BACK ON
 # Candidates are the buffers below the SRAM's own net. Of those that arrive
 # early enough, the nearest one is taken, as in the slice.

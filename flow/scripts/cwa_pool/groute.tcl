@@ -30,6 +30,17 @@ global_route -allow_congestion -congestion_iterations $congestion_iterations_rou
   -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+report_pool_clocks $build/reports/groute_clock_before.txt
+
+# SPINE TREE
+source $root/flow/scripts/cwa_pool/clock_balance.tcl
+if {[balance_spine_at_groute $build/reports/groute_clock_balance.txt] > 0} {
+  detailed_placement -max_displacement $repair_max_displacement
+  global_route -allow_congestion -congestion_iterations $congestion_iterations_route \
+    -congestion_report_file $build/reports/groute_congestion_clock.rpt -verbose
+  estimate_parasitics -global_routing
+  report_pool_clocks $build/reports/groute_clock_balanced.txt
+}
 
 # REPAIR
 # As in the slice: outside incremental mode, then the route again in full.

@@ -1,0 +1,121 @@
+# SPINE TREE AT GLOBAL ROUTE
+# The tree stage balances with placement parasitics. In the tenth run the
+# latest spine flop stood at 578.3 ps there and at 632.9 ps in flat timing of
+# the routed pool, and the spine's spread grew from 84 to 154 ps. Here the
+# global route's parasitics judge it again: stages of the spine's root line
+# come out while the latest spine flop stands over the insertion limit less
+# groute_insertion_margin, and each leaf net whose flops come out more than
+# leaf_tolerance ahead of the spine's mean gets a delay buffer. The caller
+# routes again afterwards.
+
+proc clock_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_leaf_nets {} {
+  set found {}
+  foreach net [$::block getNets] {
+    set driver [clock_driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} continue
+    set pins {}
+    foreach iterm [clock_input_loads $net] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] || [$iterm getMTerm] ne [[$inst getMaster] findMTerm CLK]} {
+        set pins {}
+        break
+      }
+      lappend pins "[$inst getName]/CLK"
+    }
+    if {[llength $pins]} {
+      lappend found [list $net $pins]
+    }
+  }
+  return $found
+}
+
+proc balance_spine_at_groute {report_file} {
+  global block insertion_limit groute_insertion_margin groute_line_trim_limit leaf_tolerance groute_leaf_buffer
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $report_file w]
+
+  set values [register_latencies clk slow]
+  set latest [tcl::mathfunc::max {*}$values]
+  set spine_mean [mean $values]
+  puts $file [format "before: spine flops %.1f to %.1f ps, mean %.1f ps at SS" [tcl::mathfunc::min {*}$values] $latest $spine_mean]
+
+  # Root line trim
+  set stages 0
+  while {[$block findInst clk_delay_[expr {$stages + 1}]] ne "NULL"} {
+    incr stages
+  }
+  set removed 0
+  if {$stages > 0} {
+    set last [$block findInst clk_delay_$stages]
+    set before [expr {$stages > 1 ? "clk_delay_[expr {$stages - 1}]/Y" : "clk_spine_root/Y"}]
+    set step [expr {[latency clk_delay_$stages/Y] - [latency $before]}]
+    puts $file [format "root line: %d stages, %.1f ps a stage" $stages $step]
+    set allowed [expr {$insertion_limit - $groute_insertion_margin}]
+    while {$removed < $groute_line_trim_limit && $stages - $removed > 0 && $latest - $removed * $step > $allowed} {
+      set buffer [$block findInst clk_delay_[expr {$stages - $removed}]]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [clock_input_loads $output] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    puts $file [format "root line: %d stages removed, latest expected at %.1f ps against %.1f ps" \
+      $removed [expr {$latest - $removed * $step}] $allowed]
+    set spine_mean [expr {$spine_mean - $removed * $step}]
+  }
+
+  # Early leaves
+  set count 0
+  foreach leaf [clock_leaf_nets] {
+    lassign $leaf net pins
+    if {[catch {mean [lmap pin [lrange $pins 0 3] {latency $pin}]} value]} continue
+    if {$removed > 0} {
+      set value [expr {$value - $removed * $step}]
+    }
+    if {$value >= $spine_mean - $leaf_tolerance} continue
+    incr count
+    set driver [clock_driver_of $net]
+    lassign [$driver getLocation] x y
+    set name clk_groute_leaf_$count
+    set buffer [odb::dbInst_create $block [$db findMaster $groute_leaf_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    set loads [clock_input_loads $net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts $file [format "leaves: %d delayed, each more than %.1f ps ahead of the spine's mean" $count $leaf_tolerance]
+  close $file
+  puts [exec cat $report_file]
+  return [expr {$removed + $count}]
+}
