@@ -254,6 +254,7 @@ set leaf_buffer BUFx4_ASAP7_75t_L
 set groute_insertion_margin 30.0    ;# ps at SS
 set groute_line_trim_limit 3
 set groute_leaf_buffer BUFx4_ASAP7_75t_L
+set groute_late_tolerance 40.0     ;# ps at SS
 set axi_clock_mux u_clock_root.u_axi_divider.u_test_mux
 set axi_mux_divided_pin B1
 set axi_mux_clock_pin A1
@@ -269,7 +270,9 @@ set sram_clock_lead 110             ;# ps at SS
 # sign-off, and a routed hold ECO at the pool routes the whole block again.
 set hold_margin 25                  ;# ps at FF
 set hold_margin_slow 10             ;# ps at SS
-set slew_margin 30                  ;# percent, as in the slice
+# The tenth run's sign-off read 45 pins up to 369 ps against the 320 ps limit
+# after repair with a 30% margin, on nets that detailed routing lengthened.
+set slew_margin 40                  ;# percent
 # Repair at global route, against the routed estimate, keeps this much setup.
 set groute_setup_margin 30          ;# ps
 # Setup repair on the spine's deep paths takes about 12 s an iteration. The

@@ -249,8 +249,10 @@ $(FLOW_BUILD)/cwa_pool/groute.odb: $(FLOW_BUILD)/cwa_pool/cts.odb $(FLOW_ROOT)/f
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_FROM=groute_setup FLOW_REPAIR_TO=groute_hold FLOW_REPAIR_ROUTE=1,_hold)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_CORNER=slow FLOW_REPAIR_FROM=groute_hold FLOW_REPAIR_TO=groute FLOW_REPAIR_ROUTE=1,_hold_slow)
 $(FLOW_BUILD)/cwa_pool/groute.odb: FLOW_TIMEOUT := 7200
-# The pool routes on the flow's six threads, not the slice's eight.
-$(FLOW_BUILD)/cwa_pool/route.odb: FLOW_THREADS := 6
+# The pool's detailed route took 2 h 35 min on six threads in the tenth run,
+# close to its three hours, and peaked at 30 GB. It runs on ten, with no
+# other large job beside it.
+$(FLOW_BUILD)/cwa_pool/route.odb: FLOW_THREADS := 10
 
 # The pool's GDS takes the slice's layout from its routed run. Until that
 # exists the slice cells stay empty, as the fakerams' do, and the log says so.

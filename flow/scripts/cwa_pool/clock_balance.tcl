@@ -4,9 +4,9 @@
 # the routed pool, and the spine's spread grew from 84 to 154 ps. Here the
 # global route's parasitics judge it again: stages of the spine's root line
 # come out while the latest spine flop stands over the insertion limit less
-# groute_insertion_margin, and each leaf net whose flops come out more than
-# leaf_tolerance ahead of the spine's mean gets a delay buffer. The caller
-# routes again afterwards.
+# groute_insertion_margin, each leaf net whose flops come out more than
+# leaf_tolerance ahead of the spine's mean gets a delay buffer, and the late
+# ones move up their branch. The caller routes again afterwards.
 
 proc clock_driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -115,7 +115,35 @@ proc balance_spine_at_groute {report_file} {
     $buffer setPlacementStatus PLACED
   }
   puts $file [format "leaves: %d delayed, each more than %.1f ps ahead of the spine's mean" $count $leaf_tolerance]
+
+  # Late leaves
+  # A leaf whose flops come out more than groute_late_tolerance after the
+  # mean takes its driver's clock input one buffer further up its branch,
+  # never onto the root line or a trunk.
+  set lifted 0
+  foreach leaf [clock_leaf_nets] {
+    lassign $leaf net pins
+    if {[string match clk_groute_leaf_* [$net getName]]} continue
+    if {[catch {mean [lmap pin [lrange $pins 0 3] {latency $pin}]} value]} continue
+    if {$removed > 0} {
+      set value [expr {$value - $removed * $step}]
+    }
+    if {$value <= $spine_mean + $::groute_late_tolerance} continue
+    set driver [clock_driver_of $net]
+    set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set up [clock_driver_of [$pin getNet]]
+    if {$up eq "" || ![string match BUF* [[$up getMaster] getName]]} continue
+    if {[regexp {^clk_(delay|spine_root|trunk|branch|divider|test)} [$up getName]]} continue
+    set upper [[$up findITerm A] getNet]
+    set top [clock_driver_of $upper]
+    if {$top eq "" || [regexp {^clk_(delay|spine_root|trunk)} [$top getName]]} continue
+    $pin disconnect
+    $pin connect $upper
+    incr lifted
+  }
+  puts $file [format "late leaves: %d lifted one buffer, each more than %.1f ps after the spine's mean" \
+    $lifted $::groute_late_tolerance]
   close $file
   puts [exec cat $report_file]
-  return [expr {$removed + $count}]
+  return [expr {$removed + $count + $lifted}]
 }
