@@ -31,7 +31,14 @@ until each drives at most 32 flops within 20 um and stands amid them.
 **AXI tree.** The divider flop in ``cwa_clock_root`` hangs on the root line
 and starts the ``axi_clk`` tree, balanced to the spine's mean. In test mode
 the mux ``u_clock_root.u_axi_divider.u_test_mux`` feeds that tree from
-``clk``.
+``clk``, through delay buffers that bring its edge to the arrival of the
+divided edge at the mux, so that the AXI registers stand where they stand in
+function.
+
+**At global route.** With the global route's parasitics, stages of the
+spine's root line come out while its latest flop stands within 30 ps of the
+insertion limit, leaves more than 25 ps ahead of the spine's mean get a delay
+buffer, and leaves more than 40 ps behind it move up one buffer.
 
 **Targets at SS from the ``clk`` port.** Every ``clk`` flop at most 595 ps,
 ``axi_clk`` flops at most 714 ps; skew at most 80 ps within the spine and

@@ -265,7 +265,11 @@ The pool has one supply, VDD and VSS, on an M8 and M9 mesh over the whole
 pool, and the chip's bumps land on it. The pool's abstract LEF gives each
 supply as one pin with the shapes of its grid, from the M1 rails to the M9
 straps, and the chip connects on M9. The specification assumes bumps on a
-regular 50 um pitch, which the chip must confirm against its bump map.
+regular 50 um pitch from the pool's south-west corner, VDD at multiples of
+50 um and VSS 25 um off in both directions, which the chip must confirm
+against its bump map. The M9 straps alternate every 5 um, VDD on multiples of
+10 um and VSS between them, so a bump grid moved by a multiple of 10 um in x
+still lands on straps of its rail.
 
 The static drop may be at most 3% per rail in all, of which 1% is the slice's
 and 2% the top's, because the drops of the two levels add. Each SRAM is

@@ -1163,8 +1163,14 @@ directions, each with a 16 um pad. The sign-off configuration lists their feed
 points as the grid's sources (``make pool-bumps`` writes them from the power
 stage's grid): a bump feeds each M9 strap of its rail under its pad, at the
 pad's centre line, and a bump with none under its pad feeds the nearest one.
-The mesh reaches the spine's own grid and each slice's M5
-supply pins. A slice has M1 and M2 rails and M4 and M5 straps, and the straps
+The bump grid is taken from the pool's south-west corner, VDD at multiples
+of 50 um in both directions and VSS 25 um off in both. The M9 straps, 1.6 um
+wide, alternate between the rails every 5 um, VSS first at 5 um, so that a
+strap of each rail runs under the centre of every bump of that rail. With
+pairs of straps every 43.2 um (tenth pool run), no VDD strap lay under the
+bumps nearest the spine's centre line, and the channel table's register file
+at its south end read 9.60% of drop. The mesh reaches the spine's own grid
+and each slice's M5 supply pins. A slice has M1 and M2 rails and M4 and M5 straps, and the straps
 also cross the M4 supply pins of its SRAMs.
 
 The 3% static drop allowed per rail is split into 1% inside a slice and 2% at
