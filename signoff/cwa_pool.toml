@@ -75,6 +75,6 @@ reason = "scan_in is a test input: in function mode scan_en holds every scan flo
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeregfile_64x64 = 2.0
 # BEGIN feed points, written by flow/scripts/cwa_pool/bumps.tcl (make pool-bumps)
-sources.VDD = [["M9", 57.200, 50.000], ["M9", 100.400, 50.000], ["M9", 143.600, 50.000], ["M9", 186.800, 50.000], ["M9", 230.000, 50.000], ["M9", 316.400, 50.000], ["M9", 359.600, 50.000], ["M9", 402.800, 50.000], ["M9", 446.000, 50.000], ["M9", 489.200, 50.000], ["M9", 57.200, 100.000], ["M9", 100.400, 100.000], ["M9", 143.600, 100.000], ["M9", 186.800, 100.000], ["M9", 230.000, 100.000], ["M9", 316.400, 100.000], ["M9", 359.600, 100.000], ["M9", 402.800, 100.000], ["M9", 446.000, 100.000], ["M9", 489.200, 100.000], ["M9", 57.200, 150.000], ["M9", 100.400, 150.000], ["M9", 143.600, 150.000], ["M9", 186.800, 150.000], ["M9", 230.000, 150.000], ["M9", 316.400, 150.000], ["M9", 359.600, 150.000], ["M9", 402.800, 150.000], ["M9", 446.000, 150.000], ["M9", 489.200, 150.000], ["M9", 57.200, 200.000], ["M9", 100.400, 200.000], ["M9", 143.600, 200.000], ["M9", 186.800, 200.000], ["M9", 230.000, 200.000], ["M9", 316.400, 200.000], ["M9", 359.600, 200.000], ["M9", 402.800, 200.000], ["M9", 446.000, 200.000], ["M9", 489.200, 200.000], ["M9", 57.200, 250.000], ["M9", 100.400, 250.000], ["M9", 143.600, 250.000], ["M9", 186.800, 250.000], ["M9", 230.000, 250.000], ["M9", 316.400, 250.000], ["M9", 359.600, 250.000], ["M9", 402.800, 250.000], ["M9", 446.000, 250.000], ["M9", 489.200, 250.000]]
-sources.VSS = [["M9", 10.800, 25.000], ["M9", 54.000, 25.000], ["M9", 140.400, 25.000], ["M9", 183.600, 25.000], ["M9", 226.800, 25.000], ["M9", 270.000, 25.000], ["M9", 313.200, 25.000], ["M9", 356.400, 25.000], ["M9", 442.800, 25.000], ["M9", 486.000, 25.000], ["M9", 529.200, 25.000], ["M9", 10.800, 75.000], ["M9", 54.000, 75.000], ["M9", 140.400, 75.000], ["M9", 183.600, 75.000], ["M9", 226.800, 75.000], ["M9", 270.000, 75.000], ["M9", 313.200, 75.000], ["M9", 356.400, 75.000], ["M9", 442.800, 75.000], ["M9", 486.000, 75.000], ["M9", 529.200, 75.000], ["M9", 10.800, 125.000], ["M9", 54.000, 125.000], ["M9", 140.400, 125.000], ["M9", 183.600, 125.000], ["M9", 226.800, 125.000], ["M9", 270.000, 125.000], ["M9", 313.200, 125.000], ["M9", 356.400, 125.000], ["M9", 442.800, 125.000], ["M9", 486.000, 125.000], ["M9", 529.200, 125.000], ["M9", 10.800, 175.000], ["M9", 54.000, 175.000], ["M9", 140.400, 175.000], ["M9", 183.600, 175.000], ["M9", 226.800, 175.000], ["M9", 270.000, 175.000], ["M9", 313.200, 175.000], ["M9", 356.400, 175.000], ["M9", 442.800, 175.000], ["M9", 486.000, 175.000], ["M9", 529.200, 175.000], ["M9", 10.800, 225.000], ["M9", 54.000, 225.000], ["M9", 140.400, 225.000], ["M9", 183.600, 225.000], ["M9", 226.800, 225.000], ["M9", 270.000, 225.000], ["M9", 313.200, 225.000], ["M9", 356.400, 225.000], ["M9", 442.800, 225.000], ["M9", 486.000, 225.000], ["M9", 529.200, 225.000]]
+sources.VDD = [["M9", 50.000, 50.000], ["M9", 100.000, 50.000], ["M9", 150.000, 50.000], ["M9", 200.000, 50.000], ["M9", 250.000, 50.000], ["M9", 300.000, 50.000], ["M9", 350.000, 50.000], ["M9", 400.000, 50.000], ["M9", 450.000, 50.000], ["M9", 500.000, 50.000], ["M9", 50.000, 100.000], ["M9", 100.000, 100.000], ["M9", 150.000, 100.000], ["M9", 200.000, 100.000], ["M9", 250.000, 100.000], ["M9", 300.000, 100.000], ["M9", 350.000, 100.000], ["M9", 400.000, 100.000], ["M9", 450.000, 100.000], ["M9", 500.000, 100.000], ["M9", 50.000, 150.000], ["M9", 100.000, 150.000], ["M9", 150.000, 150.000], ["M9", 200.000, 150.000], ["M9", 250.000, 150.000], ["M9", 300.000, 150.000], ["M9", 350.000, 150.000], ["M9", 400.000, 150.000], ["M9", 450.000, 150.000], ["M9", 500.000, 150.000], ["M9", 50.000, 200.000], ["M9", 100.000, 200.000], ["M9", 150.000, 200.000], ["M9", 200.000, 200.000], ["M9", 250.000, 200.000], ["M9", 300.000, 200.000], ["M9", 350.000, 200.000], ["M9", 400.000, 200.000], ["M9", 450.000, 200.000], ["M9", 500.000, 200.000], ["M9", 50.000, 250.000], ["M9", 100.000, 250.000], ["M9", 150.000, 250.000], ["M9", 200.000, 250.000], ["M9", 250.000, 250.000], ["M9", 300.000, 250.000], ["M9", 350.000, 250.000], ["M9", 400.000, 250.000], ["M9", 450.000, 250.000], ["M9", 500.000, 250.000]]
+sources.VSS = [["M9", 25.000, 25.000], ["M9", 75.000, 25.000], ["M9", 125.000, 25.000], ["M9", 175.000, 25.000], ["M9", 225.000, 25.000], ["M9", 275.000, 25.000], ["M9", 325.000, 25.000], ["M9", 375.000, 25.000], ["M9", 425.000, 25.000], ["M9", 475.000, 25.000], ["M9", 525.000, 25.000], ["M9", 25.000, 75.000], ["M9", 75.000, 75.000], ["M9", 125.000, 75.000], ["M9", 175.000, 75.000], ["M9", 225.000, 75.000], ["M9", 275.000, 75.000], ["M9", 325.000, 75.000], ["M9", 375.000, 75.000], ["M9", 425.000, 75.000], ["M9", 475.000, 75.000], ["M9", 525.000, 75.000], ["M9", 25.000, 125.000], ["M9", 75.000, 125.000], ["M9", 125.000, 125.000], ["M9", 175.000, 125.000], ["M9", 225.000, 125.000], ["M9", 275.000, 125.000], ["M9", 325.000, 125.000], ["M9", 375.000, 125.000], ["M9", 425.000, 125.000], ["M9", 475.000, 125.000], ["M9", 525.000, 125.000], ["M9", 25.000, 175.000], ["M9", 75.000, 175.000], ["M9", 125.000, 175.000], ["M9", 175.000, 175.000], ["M9", 225.000, 175.000], ["M9", 275.000, 175.000], ["M9", 325.000, 175.000], ["M9", 375.000, 175.000], ["M9", 425.000, 175.000], ["M9", 475.000, 175.000], ["M9", 525.000, 175.000], ["M9", 25.000, 225.000], ["M9", 75.000, 225.000], ["M9", 125.000, 225.000], ["M9", 175.000, 225.000], ["M9", 225.000, 225.000], ["M9", 275.000, 225.000], ["M9", 325.000, 225.000], ["M9", 375.000, 225.000], ["M9", 425.000, 225.000], ["M9", 475.000, 225.000], ["M9", 525.000, 225.000]]
 # END feed points
