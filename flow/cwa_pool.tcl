@@ -248,13 +248,14 @@ set leaf_rounds 2
 set gate_lift_rounds 2
 set gate_lift_tolerance 10.0        ;# ps at SS
 set leaf_buffer BUFx4_ASAP7_75t_L
-# At global route the latest spine flop is held this far under the limit, for
-# detailed routing and extraction, by at most this many stages taken out of
-# the spine's root line (clock_balance.tcl).
-set groute_insertion_margin 30.0    ;# ps at SS
-set groute_line_trim_limit 3
-set groute_leaf_buffer BUFx4_ASAP7_75t_L
-set groute_late_tolerance 40.0     ;# ps at SS
+# After the tree and at global route the latest spine flop is held this far
+# under the limit, for detailed routing and extraction, by at most this many
+# stages taken out of the spine's root line (clock_balance.tcl). Leaves this
+# far behind the spine's mean move up one buffer.
+set balance_insertion_margin 30.0   ;# ps at SS
+set balance_line_trim_limit 3
+set balance_leaf_buffer BUFx4_ASAP7_75t_L
+set balance_late_tolerance 40.0     ;# ps at SS
 set axi_clock_mux u_clock_root.u_axi_divider.u_test_mux
 set axi_mux_divided_pin B1
 set axi_mux_clock_pin A1

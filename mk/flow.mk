@@ -236,9 +236,10 @@ FLOW_POOL_CLOCKS := $(FLOW_ROOT)/flow/scripts/cwa_pool/clock_report.tcl $(FLOW_R
 # missed it at SS on slice 0's migration inputs.
 FLOW_REPAIR_CORNER := $(FLOW_ROOT)/flow/scripts/repair_corner.tcl
 $(FLOW_BUILD)/cwa_pool/cts.odb: $(FLOW_BUILD)/cwa_pool/detail.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
-  $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/cts.tcl $(FLOW_ROOT)/flow/scripts/restitch.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER)
+  $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/cts.tcl $(FLOW_ROOT)/flow/scripts/cwa_pool/cts_balance.tcl $(FLOW_ROOT)/flow/scripts/restitch.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER)
 	$(call flow_openroad,cwa_pool,cts)
-	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=setup FLOW_REPAIR_FROM=cts_tree FLOW_REPAIR_TO=cts_setup,_tree_setup)
+	$(call flow_openroad,cwa_pool,cts_balance)
+	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=setup FLOW_REPAIR_FROM=cts_balanced FLOW_REPAIR_TO=cts_setup,_tree_setup)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_FROM=cts_setup FLOW_REPAIR_TO=cts_hold,_hold)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=setup FLOW_REPAIR_FROM=cts_hold FLOW_REPAIR_TO=cts,_setup)
 # Its repair ran past half an hour on the first tree.

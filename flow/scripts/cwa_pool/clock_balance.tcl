@@ -1,12 +1,11 @@
-# SPINE TREE AT GLOBAL ROUTE
-# The tree stage balances with placement parasitics. In the tenth run the
-# latest spine flop stood at 578.3 ps there and at 632.9 ps in flat timing of
-# the routed pool, and the spine's spread grew from 84 to 154 ps. Here the
-# global route's parasitics judge it again: stages of the spine's root line
-# come out while the latest spine flop stands over the insertion limit less
-# groute_insertion_margin, each leaf net whose flops come out more than
-# leaf_tolerance ahead of the spine's mean gets a delay buffer, and the late
-# ones move up their branch. The caller routes again afterwards.
+# SPINE TREE BALANCE
+# Run on the finished tree, once its trunks and SRAM clocks are on, and again
+# at global route. Stages of the spine's root line come out while the latest
+# spine flop stands over the insertion limit less balance_insertion_margin,
+# each leaf net whose flops come out more than leaf_tolerance ahead of the
+# spine's mean gets a delay buffer, and those more than
+# balance_late_tolerance behind it move up their branch. The caller
+# legalizes, and at global route routes again.
 
 proc clock_driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -48,8 +47,8 @@ proc clock_leaf_nets {} {
   return $found
 }
 
-proc balance_spine_at_groute {report_file} {
-  global block insertion_limit groute_insertion_margin groute_line_trim_limit leaf_tolerance groute_leaf_buffer
+proc balance_spine_tree {report_file prefix} {
+  global block insertion_limit balance_insertion_margin balance_line_trim_limit leaf_tolerance balance_leaf_buffer
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set file [open $report_file w]
@@ -70,8 +69,8 @@ proc balance_spine_at_groute {report_file} {
     set before [expr {$stages > 1 ? "clk_delay_[expr {$stages - 1}]/Y" : "clk_spine_root/Y"}]
     set step [expr {[latency clk_delay_$stages/Y] - [latency $before]}]
     puts $file [format "root line: %d stages, %.1f ps a stage" $stages $step]
-    set allowed [expr {$insertion_limit - $groute_insertion_margin}]
-    while {$removed < $groute_line_trim_limit && $stages - $removed > 0 && $latest - $removed * $step > $allowed} {
+    set allowed [expr {$insertion_limit - $balance_insertion_margin}]
+    while {$removed < $balance_line_trim_limit && $stages - $removed > 0 && $latest - $removed * $step > $allowed} {
       set buffer [$block findInst clk_delay_[expr {$stages - $removed}]]
       set input [[$buffer findITerm A] getNet]
       set output [[$buffer findITerm Y] getNet]
@@ -100,8 +99,8 @@ proc balance_spine_at_groute {report_file} {
     incr count
     set driver [clock_driver_of $net]
     lassign [$driver getLocation] x y
-    set name clk_groute_leaf_$count
-    set buffer [odb::dbInst_create $block [$db findMaster $groute_leaf_buffer] $name]
+    set name clk_${prefix}_leaf_$count
+    set buffer [odb::dbInst_create $block [$db findMaster $balance_leaf_buffer] $name]
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     set loads [clock_input_loads $net]
@@ -117,18 +116,18 @@ proc balance_spine_at_groute {report_file} {
   puts $file [format "leaves: %d delayed, each more than %.1f ps ahead of the spine's mean" $count $leaf_tolerance]
 
   # Late leaves
-  # A leaf whose flops come out more than groute_late_tolerance after the
+  # A leaf whose flops come out more than balance_late_tolerance after the
   # mean takes its driver's clock input one buffer further up its branch,
   # never onto the root line or a trunk.
   set lifted 0
   foreach leaf [clock_leaf_nets] {
     lassign $leaf net pins
-    if {[string match clk_groute_leaf_* [$net getName]]} continue
+    if {[string match clk_${prefix}_leaf_* [$net getName]]} continue
     if {[catch {mean [lmap pin [lrange $pins 0 3] {latency $pin}]} value]} continue
     if {$removed > 0} {
       set value [expr {$value - $removed * $step}]
     }
-    if {$value <= $spine_mean + $::groute_late_tolerance} continue
+    if {$value <= $spine_mean + $::balance_late_tolerance} continue
     set driver [clock_driver_of $net]
     set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
     set up [clock_driver_of [$pin getNet]]
@@ -142,7 +141,7 @@ proc balance_spine_at_groute {report_file} {
     incr lifted
   }
   puts $file [format "late leaves: %d lifted one buffer, each more than %.1f ps after the spine's mean" \
-    $lifted $::groute_late_tolerance]
+    $lifted $::balance_late_tolerance]
   close $file
   puts [exec cat $report_file]
   return [expr {$removed + $count + $lifted}]
