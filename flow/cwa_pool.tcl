@@ -262,6 +262,10 @@ set axi_mux_clock_pin A1
 # The mux's clock input is delayed to the divided edge in steps of about
 # this much at SS.
 set test_clock_buffer BUFx4_ASAP7_75t_L
+# The AXI registers are aimed this far ahead of the spine's mean: their paths
+# into the spine carry the channel enables through the arbiter, and the paths
+# the other way had 260 ps and more to spare (eleventh run).
+set axi_lead 30.0                   ;# ps at SS
 set test_clock_step 15.0            ;# ps at SS
 # SRAM clock pins hang on the tree this much ahead of the spine's flop mean,
 # for the 50 ps of input hold and the read path.
