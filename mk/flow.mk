@@ -91,6 +91,9 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/groute.odb $(FLOW_COMMON) $(FLOW_ROOT
 # again the nets that miss their capacitance limit or hold a routing
 # violation. Two more rounds work from the database before them: a route
 # can leave a new net over its limit, and its timing asks for new swaps.
+# Each routed round routes the level again from its guides, which took over
+# the hour of the other stages on a loaded machine (ninth slice run).
+$(FLOW_BUILD)/%/eco.odb: FLOW_TIMEOUT := 10800
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_COMMON) $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/eco.tcl \
   $(FLOW_ROOT)/flow/scripts/eco_apply.tcl
 	$(call flow_openroad,$*,eco)
