@@ -15,9 +15,16 @@ if {$source eq "final"} {
   # every corner.
   read_spef $build/final.spef
 } elseif {$source in {route eco}} {
+  # The extraction reaches the timer only through a SPEF read into the
+  # corner: without it, the views of the ninth slice run's routed database
+  # carried no wire at all, and a clock-tree path of 179.3 ps at SS against
+  # 294.5 to 352.0 ps in the slice's own report.
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  file mkdir $build/abstract
+  write_spef $build/abstract/${source}_$corner.spef
+  read_spef $build/abstract/${source}_$corner.spef
 } else {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   estimate_parasitics -placement

@@ -87,14 +87,55 @@ proc balance_spine_tree {report_file prefix} {
     set spine_mean [expr {$spine_mean - $removed * $step}]
   }
 
+  # Root line stages added
+  # Where the spine stands ahead of the slice flops' window and its latest
+  # flop has room under the limit, stages go in at the end of the line. The
+  # slice flops are judged from the longest slice pin and the slice view's
+  # own latency, as in the tree stage.
+  set added 0
+  if {$removed == 0} {
+    set pins {}
+    foreach slice [masters_of cwa_slice] {
+      lappend pins [latency [$slice getName]/$::slice_clock_pin]
+    }
+    set slice_mean [expr {[tcl::mathfunc::max {*}$pins] + $::slice_internal_latency - $::slice_flop_spread / 2.0}]
+    set allowed [expr {$insertion_limit - $balance_insertion_margin}]
+    set tap [expr {$stages > 0 ? "clk_delay_$stages" : "clk_spine_root"}]
+    set tap_net [[[$block findInst $tap] findITerm Y] getNet]
+    set loads [clock_input_loads $tap_net]
+    set step $::delay_line_step
+    set budget [expr {min($slice_mean - $spine_mean, $allowed - $latest)}]
+    set count [expr {max(0, min($balance_line_trim_limit, int(floor($budget / $step + 0.5))))}]
+    puts $file [format "slice flops about %.1f ps at SS (pins to %.1f ps, view latency %.1f ps), spine %.1f ps, room %.1f ps, %d stages added" \
+      $slice_mean [tcl::mathfunc::max {*}$pins] $::slice_internal_latency $spine_mean [expr {$allowed - $latest}] $count]
+    lassign [[$block findInst $tap] getLocation] x y
+    for {set index 1} {$index <= $count} {incr index} {
+      incr stages
+      set name clk_delay_$stages
+      set buffer [odb::dbInst_create $block [$db findMaster $::delay_line_buffer] $name]
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $tap_net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation $x [expr {$y + round(0.54 * $index * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set tap_net $output
+      incr added
+    }
+    set spine_mean [expr {$spine_mean + $added * $step}]
+  }
+  set shift [expr {$removed > 0 ? -$removed * $step : $added * $step}]
+
   # Early leaves
   set count 0
   foreach leaf [clock_leaf_nets] {
     lassign $leaf net pins
     if {[catch {mean [lmap pin [lrange $pins 0 3] {latency $pin}]} value]} continue
-    if {$removed > 0} {
-      set value [expr {$value - $removed * $step}]
-    }
+    set value [expr {$value + $shift}]
     if {$value >= $spine_mean - $leaf_tolerance} continue
     incr count
     set driver [clock_driver_of $net]
@@ -124,9 +165,7 @@ proc balance_spine_tree {report_file prefix} {
     lassign $leaf net pins
     if {[string match clk_${prefix}_leaf_* [$net getName]]} continue
     if {[catch {mean [lmap pin [lrange $pins 0 3] {latency $pin}]} value]} continue
-    if {$removed > 0} {
-      set value [expr {$value - $removed * $step}]
-    }
+    set value [expr {$value + $shift}]
     if {$value <= $spine_mean + $::balance_late_tolerance} continue
     set driver [clock_driver_of $net]
     set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
@@ -144,5 +183,5 @@ proc balance_spine_tree {report_file prefix} {
     $lifted $::balance_late_tolerance]
   close $file
   puts [exec cat $report_file]
-  return [expr {$removed + $count + $lifted}]
+  return [expr {$removed + $added + $count + $lifted}]
 }
