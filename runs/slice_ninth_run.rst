@@ -1,0 +1,70 @@
+Slice, ninth run
+================
+
+The build folder was lost again, so the slice was built once more from the
+committed files (``make slice-eco-signoff``). Its RTL is the eighth run's
+with the input check's test-mode term, which synthesis removes; the
+placement scripts are those of the tenth pool run, whose scan bands are now
+cut across the split coordinate (the slice's single chain is ordered
+differently from the eighth run's). The machine was shared with the pool's
+eleventh run and a mutant run all along, so the times below are long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - stage
+     - setup WNS at SS
+     - hold WNS at FF
+     - note
+   * - clock tree (``cts_slack.txt``)
+     - +0.7 ps
+     - +14.5 ps
+     - flops 250.2 to 294.6 ps at SS with placement parasitics
+   * - global route, before repair
+     - -141.9 ps (TNS -88.5 ns)
+     - -23.2 ps
+     - eighth run: -105.7 ps
+   * - global route, after repair
+     - -60.1 ps (TNS -0.53 ns)
+     - +5.3 ps
+     - flops 294.5 to 352.0 ps at SS, skew 57.5 ps; no overflow (M2
+       58.7%, M4 64.5%); eighth run: +1.5 ps
+   * - detailed route
+     -
+     -
+     - 0 violations after nine passes (17,469, 4,184, 3,617, 274, 60,
+       35, 22, 22, 0), 66 minutes on 8 threads, 16.8 GB at its peak
+   * - ECO round 1 (own extraction)
+     - -63.3 to +22.6 ps
+     - -3.0 to -0.1 ps
+     - 300 setup, 7 slew and 1 hold swaps; 13 nets over the slew limit
+       with an SLVT driver and one delay cell for its routed round
+
+With placement parasitics the worst path after global route had +31.5 ps
+(``u_ldpc.fine_q`` into ``u_ldpc.update_q``); the global route's estimate
+reads it 90 ps worse, and the threshold swaps of the ECO's first round take
+the routed slice from -63.3 to +22.6 ps.
+
+The first routed round of the ECO was stopped by the stage's one-hour
+time-out in the third pass of its detailed route, which routes the whole
+slice again from its guides (25 minutes in the eighth run, on an idle
+machine). The ECO rule now allows three hours a round, and the ECO was
+started again from the routed database. Its later rounds, the final stage,
+the round on sign-off's extraction and the slice's sign-off had not run
+when this record was written, so the ninth run has no sign-off yet. The
+eighth run stays the slice's last signed-off layout (SIGNOFF OPEN on its
+die-area goal alone).
+
+Views from the routed database
+------------------------------
+
+The pool started on views written from this run's routed database before
+its ECO (``SLICE_ABSTRACT_SOURCE = route``). Their clock-tree path read
+86.6 to 179.3 ps at SS, against 294.5 to 352.0 ps in the slice's own report
+at global route. The abstract script extracted the routed slice but never
+read the result into the timer, so the views carried no wire; an extraction
+read back as SPEF gives 199.5 to 315.3 ps. The script now writes the SPEF
+and reads it, and the views were written again during the pool's tree
+stage (the LEF is unchanged, byte for byte). Views from the final database
+read the final stage's SPEF and were not affected.

@@ -38,6 +38,16 @@ skew at 53.3 ps against 48.8, slew at 45 pins, and the ingress rate at
 122.24 bits a cycle against 128. Every miss stands in signoff/pending with
 its figure and cause. Release 1.0 is not declared (runs/release_1_0.rst).
 
+The eleventh pool run, on the ninth slice run, carries a change at the cause
+of each of these misses (runs/pool_eleventh_run.rst): the worst setup path
+taken off the payload store's arbitration in the RTL, the AXI tree's
+test-mode clock delayed to the divided edge, M9 straps under every bump,
+larger hold and slew margins, and the spine's tree balanced again on the
+finished tree. It had reached its clock tree, and the ninth slice run its
+ECO, when these files were written; neither has been routed to sign-off, so
+every figure below is still the tenth pool run's and the eighth slice
+run's.
+
 ## Targets and results
 
 | target | limit | measured | source |
@@ -119,7 +129,7 @@ and all eight slices and passes (`make checks-idle-power`).
 
 RTL freeze is declared (doc/specification.rst, RTL freeze): later RTL
 changes need a reason from a report, a review finding or a failing test.
-Eleven changes have been made since, each with its reason in the
+Twelve changes have been made since, each with its reason in the
 specification. Four of them shorten the spine's decision paths with
 one-hot copies and late selects and keep every port's behaviour in every
 cycle (the pool bench's logs and figures are identical), and the last stops
@@ -149,9 +159,9 @@ not applied); the shift misses come from the AXI tree's test-mode source at
 the root, which a later tap would cure in the next clock tree.
 
 Not run in this state: a `make signoff` from a clean checkout (a full
-rebuild of both levels takes longer than a session), a rebuild of the pool
-with the clock and grid fixes that the open items call for, and better
-tests for the four surviving mutants. `signoff run --release` was run at
+rebuild of both levels takes longer than a session), the eleventh pool
+run's global and detailed route, ECO and sign-off, and better tests for the
+four surviving mutants. `signoff run --release` was run at
 both levels and is recorded in runs/release_1_0.rst.
 
 Known weaknesses of the benches: the pool bench judges the visit handover
@@ -180,7 +190,7 @@ tests need pytest.
 | `make slice-place`, `make pool-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make slice-cts`, `make slice-groute`, `make slice-route`, `make slice-eco`, `make slice-gds` | the slice's clock tree, global route, detailed route (about 35 minutes on 8 threads), the ECO in three rounds (threshold swaps for setup, slew and hold, buffers on nets over their capacitance or slew limit, delay cells at hold endpoints, every net routed again from its guides where one changed), and extraction and GDS |
 | `make slice-abstract SLICE_ABSTRACT_SOURCE=final` | the slice's LEF and its Liberty views, one corner a session |
-| `make pool-cts`, `make pool-groute`, `make pool-route`, `make pool-gds` | the pool's clock trunks and trees, global route, detailed route (about 70 minutes on 6 threads) and GDS |
+| `make pool-cts`, `make pool-groute`, `make pool-route`, `make pool-gds` | the pool's clock trunks and trees with the spine's balance, global route with the balance again, detailed route (2 h 35 min on six threads in the tenth run, now on ten) and GDS |
 | `make pool-final` | the pool's ECO on its routed database (two rounds of threshold swaps at the slow corner, every wire kept) and its final stage; `make pool-eco-hold` is a trial of delay cells for the hold misses, outside the rule |
 | `make clock-table CLOCK_TABLE_RUN='...'`, `make port-budgets PORT_BUDGETS_RUN='...'` | the measured clock table of the clock plan (doc/clock_measured.inc) and the slice port budgets (doc/port_budgets.rst), from the flat timing run |
 | `make checks-routing-markers` | checks each place that the pool's sign-off routing check marked again in a window of 1.5 um (a diagnosis, outside checks-signoff) |
