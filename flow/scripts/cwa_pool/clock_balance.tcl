@@ -47,7 +47,7 @@ proc clock_leaf_nets {} {
   return $found
 }
 
-proc balance_spine_tree {report_file prefix} {
+proc balance_spine_tree {report_file prefix estimate} {
   global block insertion_limit balance_insertion_margin balance_line_trim_limit leaf_tolerance balance_leaf_buffer
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -128,7 +128,15 @@ proc balance_spine_tree {report_file prefix} {
     }
     set spine_mean [expr {$spine_mean + $added * $step}]
   }
-  set shift [expr {$removed > 0 ? -$removed * $step : $added * $step}]
+  # The leaves are judged on the line as it now stands.
+  set shift 0.0
+  if {$removed + $added > 0} {
+    estimate_parasitics {*}$estimate
+    set values [register_latencies clk slow]
+    set spine_mean [mean $values]
+    puts $file [format "after the line: spine flops %.1f to %.1f ps, mean %.1f ps at SS" \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $spine_mean]
+  }
 
   # Early leaves
   set count 0

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 source $root/flow/scripts/cwa_pool/clock_report.tcl
 source $root/flow/scripts/cwa_pool/clock_balance.tcl
 
-balance_spine_tree $build/reports/cts_clock_balance.txt cts
+balance_spine_tree $build/reports/cts_clock_balance.txt cts -placement
 detailed_placement
 estimate_parasitics -placement
 

@@ -34,7 +34,7 @@ report_pool_clocks $build/reports/groute_clock_before.txt
 
 # SPINE TREE
 source $root/flow/scripts/cwa_pool/clock_balance.tcl
-if {[balance_spine_tree $build/reports/groute_clock_balance.txt groute] > 0} {
+if {[balance_spine_tree $build/reports/groute_clock_balance.txt groute -global_routing] > 0} {
   detailed_placement -max_displacement $repair_max_displacement
   global_route -allow_congestion -congestion_iterations $congestion_iterations_route \
     -congestion_report_file $build/reports/groute_congestion_clock.rpt -verbose
