@@ -2363,6 +2363,144 @@ module cwa_pool_tb;
     expect_clocks_stop("aborts");
   endtask
 
+  // Waits until every channel of the list has sent an egress word.
+  task automatic wait_first_words(input int channels [4], input string what);
+    bit all_out;
+    int waited;
+    waited = 0;
+    do begin
+      all_out = 1'b1;
+      foreach (channels[i])
+        if (words_out[channels[i]] == 0)
+          all_out = 1'b0;
+      if (!all_out)
+        @(negedge clk);
+      waited = waited + 1;
+    end while (!all_out && waited < 1000);
+    if (!all_out)
+      fail($sformatf("%s: a held visit sent no egress word", what));
+  endtask
+
+  // DISCARD AFTER AN ABORTED TAIL
+  // Every slice but the one on port 1 is held on its egress by a visit, and
+  // that slice keeps one parked codeword. There a whole codeword runs into
+  // its tail with the egress held, long enough for the slice to pick a second
+  // channel that waits with 12 words, and both channels are disabled. The
+  // aborted channel comes back on the west side, where every slice is held,
+  // so its words stay staged. A disable of the parked codeword must then
+  // still bring its abort word.
+  localparam int DISCARD_PORT  = 1;
+  localparam int TAIL_HOLD_OUT = 460;       // egress words of the codeword before its credits stop
+
+  task automatic test_discard();
+    int          east [4] = '{32, 34, 36, 38};
+    int          west [4] = '{33, 35, 37, 39};
+    localparam int RUNNER  = 42;
+    localparam int WAITING = 44;
+    int          parked;
+    int          waited;
+    int          runner_words;
+    logic [63:0] mask;
+    logic [63:0] sides;
+
+    watchdog_cycles = cycle + 12000;
+    start_up();
+    mask = '0;
+    sides = '0;
+    foreach (east[i])
+      mask[east[i]] = 1'b1;
+    foreach (west[i]) begin
+      mask[west[i]] = 1'b1;
+      sides[west[i]] = 1'b1;
+    end
+    mask[RUNNER] = 1'b1;
+    mask[WAITING] = 1'b1;
+    set_sides(sides);
+    set_enables(mask);
+
+    // every slice held on its egress by a visit
+    // Each blocker gets its 16 words in a row, so that its visit does not run
+    // dry. A visit that runs dry sends PARK, which the held egress stalls, and
+    // a parking slice counts one context less when a START elsewhere is
+    // weighed against the contexts of its side.
+    for (int k = 0; k < PORTS; k++)
+      credit_mode[k] = 1;
+    for (int b = 0; b < 4; b++) begin
+      offer_words(east[b], 16);
+      offer_words(west[b], 16);
+    end
+    wait_plan_empty(400);
+    wait_slices(8'hFF, 8'hFF, "setup of discard");
+    wait_first_words(east, "setup of discard");
+    parked = -1;
+    foreach (east[i])
+      if (port_of[east[i]] == DISCARD_PORT)
+        parked = east[i];
+    if (parked < 0) begin
+      fail($sformatf("setup of discard: no east visit on port %0d", DISCARD_PORT));
+      return;
+    end
+
+    // the visit on the port parks there
+    credit_mode[DISCARD_PORT] = 0;
+    wait_slices(8'(1 << DISCARD_PORT), 8'h00, "setup of discard");
+
+    // a whole codeword in the same slice, with its tail held on the egress
+    offer_words(RUNNER, 112);
+    offer_words(WAITING, 12);
+    waited = 0;
+    while (words_out[RUNNER] < TAIL_HOLD_OUT && waited < 2000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    credit_mode[DISCARD_PORT] = 1;
+    wait_plan_empty(200);
+    wait_cycles(150);
+    if (port_of[RUNNER] != DISCARD_PORT || !open_busy[RUNNER] || open_word[RUNNER] >= LAST_WORD ||
+        words_out[WAITING] != 0)
+      fail($sformatf("setup of discard: channel %0d at word %0d on port %0d, channel %0d sent %0d words",
+                     RUNNER, open_word[RUNNER], port_of[RUNNER], WAITING, words_out[WAITING]));
+
+    // both channels disabled while the tail is held
+    mask[RUNNER] = 1'b0;
+    mask[WAITING] = 1'b0;
+    set_enables(mask);
+    wait_cycles(20);
+    credit_mode[DISCARD_PORT] = 0;
+    wait_retired_closed(1000);
+    if (aborts_of[RUNNER] != 1 || port_of[RUNNER] != DISCARD_PORT)
+      fail($sformatf("discard: %0d abort words for channel %0d, the last on port %0d", aborts_of[RUNNER], RUNNER,
+                     port_of[RUNNER]));
+
+    // the aborted channel on the west side, with words staged
+    sides[RUNNER] = 1'b1;
+    set_sides(sides);
+    mask[RUNNER] = 1'b1;
+    set_enables(mask);
+    runner_words = words_out[RUNNER];
+    offer_words(RUNNER, 5);
+    wait_plan_empty(100);
+    wait_cycles(40);
+
+    // the parked codeword disabled
+    mask[parked] = 1'b0;
+    set_enables(mask);
+    wait_retired_closed(1000);
+    if (aborts_of[parked] != 1)
+      fail($sformatf("discard: %0d abort words for parked channel %0d", aborts_of[parked], parked));
+    else if (port_of[parked] != DISCARD_PORT)
+      fail($sformatf("discard: abort word of channel %0d on port %0d, not %0d", parked, port_of[parked],
+                     DISCARD_PORT));
+    if (words_out[RUNNER] != runner_words)
+      fail($sformatf("setup of discard: channel %0d served while every west slice was held", RUNNER));
+
+    for (int k = 0; k < PORTS; k++)
+      credit_mode[k] = 0;
+    drain(400, 6000);
+    check_counters("discard");
+    expect_clocks_stop("discard");
+  endtask
+
   // MIGRATION INTO A GIVEN SLICE
   // On each side every slice but the last is held on its egress by a visit,
   // so a channel parked in a held slice can go on only in the last slice.
@@ -2460,6 +2598,96 @@ module cwa_pool_tb;
     drain(400, 6000);
     check_counters("migrate");
     expect_clocks_stop("migrate");
+  endtask
+
+  // MIGRATED CODEWORD TO ITS END
+  // A codeword begins in slice 5 while the other west slices are held on
+  // their egress and parks there. Slice 5 is then held by a visit of its own
+  // and slice 4 is freed, so slice 4 pulls the context and folds the rest of
+  // the codeword. Its parity words rest on the accumulator and the remainder
+  // that crossed over in the migration.
+  localparam int MOVE_FROM = 5;
+  localparam int MOVE_TO   = 4;
+
+  task automatic test_moved_codeword();
+    int          west [4] = '{49, 51, 53, 55};
+    localparam int MOVED = 57;
+    int          holder [PORTS];                // blocker running on each port
+    int          waited;
+    logic [63:0] mask;
+    logic [31:0] migrates;
+
+    watchdog_cycles = cycle + 12000;
+    start_up();
+    mask = '0;
+    foreach (west[i])
+      mask[west[i]] = 1'b1;
+    mask[MOVED] = 1'b1;
+    set_sides(mask);
+    set_enables(mask);
+
+    // every west slice held on its egress by a visit
+    for (int k = 4; k < PORTS; k++)
+      credit_mode[k] = 1;
+    foreach (west[b])
+      offer_words(west[b], 16);
+    wait_plan_empty(400);
+    wait_slices(8'hF0, 8'hF0, "setup of moved codeword");
+    wait_first_words(west, "setup of moved codeword");
+    for (int k = 0; k < PORTS; k++)
+      holder[k] = -1;
+    foreach (west[b])
+      if (port_of[west[b]] >= 0)
+        holder[port_of[west[b]]] = west[b];
+    if (holder[MOVE_FROM] < 0 || holder[MOVE_TO] < 0) begin
+      fail($sformatf("setup of moved codeword: no visit on port %0d or %0d", MOVE_FROM, MOVE_TO));
+      return;
+    end
+
+    // the codeword begins on MOVE_FROM and parks there
+    credit_mode[MOVE_FROM] = 0;
+    wait_slices(8'(1 << MOVE_FROM), 8'h00, "setup of moved codeword");
+    offer_words(MOVED, 12);
+    waited = 0;
+    while (words_out[MOVED] < 47 && waited < 1500) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    wait_cycles(60);
+    if (port_of[MOVED] != MOVE_FROM) begin
+      fail($sformatf("setup of moved codeword: channel %0d sent %0d words, the last on port %0d", MOVED,
+                     words_out[MOVED], port_of[MOVED]));
+      return;
+    end
+
+    // MOVE_FROM held again and MOVE_TO freed
+    credit_mode[MOVE_FROM] = 1;
+    offer_words(holder[MOVE_FROM], 16);
+    wait_plan_empty(100);
+    wait_slices(8'(1 << MOVE_FROM), 8'(1 << MOVE_FROM), "setup of moved codeword");
+    credit_mode[MOVE_TO] = 0;
+    wait_slices(8'(1 << MOVE_TO), 8'h00, "setup of moved codeword");
+
+    // the rest of the codeword, which only the idle slice can take on
+    offer_words(MOVED, 100);
+    waited = 0;
+    while (stream_next[MOVED] == 0 && waited < 3000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    read_ok(ADDR_MIGRATES, migrates);
+    if (stream_next[MOVED] == 0)
+      fail($sformatf("moved codeword: channel %0d did not finish its codeword, %0d words out", MOVED,
+                     words_out[MOVED]));
+    else if (port_of[MOVED] != MOVE_TO || port_moves != 1 || migrates != 1)
+      fail($sformatf("moved codeword: channel %0d finished on port %0d after %0d port changes, MIGRATE_COUNT %0d",
+                     MOVED, port_of[MOVED], port_moves, migrates));
+
+    for (int k = 0; k < PORTS; k++)
+      credit_mode[k] = 0;
+    drain(400, 6000);
+    check_counters("moved codeword");
+    expect_clocks_stop("moved codeword");
   endtask
 
   // HANDOVER
@@ -3325,6 +3553,8 @@ module cwa_pool_tb;
         test_disable();
         restart();
         test_aborts();
+        restart();
+        test_discard();
       end
       "deadlines": begin
         test_deadlines();
@@ -3335,6 +3565,8 @@ module cwa_pool_tb;
         test_credits();
         restart();
         test_migrate();
+        restart();
+        test_moved_codeword();
       end
       "axi":        test_axi();
       "handover":   test_handover();
