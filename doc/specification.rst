@@ -1406,10 +1406,13 @@ PARK_RESTORE against those of a plain PARK, and handovers at every residue).
 Pool bench runs: ``workload`` (all 64 channels at full rate, including
 word-by-word order over all channels, and at least one codeword from every
 channel), ``idle``, ``core_reset``, ``axi_reset``, ``disable`` (then every
-slice aborting a running visit, and each encoding whole codewords after it),
-``deadlines`` (then the order in which channels of known deadline ranks are
-served), ``credits`` (then a channel parked in a slice held on its egress
-going on in another slice after migration), ``axi`` and ``handover`` (a
+slice aborting a running visit, and each encoding whole codewords after it,
+then a discard in an idle slice whose last visit was aborted in its tail and
+whose pick was given back), ``deadlines`` (then the order in which channels
+of known deadline ranks are served), ``credits`` (then a channel parked in a
+slice held on its egress going on in another slice after migration, and a
+codeword begun in one slice and finished in another, its parity checked
+against the reference encoder), ``axi`` and ``handover`` (a
 PARK_RESTORE undisturbed, then with a disable of the picked channel, an AXI reset and a migration request each swept
 across the pick window).
 

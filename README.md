@@ -65,7 +65,7 @@ run's.
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
 | coverage | 90% of lines and branches | slice 99.7% lines, 99.4% branches; pool 98.8% lines, 98.0% branches; both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
-| mutants | 26 of 30, 14 of 20 in control | slice passes; pool 26 of 30 and 17 of 20 in control with the deadlines run's second channel without a deadline (`signoff --only mutants` at d269096; 25 of 30 in the tenth run's sign-off before it), survivors 2, 3, 9 and 27 | signoff mutant check of both levels |
+| mutants | 26 of 30, 14 of 20 in control | slice passes; pool 28 of 30 and 17 of 20 in control (`signoff --only mutants` at 89fa43e, after a discard behind an aborted tail and a codeword finished in another slice joined the bench); survivors 3 (the slice's tail phase, which no payload word reaches from the pool's ports) and 9 (a slice port's clock-request flop without reset, read only under the same reset) change no port output that the pool's inputs can reach | signoff mutant check of both levels |
 | slice size | about 23,000 cells | 28,009 cells after synthesis (27,859 before the visit handover), 4,844.9 um2 of cells routed (eighth run) | make slice-synth, signoff run of the slice |
 | spine size | about 60,000 cells (planned), 120,000 at most | 74,954 synthesized cells on the RTL after the path changes (ninth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
 | slice utilization | 54% at floorplan | 53.83% of the scan netlist on the 213.9 x 63.7 um core (die 216.108 x 64.8 um, 14,003.8 um2 against the die-area goal of 14,001), eighth run | make checks-utilization |
@@ -159,9 +159,8 @@ not applied); the shift misses come from the AXI tree's test-mode source at
 the root, which a later tap would cure in the next clock tree.
 
 Not run in this state: a `make signoff` from a clean checkout (a full
-rebuild of both levels takes longer than a session), the eleventh pool
-run's global and detailed route, ECO and sign-off, and better tests for the
-four surviving mutants. `signoff run --release` was run at
+rebuild of both levels takes longer than a session), and the eleventh pool
+run's global and detailed route, ECO and sign-off. `signoff run --release` was run at
 both levels and is recorded in runs/release_1_0.rst.
 
 Known weaknesses of the benches: the pool bench judges the visit handover
