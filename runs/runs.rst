@@ -267,8 +267,35 @@ Runs
      - 0
      - routing passes
      - cells 12,246.2
+   * - slice, ninth run
+     - slice
+     - ECO, first routed round (the first try stopped by the time-out)
+     - -60.1 at global route, -63.3 routed, +22.6 after the first swaps
+     - -526 at global route
+     - +5.3 at global route, -0.1 after the first swaps
+     - 0
+     - 0 (router)
+     - die 215.892 x 64.8 um
+   * - pool, eleventh run (views without wires, stopped)
+     - pool
+     - clock tree
+     - -100.6 after the tree's first repair
+     - -65,869
+     - -87.5 before repair, on corrected views
+     - not run
+     - not run
+     - die 542.862 x 279.72 um
+   * - pool, eleventh run (corrected views)
+     - pool
+     - clock tree (running)
+     - -123.2 before repair
+     - -88,292
+     - see record
+     - not run
+     - not run
+     - die 542.862 x 279.72 um
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.

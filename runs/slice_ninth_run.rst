@@ -9,6 +9,11 @@ cut across the split coordinate (the slice's single chain is ordered
 differently from the eighth run's). The machine was shared with the pool's
 eleventh run and a mutant run all along, so the times below are long.
 
+Synthesis gives 27,834 cells (28,009 in the eighth run), and the outline
+derived again at 54% is 215.892 x 64.8 um: 13,989.8 um2, under the die-area
+goal of 14,001 um2 that the eighth run missed by 2.8 um2. The pending row
+stays until a sign-off of this run reads it.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 14 14 38
