@@ -120,6 +120,16 @@ From the placed database, with the slice's views carrying their wires
      - spine 522.0 ps mean, 567.7 ps latest, 72.2 ps of spread; AXI
        509.3 ps mean, 30.7 ps of spread
 
+The setup repair after this tree took -123.2 ps (TNS -88.3 ns) to -67.9 ps
+(TNS -26.4 ns), against -100.6 ps (TNS -65.9 ns) on the first tree. Of the
+1,830 failing paths on the balanced tree before the repair, 1,402 still
+started at the channel enables, now 13 ps ahead of the spine's mean (the
+next tap, the spine root's output, would give 35 ps), and 263 at the
+staged-word counts; their endpoints are the dispatch engines' one-hot
+channel registers (774), the channel homes (176) and the dispatch flags'
+drain counters (128). The hold repair at FF started from -81.0 ps (TNS
+-26.1 ns; -61.0 ns on the first tree).
+
 The first pass of the balance, before it judged the leaves on the timing
 after its root-line change, counted the removed stages twice and delayed
 1,714 leaves; that result was dropped and the pass run again.

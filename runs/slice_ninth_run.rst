@@ -45,6 +45,11 @@ stays until a sign-off of this run reads it.
      - -3.0 to -0.1 ps
      - 300 setup, 7 slew and 1 hold swaps; 13 nets over the slew limit
        with an SLVT driver and one delay cell for its routed round
+   * - ECO round 2, after the routed round
+     - +21.7 ps
+     - -1.0 to +0.7 ps
+     - 1 slew and 1 hold swap; 6 slew nets to buffer and 2 delay cells,
+       routed again
 
 With placement parasitics the worst path after global route had +31.5 ps
 (``u_ldpc.fine_q`` into ``u_ldpc.update_q``); the global route's estimate
@@ -55,7 +60,8 @@ The first routed round of the ECO was stopped by the stage's one-hour
 time-out in the third pass of its detailed route, which routes the whole
 slice again from its guides (25 minutes in the eighth run, on an idle
 machine). The ECO rule now allows three hours a round, and the ECO was
-started again from the routed database. Its later rounds, the final stage,
+started again from the routed database; its first routed round ended with
+no violation. Its second routed round, the third round, the final stage,
 the round on sign-off's extraction and the slice's sign-off had not run
 when this record was written, so the ninth run has no sign-off yet. The
 eighth run stays the slice's last signed-off layout (SIGNOFF OPEN on its
