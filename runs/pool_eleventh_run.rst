@@ -128,7 +128,13 @@ next tap, the spine root's output, would give 35 ps), and 263 at the
 staged-word counts; their endpoints are the dispatch engines' one-hot
 channel registers (774), the channel homes (176) and the dispatch flags'
 drain counters (128). The hold repair at FF started from -81.0 ps (TNS
--26.1 ns; -61.0 ns on the first tree).
+-26.1 ns; -61.0 ns on the first tree) with 12,129 endpoints under its 25 ps
+margin, led by the ingress entry registers (``u_ingress.entry_data``), and
+had printed no second iteration after 45 minutes when this record was
+written. The second setup repair, global route with its balance and hold
+repairs at FF and SS, detailed route, ECO and sign-off had not run, so no
+figure of this run is a sign-off figure, and whether the grid now meets the
+2% drop limit is open.
 
 The first pass of the balance, before it judged the leaves on the timing
 after its root-line change, counted the removed stages twice and delayed
