@@ -256,6 +256,10 @@ set balance_insertion_margin 30.0   ;# ps at SS
 set balance_line_trim_limit 3
 set balance_leaf_buffer BUFx4_ASAP7_75t_L
 set balance_late_tolerance 40.0     ;# ps at SS
+# Leaves with registers on port paths move up once their latest one stands
+# this far after the mean; the ports named here start no port path.
+set port_late_tolerance 15.0        ;# ps at SS
+set port_balance_skip {clk rst_n axi_rst_n axi_clk_sync test_mode scan_en scan_in}
 set axi_clock_mux u_clock_root.u_axi_divider.u_test_mux
 set axi_mux_divided_pin B1
 set axi_mux_clock_pin A1
@@ -264,8 +268,11 @@ set axi_mux_clock_pin A1
 set test_clock_buffer BUFx4_ASAP7_75t_L
 # The AXI registers are aimed this far ahead of the spine's mean: their paths
 # into the spine carry the channel enables through the arbiter, and the paths
-# the other way had 260 ps and more to spare (eleventh run).
-set axi_lead 30.0                   ;# ps at SS
+# the other way had 260 ps and more to spare (eleventh run). At a lead of 30
+# the divider took the tap 13 ps ahead of the repaired spine, and 1,402 of
+# the 1,830 endpoints that missed setup after the tree's repair started at
+# ch_enable (eleventh run).
+set axi_lead 50.0                   ;# ps at SS
 set test_clock_step 15.0            ;# ps at SS
 # SRAM clock pins hang on the tree this much ahead of the spine's flop mean,
 # for the 50 ps of input hold and the read path.
@@ -273,7 +280,10 @@ set sram_clock_pins {fakeram_256x128 clk fakeregfile_64x64 {rclk wclk}}
 set sram_clock_lead 110             ;# ps at SS
 # The tenth run lost up to 24 ps of hold at FF between global route and
 # sign-off, and a routed hold ECO at the pool routes the whole block again.
-set hold_margin 25                  ;# ps at FF
+# A margin of 25 put 12,129 endpoints into the repair after the tree, where
+# 1,152 missed hold outright, and the repair printed no iteration in 45
+# minutes (eleventh run); the tenth run's margin of 10 took 1,628 buffers.
+set hold_margin 10                  ;# ps at FF
 set hold_margin_slow 10             ;# ps at SS
 # The tenth run's sign-off read 45 pins up to 369 ps against the 320 ps limit
 # after repair with a 30% margin, on nets that detailed routing lengthened.

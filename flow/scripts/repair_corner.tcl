@@ -33,6 +33,18 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+# PORT BUDGETS
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival, chosen as it is read. Read before the parasitics, it chose one
+# about 15 ps ahead of the mean at FF once the wires counted (eleventh run),
+# so it is read again with them, and the parasitics estimated again.
+read_constraints
+set_propagated_clock [all_clocks]
+if {$routed} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 report_corner_slacks $build/reports/${to}_${repair}_before.txt
 
 if {$repair eq "setup"} {

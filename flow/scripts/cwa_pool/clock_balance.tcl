@@ -47,6 +47,30 @@ proc clock_leaf_nets {} {
   return $found
 }
 
+# Registers on port paths: the flops that a data input reaches and those
+# that reach an output, by the timer's paths. The clock, resets, test and
+# scan enables and axi_clk_sync are left out. Names as in the database.
+proc port_register_names {} {
+  set names [dict create]
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[regsub {\[.*} [get_full_name $port] ""] in $::port_balance_skip} continue
+    lappend inputs $port
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[catch {[get_property $path endpoint] instance} inst] || $inst eq "NULL"} continue
+    dict set names [get_full_name $inst] 1
+  }
+  foreach path [find_timing_paths -to [get_ports -filter "direction == output"] -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+    if {[catch {[get_property $path startpoint] instance} inst] || $inst eq "NULL"} continue
+    dict set names [get_full_name $inst] 1
+  }
+  if {![dict size $names]} {
+    error "port_register_names: no register on a port path"
+  }
+  return $names
+}
+
 proc balance_spine_tree {report_file prefix estimate} {
   global block insertion_limit balance_insertion_margin balance_line_trim_limit leaf_tolerance balance_leaf_buffer
   set db [ord::get_db]
@@ -167,17 +191,43 @@ proc balance_spine_tree {report_file prefix estimate} {
   # Late leaves
   # A leaf whose flops come out more than balance_late_tolerance after the
   # mean takes its driver's clock input one buffer further up its branch,
-  # never onto the root line or a trunk.
+  # never onto the root line or a trunk. A leaf that holds registers on port
+  # paths is judged by the latest of them against port_late_tolerance:
+  # sign-off holds those registers within 5% of the period of the mean at
+  # every corner, and the ingress entry registers stood 39 ps after it at SS
+  # and 30 ps at FF behind their clock gates (eleventh run), where they led
+  # the hold misses from the ingress inputs.
+  set ports [port_register_names]
   set lifted 0
+  set port_lifted 0
   foreach leaf [clock_leaf_nets] {
     lassign $leaf net pins
     if {[string match clk_${prefix}_leaf_* [$net getName]]} continue
-    if {[catch {mean [lmap pin [lrange $pins 0 3] {latency $pin}]} value]} continue
+    set port_pins {}
+    foreach pin $pins {
+      # The database escapes the brackets of a flat name; the timer does not.
+      if {[dict exists $ports [string map {\\ {}} [file dirname $pin]]]} {
+        lappend port_pins $pin
+      }
+    }
+    if {[llength $port_pins]} {
+      if {[catch {tcl::mathfunc::max {*}[lmap pin $port_pins {latency $pin}]} value]} continue
+      set limit [expr {$spine_mean + $::port_late_tolerance}]
+    } else {
+      if {[catch {mean [lmap pin [lrange $pins 0 3] {latency $pin}]} value]} continue
+      set limit [expr {$spine_mean + $::balance_late_tolerance}]
+    }
     set value [expr {$value + $shift}]
-    if {$value <= $spine_mean + $::balance_late_tolerance} continue
+    if {$value <= $limit} continue
     set driver [clock_driver_of $net]
     set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
     set up [clock_driver_of [$pin getNet]]
+    # Under a clock gate's own buffer, the gate moves up instead, with all
+    # that it clocks.
+    if {$up ne "" && [string match ICG* [[$up getMaster] getName]]} {
+      set pin [$up findITerm CLK]
+      set up [clock_driver_of [$pin getNet]]
+    }
     if {$up eq "" || ![string match BUF* [[$up getMaster] getName]]} continue
     if {[regexp {^clk_(delay|spine_root|trunk|branch|divider|test)} [$up getName]]} continue
     set upper [[$up findITerm A] getNet]
@@ -186,9 +236,12 @@ proc balance_spine_tree {report_file prefix estimate} {
     $pin disconnect
     $pin connect $upper
     incr lifted
+    if {[llength $port_pins]} {
+      incr port_lifted
+    }
   }
-  puts $file [format "late leaves: %d lifted one buffer, each more than %.1f ps after the spine's mean" \
-    $lifted $::balance_late_tolerance]
+  puts $file [format "late leaves: %d lifted one buffer, each more than %.1f ps after the spine's mean (%d with port registers, more than %.1f ps)" \
+    $lifted $::balance_late_tolerance $port_lifted $::port_late_tolerance]
   close $file
   puts [exec cat $report_file]
   return [expr {$removed + $added + $count + $lifted}]

@@ -44,6 +44,12 @@ if {[balance_spine_tree $build/reports/groute_clock_balance.txt groute -global_r
 
 # REPAIR
 # As in the slice: outside incremental mode, then the route again in full.
+# The SDC is read again on the routed estimate, so that the port budgets
+# count from the register nearest the mean as the wires now put it
+# (repair_corner.tcl).
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_corner_slacks $build/reports/groute_slack_before.txt
 if {[sta::worst_slack -max] < 0} {
   repair_electrical
