@@ -75,6 +75,27 @@ if {[llength $repairs]} {
         error "eco: no pin $driver"
       }
       lassign [$iterm getAvgXY] - x y
+      # A net over the slew limit is long: its buffer stands midway between
+      # the driver and its loads' centre. One beside the driver left four of
+      # the six such nets of the ninth slice run's second round over the
+      # limit (460.8 ps at worst), since their wire stayed whole.
+      if {$kind eq "slew"} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach load [$net getITerms] {
+          if {$load eq $iterm || ![$load isInputSignal]} continue
+          lassign [$load getAvgXY] ok load_x load_y
+          if {!$ok} continue
+          set sum_x [expr {$sum_x + $load_x}]
+          set sum_y [expr {$sum_y + $load_y}]
+          incr count
+        }
+        if {$count} {
+          set x [expr {round(($x + $sum_x / $count) / 2.0)}]
+          set y [expr {round(($y + $sum_y / $count) / 2.0)}]
+        }
+      }
       incr buffers
       insert_buffer -net $net_name -buffer_cell $eco_cap_buffer -buffer_name eco_cap_$buffers \
         -net_name eco_cap_net_$buffers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
