@@ -249,6 +249,7 @@ $(FLOW_BUILD)/cwa_pool/cts.odb: $(FLOW_BUILD)/cwa_pool/detail.odb $(FLOW_ROOT)/f
 $(FLOW_BUILD)/cwa_pool/cts.odb: FLOW_TIMEOUT := 7200
 $(FLOW_BUILD)/cwa_pool/groute.odb: $(FLOW_BUILD)/cwa_pool/cts.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
   $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/groute.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER)
+	$(call flow_openroad,cwa_pool,groute,FLOW_GROUTE_STEP=balance,_balance)
 	$(call flow_openroad,cwa_pool,groute)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_FROM=groute_setup FLOW_REPAIR_TO=groute_hold FLOW_REPAIR_ROUTE=1,_hold)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_CORNER=slow FLOW_REPAIR_FROM=groute_hold FLOW_REPAIR_TO=groute FLOW_REPAIR_ROUTE=1,_hold_slow)

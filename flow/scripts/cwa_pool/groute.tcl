@@ -2,7 +2,14 @@ source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $root/flow/scripts/corners.tcl
 # Setup is judged and repaired at SS alone; hold follows at FF alone in
 # repair_corner.tcl, which routes the nets globally again.
-open_stage_corners cts {slow}
+# The stage runs in two sessions. The first (FLOW_GROUTE_STEP = balance)
+# routes the tree's database globally, balances the spine's tree on that
+# estimate and saves groute_balanced; the second routes that again and
+# repairs. In one session, the repair after the balance's new cells stopped
+# with EST-0104 (inconsistent parasitics state, twelfth run), while the same
+# repair on a database read afresh ran.
+set groute_step [expr {[info exists ::env(FLOW_GROUTE_STEP)] ? $::env(FLOW_GROUTE_STEP) : "repair"}]
+open_stage_corners [expr {$groute_step eq "balance" ? "cts" : "groute_balanced"}] {slow}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -30,17 +37,18 @@ global_route -allow_congestion -congestion_iterations $congestion_iterations_rou
   -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-report_pool_clocks $build/reports/groute_clock_before.txt
 
 # SPINE TREE
-source $root/flow/scripts/cwa_pool/clock_balance.tcl
-if {[balance_spine_tree $build/reports/groute_clock_balance.txt groute -global_routing] > 0} {
-  detailed_placement -max_displacement $repair_max_displacement
-  global_route -allow_congestion -congestion_iterations $congestion_iterations_route \
-    -congestion_report_file $build/reports/groute_congestion_clock.rpt -verbose
-  estimate_parasitics -global_routing
-  report_pool_clocks $build/reports/groute_clock_balanced.txt
+if {$groute_step eq "balance"} {
+  report_pool_clocks $build/reports/groute_clock_before.txt
+  source $root/flow/scripts/cwa_pool/clock_balance.tcl
+  if {[balance_spine_tree $build/reports/groute_clock_balance.txt groute -global_routing] > 0} {
+    detailed_placement -max_displacement $repair_max_displacement
+  }
+  save_stage groute_balanced
+  return
 }
+report_pool_clocks $build/reports/groute_clock_balanced.txt
 
 # REPAIR
 # As in the slice: outside incremental mode, then the route again in full.
