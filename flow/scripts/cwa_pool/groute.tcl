@@ -46,7 +46,7 @@ if {$groute_step eq "balance"} {
     detailed_placement -max_displacement $repair_max_displacement
   }
   save_stage groute_balanced
-  return
+  exit
 }
 report_pool_clocks $build/reports/groute_clock_balanced.txt
 
