@@ -50,6 +50,22 @@ stays until a sign-off of this run reads it.
      - -1.0 to +0.7 ps
      - 1 slew and 1 hold swap; 6 slew nets to buffer and 2 delay cells,
        routed again
+   * - ECO round 3, after the second routed round
+     - +23.5 ps
+     - +3.6 ps
+     - 4 of the 6 buffered nets still over the slew limit (460.8 ps at
+       worst against 320), their buffers beside the driver; 2 slew swaps,
+       4 buffers midway, routed again: no violation, 61 minutes on 8
+       threads
+   * - final stage (own extraction)
+     - +9.0 ps
+     - +9.3 ps
+     -
+   * - round on sign-off's extraction
+     - +27.5 ps
+     - +0.7 ps
+     - nothing over a limit, no swap; 2 hold endpoints under the 1 ps
+       threshold for a delay cell, left out since they need new wires
 
 With placement parasitics the worst path after global route had +31.5 ps
 (``u_ldpc.fine_q`` into ``u_ldpc.update_q``); the global route's estimate
@@ -61,11 +77,14 @@ time-out in the third pass of its detailed route, which routes the whole
 slice again from its guides (25 minutes in the eighth run, on an idle
 machine). The ECO rule now allows three hours a round, and the ECO was
 started again from the routed database; its first routed round ended with
-no violation. Its second routed round, the third round, the final stage,
-the round on sign-off's extraction and the slice's sign-off had not run
-when this record was written, so the ninth run has no sign-off yet. The
-eighth run stays the slice's last signed-off layout (SIGNOFF OPEN on its
-die-area goal alone).
+no violation. The second routed round was stopped by the end of a session
+and run again from the first round's database. Its buffers for long nets
+stood beside their drivers and left four of the six over the slew limit; the
+third round places such a buffer midway between the driver and its loads'
+centre (``flow/scripts/eco_apply.tcl``), and then the round on sign-off's
+extraction found nothing over a limit. Sign-off's own extraction of the
+final layout (``signoff run --only parasitics,slack``) read setup +31.0 ps
+at SS and hold +1.7 ps at FF in both modes.
 
 Views from the routed database
 ------------------------------
