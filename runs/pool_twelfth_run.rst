@@ -78,3 +78,62 @@ scan databases it had written again came from inputs whose change does not
 reach those stages (their sizes equal the earlier files'; the contents were
 not compared), and the stage databases were brought up to date by date
 before global route ran from the tree's database.
+
+Global route
+------------
+
+The stage now runs in two sessions (``flow/scripts/cwa_pool/groute.tcl``):
+in one, the setup repair after the balance's new clock cells stopped with
+EST-0104 (inconsistent parasitics state). A probe on the tree's database
+showed the same repair running after the SDC was read again, so the cause
+is the balance's cells within the session, not the second reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - step
+     - setup WNS at SS
+     - hold WNS at FF
+     - note
+   * - balance on the global route
+     -
+     -
+     - 62 early leaves delayed, 7 late leaves lifted, all with port
+       registers; spine flops mean 522.6 ps, latest 564.9 ps
+   * - before repair
+     - -80.0 ps (TNS -9.5 ns)
+     -
+     - no overflow
+   * - after setup repair
+     - -43.7 ps (TNS -2.8 ns)
+     - -58.8 ps before repair
+     - spine flops mean 523.7 ps, latest 577.4 ps; AXI 503.9 ps;
+       slice pins 257.7 to 271.5 ps
+   * - after hold repair at FF, routed again
+     - -124.4 ps (TNS -101.4 ns)
+     - -6.7 ps (TNS -12.5 ps)
+     - 326 hold buffers more
+   * - after hold repair at SS, routed again
+     - -107.5 ps (TNS -81.1 ns)
+     -
+     - 15 more; 2,653 hold buffers in all (270.7 um2); no overflow
+
+The repairs at one corner a session fight each other: each hold repair at
+FF, blind to setup at SS, lengthens paths that setup needs, and no setup
+repair follows the hold repairs at global route. After the tree the
+bounded setup repair won back most of it; at global route the stage ends
+108 ps short. The next build needs a setup repair after the hold repairs,
+or a hold repair that sees SS (both corners loaded, with the AXI clock's
+mixed latency kept out of it).
+
+Detailed route
+--------------
+
+``make pool-route`` stopped at its start with DRT-0222: the pin
+``clkbuf_0__130835__clone_8_gclk/Y`` is visited by no route guide. That
+buffer drives one of the ingress entry registers' cloned clock gates'
+leaves, whose gate the balance lifted (its first use on a gate); the lift
+left the buffer's output net without a global route guide. Not run: the
+detailed route, ECO, final stage and sign-off of this run. No figure of
+this run is a sign-off figure.

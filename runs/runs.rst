@@ -287,15 +287,33 @@ Runs
      - die 542.862 x 279.72 um
    * - pool, eleventh run (corrected views)
      - pool
-     - clock tree (running)
+     - clock tree (stopped in the hold repair)
      - -123.2 before repair
      - -88,292
      - see record
      - not run
      - not run
      - die 542.862 x 279.72 um
+   * - slice, ninth run (signed off)
+     - slice
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +31.0 (sign-off)
+     - 0
+     - +1.7 at FF (sign-off)
+     - 0
+     - 0
+     - die 215.892 x 64.8 um (13,989.8 um2)
+   * - pool, twelfth run (the eleventh's tree)
+     - pool
+     - global route; detailed route stopped at its start (DRT-0222)
+     - -43.7 after the setup repair, -107.5 after the hold repairs
+     - -81,102
+     - -6.7 at FF after repair
+     - 0 (global route)
+     - not run
+     - die 542.862 x 279.72 um
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.

@@ -98,3 +98,30 @@ read back as SPEF gives 199.5 to 315.3 ps. The script now writes the SPEF
 and reads it, and the views were written again during the pool's tree
 stage (the LEF is unchanged, byte for byte). Views from the final database
 read the final stage's SPEF and were not affected.
+
+Sign-off
+--------
+
+``signoff run signoff/cwa_slice.toml -j 6`` on the final files of this run
+(``make slice-eco-signoff``), with the committed files of commit 7f4f4bd
+plus the pending row of the die-area goal taken out:
+
+    SIGNOFF PASS cwa_slice: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    figures: setup_slack_ns=0.031015 hold_slack_ns=0.001735
+      die_area_um2=13990 cell_area_um2=4863.7 power_mw=30.205
+
+The first run on the same files failed only its goals check, because the
+pending row for ``die_area_um2`` had nothing left to hold: the outline of
+13,989.8 um2 lies under the goal of 14,001 um2. With the row removed the
+whole run passed, bench, equiv, rtl, gatesim, mutants, lvs, drc, ir
+(0.54%, 3.76 mV), slack, electrical and clocks among them. Sign-off's
+clock figures: latency 330.7 ps, skew 52.2 ps, port skew 25.2 ps at the
+slice's own clock pin. Hold at FF has 1.7 ps; flat timing at the pool,
+where hold inside a block can read a few ps worse, has not been run on this
+slice.
+
+The views for the pool were written again from the final database, one
+corner a session (``make slice-abstract SLICE_ABSTRACT_SOURCE=final``).
+The picture ``slice_routed.png`` is this run's final layout.
+
