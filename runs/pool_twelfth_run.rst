@@ -131,9 +131,10 @@ Detailed route
 --------------
 
 ``make pool-route`` stopped at its start with DRT-0222: the pin
-``clkbuf_0__130835__clone_8_gclk/Y`` is visited by no route guide. That
-buffer drives one of the ingress entry registers' cloned clock gates'
-leaves, whose gate the balance lifted (its first use on a gate); the lift
-left the buffer's output net without a global route guide. Not run: the
+``clkbuf_0__130835__clone_8_gclk/Y`` is visited by no route guide. The
+buffer hangs under a clone of clock gate ``_130835``, a clone of which
+clocks the ingress entry registers, and this run's balance is the first
+to move clock gates up their branch; that the move left the buffer's net
+without a guide is the likely cause, not yet checked. Not run: the
 detailed route, ECO, final stage and sign-off of this run. No figure of
 this run is a sign-off figure.
