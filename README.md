@@ -14,7 +14,7 @@ the eight slices).
 
 ![routed slice](runs/slice_routed.png)
 
-The routed slice (eighth run, 216.1 x 64.8 um): SRAM 0 stands
+The routed slice (ninth run, 215.9 x 64.8 um, signed off): SRAM 0 stands
 against the inner edge with the spine-side pins in the strip above it, and
 SRAM 1 near the outer edge, both with their pins toward the parity logic
 between them.
@@ -25,11 +25,11 @@ The routed pool (tenth run, 544.2 x 279.7 um): four slices on each side,
 the west ones mirrored, around the 105.5 um spine with its payload banks and
 channel table, and each slice's port registers in a column beside it.
 
-**Neither level is signed off.** The figures below come from commit
-c03d256 and the runs that each row names. The slice passes every sign-off
-check (eighth run: setup +19.4 ps, hold +7.2 ps, runs/slice_eighth_run.rst),
-and its verdict is SIGNOFF OPEN only on its die-area goal, 2.8 um2 over the
-outline after the RTL grew. The pool's last sign-off run is on the tenth
+**The slice is signed off; the pool is not.** The slice's ninth run gives
+SIGNOFF PASS (setup +31.0 ps at SS, hold +1.7 ps at FF, die 13,989.8 um2
+under the goal of 14,001; runs/slice_ninth_run.rst, at commit 7f4f4bd with
+the die-area pending row taken out in a34c701). The pool's figures below
+come from commit c03d256 and the runs that each row names. The pool's last sign-off run is on the tenth
 run after its ECO of threshold swaps (runs/pool_tenth_run.rst): 23 checks
 pass, routing, DRC and mutants among them, and the rest are open on their
 pending rows: setup misses by 83.6 ps at SS, hold by 23.7 ps in function
@@ -45,21 +45,28 @@ test-mode clock delayed to the divided edge, M9 straps under every bump,
 larger hold and slew margins, and the spine's tree balanced again on the
 finished tree. It had reached its clock tree, and the ninth slice run its
 ECO, when these files were written; neither has been routed to sign-off, so
-every figure below is still the tenth pool run's and the eighth slice
-run's.
+the pool's figures below are still the tenth run's.
+
+The twelfth pool run took the eleventh run's tree on with the AXI
+registers 50 ps ahead of the spine, port-register leaves balanced to 15 ps
+and a hold margin of 10 ps (runs/pool_twelfth_run.rst). It reached global
+route without overflow, setup -43.7 ps after its repair and -107.5 ps after
+the hold repairs at FF and SS, which do not see setup; its detailed route
+stopped at its start on a clock buffer's output without a route guide
+(DRT-0222). It has no sign-off figure.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +19.4 ps (eighth run, sign-off); pool -83.6 ps in mode func, 42 of 28,124 endpoints, TNS -1.02 ns (tenth run after its ECO, sign-off; -97.2 ps before the ECO, -338.4 ps in the third build), `placed_bank` into `pop_channel` in the payload store, SLVT from end to end; flat across both levels -83.6 ps func (912 endpoints), -38.0 ps across the slice boundary on 8 of 16 sides, shift setup +4,397.6 ps | signoff runs of both levels, make checks-flat-timing |
-| hold at FF with OCV | slack >= 0 | slice +7.2 ps (eighth run, sign-off); pool (tenth run after its ECO, sign-off): func -23.7 ps at FF (39 endpoints) and -10.4 ps at SS (27, slice 0's `mig_data` into its port registers), shift -84.5 ps at FF (422 scan links from AXI registers, which test mode clocks about 180 ps early); flat -29.2 ps func (45), -84.9 ps shift (463), -1.8 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +31.0 ps (ninth run, sign-off); pool -83.6 ps in mode func, 42 of 28,124 endpoints, TNS -1.02 ns (tenth run after its ECO, sign-off; -97.2 ps before the ECO, -338.4 ps in the third build), `placed_bank` into `pop_channel` in the payload store, SLVT from end to end; flat across both levels -83.6 ps func (912 endpoints), -38.0 ps across the slice boundary on 8 of 16 sides, shift setup +4,397.6 ps | signoff runs of both levels, make checks-flat-timing |
+| hold at FF with OCV | slack >= 0 | slice +1.7 ps (ninth run, sign-off); pool (tenth run after its ECO, sign-off): func -23.7 ps at FF (39 endpoints) and -10.4 ps at SS (27, slice 0's `mig_data` into its port registers), shift -84.5 ps at FF (422 scan links from AXI registers, which test mode clocks about 180 ps early); flat -29.2 ps func (45), -84.9 ps shift (463), -1.8 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
 | insertion delay | 595 ps (clk), 714 ps (axi_clk) | flat across both levels on the tenth pool run after its ECO and the eighth slice run: slice flops 511.6 to 578.6 ps, slice clock pins 298.0 to 306.4 ps; spine flops up to 632.9 ps, over the limit (947 spine flops over 595 ps); axi_clk up to 536.3 ps (doc/clock_plan.rst) | make checks-flat-clock, make clock-table |
 | skew | 80 ps in a level, 100 ps across | same flat run: each slice 58.6 ps, spine 154.0 ps without the divider flop (510.2 ps with it, as the check counts), axi_clk 57.4 ps; port registers within 53.3 ps of their mean at 6 of 430 against 48.8 ps (sign-off) | make checks-flat-clock, signoff clocks check |
 | hold buffers | under 10% of cell area | slice 1.78% (843 cells, 86.0 um2, eighth run); pool 1.48% (1,771 cells, 180.8 um2 of 12,246.2 um2, tenth run after its ECO) | make checks-hold on each level's final.odb |
 | idle power | at most 15% of the sustained run's | 9.45% over the spine and all eight slices (20.17 mW against 213.49 mW at TT; spine 59.77%, each slice about 0.75%), on the tenth pool run after its ECO and the eighth slice run, each slice with its own activity from the pool bench's idle and workload windows | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
 | SLVT share | at most 25% of cells | slice 12.10% (eighth run), pool 11.19% (tenth run after its ECO) | make checks-slvt on each level's final.odb |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.35% (2.43 mV); pool VDD 9.60% (67.2 mV at the channel table's register file) and VSS 5.69%, fed at the bumps (tenth run) | signoff runs of both levels |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.76 mV, ninth run); pool VDD 9.60% (67.2 mV at the channel table's register file) and VSS 5.69%, fed at the bumps (tenth run) | signoff runs of both levels |
 | ingress rate | at least 128 bits a cycle | 122.24 bits a cycle after three attempts at the visit handover (120.36 before); a visit costs 16.2 cycles and carries 6.6 words (`visit_cost_cycles`, `visit_words`) | pool bench, run `workload`; signoff/pending |
 | tail latency | at most 100 cycles | 82 cycles | signoff bench check, slice |
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
@@ -68,7 +75,7 @@ run's.
 | mutants | 26 of 30, 14 of 20 in control | slice passes; pool 28 of 30 and 17 of 20 in control (`signoff --only mutants` at 89fa43e, after a discard behind an aborted tail and a codeword finished in another slice joined the bench); survivors 3 (the slice's tail phase) and 9 (a slice port's clock-request flop without its reset), for which reasoning, not a proof, finds no input at the pool's ports that changes an output (runs/pool_eleventh_run.rst) | signoff mutant check of both levels |
 | slice size | about 23,000 cells | 28,009 cells after synthesis (27,859 before the visit handover), 4,844.9 um2 of cells routed (eighth run) | make slice-synth, signoff run of the slice |
 | spine size | about 60,000 cells (planned), 120,000 at most | 74,954 synthesized cells on the RTL after the path changes (ninth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
-| slice utilization | 54% at floorplan | 53.83% of the scan netlist on the 213.9 x 63.7 um core (die 216.108 x 64.8 um, 14,003.8 um2 against the die-area goal of 14,001), eighth run | make checks-utilization |
+| slice utilization | 54% at floorplan | die 215.892 x 64.8 um, 13,989.8 um2 against the die-area goal of 14,001 (ninth run, sign-off goals check passes); the eighth run's 14,003.8 um2 missed it | make checks-utilization |
 | spine utilization | 56% at floorplan | 56.15% of the scan netlist on the 105.462 um spine (die 544.212 x 279.72 um, 152,227.0 um2 against the die-area goal of 149,615), tenth pool run | make checks-utilization |
 
 The SRAM views are typical-only abstracts, so every timing and power figure
@@ -76,18 +83,19 @@ that involves an SRAM is an estimate.
 
 ### Slice sign-off
 
-`signoff run signoff/cwa_slice.toml -j 6 --record` on the eighth run, built
-from the committed files by `make slice-route` and `make slice-eco-signoff`
-(runs/slice_eighth_run.rst, figures in runs/signoff.csv), run again at
-commit 5917424 after the slice's input check took its test-mode term (the
-netlist and GDS are the same):
+`signoff run signoff/cwa_slice.toml -j 6` on the ninth run, built from the
+committed files by `make slice-route` and `make slice-eco-signoff`
+(runs/slice_ninth_run.rst; its figures are not yet in runs/signoff.csv,
+which holds the eighth run's):
 
-    SIGNOFF OPEN cwa_slice (not signed off): 27 passed; open: goals
-    OPEN  goals        die_area_um2: 14004 (at most 14001)
-    figures: setup_slack_ns=0.019439 hold_slack_ns=0.007193 cell_area_um2=4844.9 power_mw=30.041
+    SIGNOFF PASS cwa_slice: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    figures: setup_slack_ns=0.031015 hold_slack_ns=0.001735 die_area_um2=13990
+      cell_area_um2=4863.7 power_mw=30.205
 
 Every check passes, bench, equiv, rtl, gatesim, mutants, lvs, drc, ir,
-slack, electrical and clocks among them. The sixth routed run, on the RTL
+slack, electrical and clocks among them. The eighth run was SIGNOFF OPEN on
+its die-area goal alone (14,003.8 um2). The sixth routed run, on the RTL
 before the visit handover, was signed off (SIGNOFF PASS, setup +14.5 ps,
 hold +11.3 ps, runs/slice_sixth_run.rst).
 
@@ -159,8 +167,10 @@ not applied); the shift misses come from the AXI tree's test-mode source at
 the root, which a later tap would cure in the next clock tree.
 
 Not run in this state: a `make signoff` from a clean checkout (a full
-rebuild of both levels takes longer than a session), and the eleventh pool
-run's global and detailed route, ECO and sign-off. `signoff run --release` was run at
+rebuild of both levels takes longer than a session), the twelfth pool
+run's detailed route, ECO and sign-off, our own checks (flat timing, flat
+clock, idle power) on the ninth slice run, and CI on the commits after
+f242a30, which change the pool's flow scripts and records only. `signoff run --release` was run at
 both levels and is recorded in runs/release_1_0.rst.
 
 Known weaknesses of the benches: the pool bench judges the visit handover
