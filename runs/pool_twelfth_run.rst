@@ -138,3 +138,11 @@ to move clock gates up their branch; that the move left the buffer's net
 without a guide is the likely cause, not yet checked. Not run: the
 detailed route, ECO, final stage and sign-off of this run. No figure of
 this run is a sign-off figure.
+
+Reading the global route's database afterwards showed the cause: the
+buffer's output net has no load, since the balance lifted both buffers
+below it onto its input net. ``clock_balance.tcl`` now removes every clock
+buffer left without a load, with its net, at the end of each balance. Run
+alone on this run's global-route database (not saved), the sweep removed
+17 such buffers and found none on a second pass; no build has yet run with
+it.

@@ -71,6 +71,35 @@ proc port_register_names {} {
   return $names
 }
 
+# A buffer whose every load was lifted above it drives nothing; its output
+# net then has no route guide, and detailed routing stops on it (DRT-0222,
+# clkbuf_0__130835__clone_8_gclk in the twelfth run's global route). Such
+# buffers go, with their output nets, until none is left.
+proc sweep_unloaded_clock_buffers {} {
+  set removed 0
+  while {1} {
+    set found {}
+    foreach inst [$::block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set out [$inst findITerm Y]
+      set net [$out getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend found $inst
+      }
+    }
+    if {![llength $found]} {
+      return $removed
+    }
+    foreach inst $found {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
 proc balance_spine_tree {report_file prefix estimate} {
   global block insertion_limit balance_insertion_margin balance_line_trim_limit leaf_tolerance balance_leaf_buffer
   set db [ord::get_db]
@@ -242,6 +271,8 @@ proc balance_spine_tree {report_file prefix estimate} {
   }
   puts $file [format "late leaves: %d lifted one buffer, each more than %.1f ps after the spine's mean (%d with port registers, more than %.1f ps)" \
     $lifted $::balance_late_tolerance $port_lifted $::port_late_tolerance]
+  set swept [sweep_unloaded_clock_buffers]
+  puts $file [format "clock buffers left without a load and removed: %d" $swept]
   close $file
   puts [exec cat $report_file]
   return [expr {$removed + $added + $count + $lifted}]
