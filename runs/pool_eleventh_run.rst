@@ -131,7 +131,9 @@ drain counters (128). The hold repair at FF started from -81.0 ps (TNS
 -26.1 ns; -61.0 ns on the first tree) with 12,129 endpoints under its 25 ps
 margin, led by the ingress entry registers (``u_ingress.entry_data``), and
 had printed no second iteration after 45 minutes when this record was
-written. The second setup repair, global route with its balance and hold
+written; it was stopped there, and the twelfth run took this tree on with a
+10 ps margin (``pool_twelfth_run.rst``). The second setup repair, global
+route with its balance and hold
 repairs at FF and SS, detailed route, ECO and sign-off had not run, so no
 figure of this run is a sign-off figure, and whether the grid now meets the
 2% drop limit is open.
