@@ -235,7 +235,8 @@ FLOW_POOL_CLOCKS := $(FLOW_ROOT)/flow/scripts/cwa_pool/clock_report.tcl $(FLOW_R
 # Each repair loads one corner (flow/scripts/repair_corner.tcl): the tree
 # at SS, its setup repair at SS, hold at FF, setup at SS again; at global
 # route, setup at SS, then hold at FF and hold at SS, each of which routes
-# the nets again. Sign-off times hold at both corners, and the tenth run
+# the nets again, and last the hold cells that cost setup at SS come out
+# again (flow/scripts/hold_setup.tcl). Sign-off times hold at both corners, and the tenth run
 # missed it at SS on slice 0's migration inputs.
 FLOW_REPAIR_CORNER := $(FLOW_ROOT)/flow/scripts/repair_corner.tcl
 $(FLOW_BUILD)/cwa_pool/cts.odb: $(FLOW_BUILD)/cwa_pool/detail.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
@@ -248,11 +249,14 @@ $(FLOW_BUILD)/cwa_pool/cts.odb: $(FLOW_BUILD)/cwa_pool/detail.odb $(FLOW_ROOT)/f
 # Its repair ran past half an hour on the first tree.
 $(FLOW_BUILD)/cwa_pool/cts.odb: FLOW_TIMEOUT := 7200
 $(FLOW_BUILD)/cwa_pool/groute.odb: $(FLOW_BUILD)/cwa_pool/cts.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
-  $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/groute.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER)
+  $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/groute.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER) \
+  $(FLOW_ROOT)/flow/scripts/hold_setup.tcl
 	$(call flow_openroad,cwa_pool,groute,FLOW_GROUTE_STEP=balance,_balance)
 	$(call flow_openroad,cwa_pool,groute)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_FROM=groute_setup FLOW_REPAIR_TO=groute_hold FLOW_REPAIR_ROUTE=1,_hold)
-	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_CORNER=slow FLOW_REPAIR_FROM=groute_hold FLOW_REPAIR_TO=groute FLOW_REPAIR_ROUTE=1,_hold_slow)
+	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_CORNER=slow FLOW_REPAIR_FROM=groute_hold FLOW_REPAIR_TO=groute_hold_slow FLOW_REPAIR_ROUTE=1,_hold_slow)
+	$(call flow_openroad,cwa_pool,hold_setup,FLOW_HOLD_SETUP_STEP=find FLOW_REPAIR_FROM=groute_hold_slow FLOW_REPAIR_TO=groute,_find)
+	$(call flow_openroad,cwa_pool,hold_setup,FLOW_REPAIR_FROM=groute_hold_slow FLOW_REPAIR_TO=groute)
 $(FLOW_BUILD)/cwa_pool/groute.odb: FLOW_TIMEOUT := 7200
 # The pool's detailed route took 2 h 35 min on six threads in the tenth run,
 # close to its three hours, and peaked at 30 GB. It runs on ten, with no

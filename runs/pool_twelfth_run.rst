@@ -146,3 +146,79 @@ buffer left without a load, with its net, at the end of each balance. Run
 alone on this run's global-route database (not saved), the sweep removed
 17 such buffers and found none on a second pass; no build has yet run with
 it.
+
+Hold cells that cost setup at SS (thirteenth session)
+-----------------------------------------------------
+
+Read at SS on the global route's database (``groute.odb`` as the
+hold repairs left it, a probe outside the flow), 1,627 of the setup
+misses start at the eight AXI registers ``ch_enable[*]`` and end in the
+dispatch engines, the channel flags and the core's ``home``, ``busy`` and
+``fresh`` registers: an AXI launch at 545 ps against a core capture at
+478 ps at SS, some 820 ps of logic, and one hold cell of 123 ps at SS
+(``HB4xp67``) on the register's output net ahead of the whole repeater
+tree. Read at FF on the database before the hold repair, the same
+register arrives at 244 ps and the core register it feeds at 337 ps, so
+its short paths into the core (``fresh[0]``, +0.1 ps) asked the hold
+repair for delay, and with FF alone loaded it put the cell where it fixes
+all of them at once. The AXI clock runs through the divider's flop, an
+``INVx1`` and the ``AO22x2`` mux, all RVT, and a compact tree of cell
+delay; the core's clock runs through long trunks whose wire delay does
+not change with the corner. From FF to SS the AXI registers' insertion
+grows by a factor of about 2.2 and the core's by about 1.4, so the AXI
+registers stand some 90 ps before the core registers at FF and some 65 ps
+after them at SS. No single-corner hold repair can see that.
+
+The global route's rule now ends with ``flow/scripts/hold_setup.tcl``:
+with SS alone loaded it lists every hold cell on the worst path of an
+endpoint that misses setup, removes them in a fresh session (in the
+session that had loaded the global route, ``remove_buffers`` stopped with
+signal 11 in the global router's ``removeNet``), routes globally, repairs
+setup at SS and routes again. The hold misses it gives back are left to
+the hold ECO on the routed database, which puts its delay cells at the
+missing pin. The list came from the first form of the script, which
+timed as the committed find session does and stopped in that removal;
+the second session ran as committed.
+
+On this run (``groute_hold_slow``, the former ``groute.odb``, global-route
+estimates at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - note
+   * - read
+     - -107.5 ps (TNS -81.1 ns), 1,685 endpoints
+     - 17 unloaded clock buffers swept
+   * - 8 hold cells removed, routed again
+     - -97.5 ps (TNS -60.9 ns)
+     - the other misses carry no hold cell on their worst path
+   * - setup repair (60 iterations)
+     - -17.4 ps (TNS -0.47 ns by the repair's count)
+     - 19 buffers, 587 cells resized (568 threshold swaps); 126 slew
+       buffers before it
+   * - routed again, the stage's database
+     - -46.8 ps (TNS -1.65 ns)
+     - no overflow; 1,155,606 um of global route
+
+The removal gained 10 ps; the setup repair after the hold repairs gained
+the rest. Before the hold repairs the same stage stood at -43.7 ps (TNS
+-2.8 ns): the hold repairs' displacement and the new global route, more
+than the hold cells, had cost the other 60 ps, which the repair won back.
+Clock at the end of the stage (SS, estimate): core flops mean 521.2 ps,
+latest 579.2 ps, 82.4 ps without the divider flop; AXI flops 484.6 to
+514.2 ps; slice pins 256.4 to 269.7 ps, slice flops about 570.6 to
+583.9 ps.
+
+The cause stays for the next build: the AXI-to-core paths need the AXI
+clock to scale with the corner as the core clock does, or no paths of
+that length across the two clocks. Candidates, none yet tried: the
+divider's inverter and mux as strong SLVT cells, so that less of the AXI
+insertion is weak-cell delay; the AXI tree taken from further down the
+core's trunk, so that more of the two clocks' paths is shared; a core
+copy of the channel enables, so that no 820 ps path starts at an AXI
+register.
+
+The detailed route started at 16:10 UTC from this database.

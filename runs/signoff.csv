@@ -20,15 +20,15 @@ cwa_pool,wire_length_um,989115
 cwa_slice,bench_codeword_period_cycles,668
 cwa_slice,bench_park_restore_cycles,13
 cwa_slice,bench_tail_latency_cycles,82
-cwa_slice,cell_area_um2,4844.95
-cwa_slice,core_area_um2,13632.8
-cwa_slice,die_area_um2,14003.8
+cwa_slice,cell_area_um2,4863.74
+cwa_slice,core_area_um2,13619
+cwa_slice,die_area_um2,13989.8
 cwa_slice,excepted_endpoints,0
 cwa_slice,exceptions,4
-cwa_slice,hold_slack_ns,0.007193
+cwa_slice,hold_slack_ns,0.001735
 cwa_slice,period_ns,0.976562
-cwa_slice,power_mw,30.0413
-cwa_slice,setup_slack_ns,0.019439
-cwa_slice,synth_cells,28007
+cwa_slice,power_mw,30.205
+cwa_slice,setup_slack_ns,0.031015
+cwa_slice,synth_cells,27832
 cwa_slice,timed_endpoints,24726
-cwa_slice,wire_length_um,311905
+cwa_slice,wire_length_um,316771

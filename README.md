@@ -85,8 +85,8 @@ that involves an SRAM is an estimate.
 
 `signoff run signoff/cwa_slice.toml -j 6` on the ninth run, built from the
 committed files by `make slice-route` and `make slice-eco-signoff`
-(runs/slice_ninth_run.rst; its figures are not yet in runs/signoff.csv,
-which holds the eighth run's):
+(runs/slice_ninth_run.rst; the slice's rows of runs/signoff.csv are this
+run's, copied from its report.json):
 
     SIGNOFF PASS cwa_slice: 29 passed; not applicable: frozen, antenna,
       rebuilt, levels, faults
