@@ -194,7 +194,8 @@ estimates at SS):
      - 17 unloaded clock buffers swept
    * - 8 hold cells removed, routed again
      - -97.5 ps (TNS -60.9 ns)
-     - the other misses carry no hold cell on their worst path
+     - the list held only the worst path of each endpoint, read before
+       the removal
    * - setup repair (60 iterations)
      - -17.4 ps (TNS -0.47 ns by the repair's count)
      - 19 buffers, 587 cells resized (568 threshold swaps); 126 slew
@@ -205,8 +206,9 @@ estimates at SS):
 
 The removal gained 10 ps; the setup repair after the hold repairs gained
 the rest. Before the hold repairs the same stage stood at -43.7 ps (TNS
--2.8 ns): the hold repairs' displacement and the new global route, more
-than the hold cells, had cost the other 60 ps, which the repair won back.
+-2.8 ns). What made up the other 54 ps that the hold repairs had cost
+(other hold cells on the next-worst paths, the displacement, the new
+global route) was not read.
 Clock at the end of the stage (SS, estimate): core flops mean 521.2 ps,
 latest 579.2 ps, 82.4 ps without the divider flop; AXI flops 484.6 to
 514.2 ps; slice pins 256.4 to 269.7 ps, slice flops about 570.6 to
