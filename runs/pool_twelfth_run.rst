@@ -216,11 +216,46 @@ latest 579.2 ps, 82.4 ps without the divider flop; AXI flops 484.6 to
 
 The cause stays for the next build: the AXI-to-core paths need the AXI
 clock to scale with the corner as the core clock does, or no paths of
-that length across the two clocks. Candidates, none yet tried: the
-divider's inverter and mux as strong SLVT cells, so that less of the AXI
-insertion is weak-cell delay; the AXI tree taken from further down the
-core's trunk, so that more of the two clocks' paths is shared; a core
-copy of the channel enables, so that no 820 ps path starts at an AXI
-register.
+that length across the two clocks. On the stage's database, a probe
+(global-route estimates, midway latencies as sign-off measures them, one
+corner a session, nothing saved) swapped the divider's cells one after
+the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - divider cells
+     - AXI flops, mean, SS
+     - AXI flops, mean, FF
+     - AXI less core mean, SS / FF
+   * - as built (``INVx1`` RVT, ``AO22x2`` RVT, ``DFFASRHQNx1`` LVT)
+     - 497.2 ps
+     - 262.2 ps
+     - -24.1 / -53.9 ps
+   * - inverter ``INVx4`` SLVT
+     - 449.5 ps
+     - 246.6 ps
+     - -71.7 / -69.4 ps
+   * - and the mux SLVT
+     - 426.5 ps
+     - 238.6 ps
+     - -94.7 / -77.5 ps
+   * - and the divider flop SLVT
+     - 405.5 ps
+     - 231.1 ps
+     - -115.7 / -85.0 ps
+
+The three swaps take 91.7 ps off the AXI insertion at SS and 31.1 ps at
+FF. Taking the SS figure back on the root line's buffers (about 1.75
+times faster at FF) would leave the AXI registers some 33 ps before the
+core's at FF instead of 54, with the same place at SS: about 20 ps more
+room between setup at SS and hold at FF on every AXI-to-core path, which
+alone does not close -46.8 ps plus the 5% derate on some 400 ps of tree
+that the two clocks do not share. Other candidates, not tried: the
+channel-enable registers on an early leaf of the AXI tree, with their
+hold into the core fixed at the core's pins; a core copy of the channel
+enables, which the specification's rule that a write to ``ENABLE``
+reaches the core in the cycle in which ``s_axi_bvalid`` rises does not
+allow as it stands.
 
 The detailed route started at 16:10 UTC from this database.
