@@ -260,8 +260,10 @@ $(FLOW_BUILD)/cwa_pool/groute.odb: $(FLOW_BUILD)/cwa_pool/cts.odb $(FLOW_ROOT)/f
 $(FLOW_BUILD)/cwa_pool/groute.odb: FLOW_TIMEOUT := 7200
 # The pool's detailed route took 2 h 35 min on six threads in the tenth run,
 # close to its three hours, and peaked at 30 GB. It runs on ten, with no
-# other large job beside it.
+# other large job beside it. On ten threads the twelfth run's was still in
+# its sixth iteration (734 violations) at 2 h 35 min, so it has four hours.
 $(FLOW_BUILD)/cwa_pool/route.odb: FLOW_THREADS := 10
+$(FLOW_BUILD)/cwa_pool/route.odb: FLOW_TIMEOUT := 14400
 
 # The pool's GDS takes the slice's layout from its routed run. Until that
 # exists the slice cells stay empty, as the fakerams' do, and the log says so.

@@ -312,8 +312,17 @@ Runs
      - 0 (global route)
      - not run
      - die 542.862 x 279.72 um
+   * - pool, thirteenth run (trial: AXI divider cells SLVT, on the twelfth's placement)
+     - pool
+     - global route
+     - -33.5 (global route, after the removal of 3 hold cells and setup repair)
+     - -41
+     - hold misses given back by the removal, not read
+     - 0 (global route)
+     - not run
+     - die 542.862 x 279.72 um
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.
