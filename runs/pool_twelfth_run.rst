@@ -259,3 +259,26 @@ reaches the core in the cycle in which ``s_axi_bvalid`` rises does not
 allow as it stands.
 
 The detailed route started at 16:10 UTC from this database.
+
+Detailed route, ECO and final (thirteenth session)
+--------------------------------------------------
+
+``make pool-route`` on the stage's database above (10 threads, 16:10 UTC).
+At 2 h 35 min the router was in its sixth iteration with 734 violations
+and the rule's three-hour time-out was near, so the ``timeout`` process
+was stopped and the router went on alone; the rest of the chain (``make
+pool-final``, ``make pool-gds``) ran from its database after make's plan
+was checked to hold only the ECO and final stages. The rule now gives the
+pool's detailed route four hours.
+
+- Detailed route: 0 violations after its last iteration, 3 h 32 min of
+  router time (the detailed route's own count), 989,778 um of wire and
+  1,121,472 vias; peak memory 31.0 GB.
+- ECO, threshold swaps alone against the ECO's own extraction at SS
+  (``FLOW_ECO_CORNERS=slow``, ``FLOW_ECO_NO_ROUTE=1``): round one read
+  -76.9 ps, and -87.8 ps (TNS -26.1 ns) once the SDC was read again with
+  the parasitics, and made 542 swaps; round two read -45.2 ps (TNS -1.86
+  ns) and made 286. No net over its capacitance limit, none over the slew
+  limit with an SLVT driver, no routing violation. The delay cells for
+  hold (``make pool-eco-hold``) were not run: their routed round routes the
+  whole pool again.

@@ -49,11 +49,23 @@ the pool's figures below are still the tenth run's.
 
 The twelfth pool run took the eleventh run's tree on with the AXI
 registers 50 ps ahead of the spine, port-register leaves balanced to 15 ps
-and a hold margin of 10 ps (runs/pool_twelfth_run.rst). It reached global
-route without overflow, setup -43.7 ps after its repair and -107.5 ps after
-the hold repairs at FF and SS, which do not see setup; its detailed route
-stopped at its start on a clock buffer's output without a route guide
-(DRT-0222). It has no sign-off figure.
+and a hold margin of 10 ps (runs/pool_twelfth_run.rst). Its hold repairs at
+global route, one corner a session, put delay cells on the channel
+enables' nets, which AXI registers drive into some 820 ps of core logic:
+the AXI clock passes the divider's weak cells and slows down from FF to SS
+far more than the core's trunks, so these registers stand 90 ps early at
+FF and 65 ps late at SS. A last step of the global route
+(flow/scripts/hold_setup.tcl) now takes out the hold cells on paths that
+miss setup at SS and repairs setup again: -107.5 ps (TNS -81.1 ns) became
+-46.8 ps (TNS -1.65 ns). The run was then routed in full without a
+violation (3 h 43 min on ten threads), and its ECO of 828 threshold swaps
+took setup from -87.8 ps (TNS -26.1 ns) to -45.2 ps (TNS -1.86 ns) against
+its own extraction at SS.
+
+The thirteenth pool run, a trial on the twelfth run's placement, makes
+the divider's flop, inverter and mux SLVT (runs/pool_thirteenth_run.rst):
+the tree's repairs end at -19.7 ps against -50.7 ps and the global route at
+-33.5 ps (TNS -0.04 ns) against -46.8 ps. It has not been routed.
 
 ## Targets and results
 
