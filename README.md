@@ -21,9 +21,10 @@ between them.
 
 ![routed pool](runs/pool_routed.png)
 
-The routed pool (tenth run, 544.2 x 279.7 um): four slices on each side,
-the west ones mirrored, around the 105.5 um spine with its payload banks and
-channel table, and each slice's port registers in a column beside it.
+The routed pool (twelfth run after its ECO, 542.9 x 279.7 um): four slices
+on each side, the west ones mirrored, around the 104.5 um spine with its
+payload banks and channel table, and each slice's port registers in a
+column beside it.
 
 **The slice is signed off; the pool is not.** The slice's ninth run gives
 SIGNOFF PASS (setup +31.0 ps at SS, hold +1.7 ps at FF, die 13,989.8 um2
