@@ -624,6 +624,39 @@ while {$divider ne "" && [$divider findITerm CLK] eq "NULL"} {
 if {$divider eq ""} {
   error "no divider flop behind $axi_clock_mux/$axi_mux_divided_pin"
 }
+# DIVIDER CELLS
+# The divider's flop, the inverters behind it and the mux become SLVT, the
+# inverters INVx4: as synthesized (INVx1 and AO22x2 RVT, the flop LVT) they
+# put some 230 ps of weak-cell delay at SS, 95 ps at FF, ahead of the AXI
+# tree, which slows down from FF to SS far more than the core's trunks, so
+# the AXI registers stood some 90 ps before the core's at FF and 65 ps after
+# them at SS (twelfth pool run). A probe on that run's global route took
+# 91.7 ps off the AXI insertion at SS and 31.1 ps at FF with these swaps;
+# the tap below then takes the SS part back on the root line's buffers.
+# Legalization follows in the repair sessions.
+proc swap_master {inst master} {
+  set new [$::db findMaster $master]
+  if {$new eq "NULL"} {
+    error "no master $master"
+  }
+  puts "divider cells: [$inst getName] [[$inst getMaster] getName] -> $master"
+  $inst swapMaster $new
+}
+proc slvt_of {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name {_ASAP7_75t_SL} name
+  return $name
+}
+set chain [driver_of [[$axi_mux findITerm $axi_mux_divided_pin] getNet]]
+while {$chain ne "" && [$chain findITerm CLK] eq "NULL"} {
+  if {![string match INV* [[$chain getMaster] getName]]} {
+    error "divider cells: [$chain getName] between the divider and the mux is not an inverter"
+  }
+  swap_master $chain INVx4_ASAP7_75t_SL
+  set chain [driver_of [[$chain findITerm A] getNet]]
+}
+swap_master $divider [slvt_of [[$divider getMaster] getName]]
+swap_master $axi_mux [slvt_of [[$axi_mux getMaster] getName]]
+estimate_parasitics -placement
 set divider_clock [$divider findITerm CLK]
 set mux_clock [$axi_mux findITerm $axi_mux_clock_pin]
 set axi_mean [mean [register_latencies axi_clk slow]]
