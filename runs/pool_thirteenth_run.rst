@@ -121,4 +121,6 @@ Here three hold cells on the channel enables' nets carried nearly all the
 misses: once they were out, setup stood at -22.4 ps. The hold misses they
 fixed (short paths from the channel enables into the core at FF) are open
 again and are left to the hold ECO at the missing pins. Not run: the
-detailed route of this run, and every stage after it.
+detailed route of this run, and every stage after it. The change is in
+``cts.tcl`` from this record on; the twelfth run's databases were built
+before it, so ``make`` builds the pool again from its clock tree.
