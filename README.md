@@ -180,9 +180,10 @@ not applied); the shift misses come from the AXI tree's test-mode source at
 the root, which a later tap would cure in the next clock tree.
 
 Not run in this state: a `make signoff` from a clean checkout (a full
-rebuild of both levels takes longer than a session), the twelfth pool
-run's detailed route, ECO and sign-off, our own checks (flat timing, flat
-clock, idle power) on the ninth slice run. `signoff run --release` was run at
+rebuild of both levels takes longer than a session); the delay cells for
+hold on the twelfth pool run (`make pool-eco-hold`); the idle-power and
+scan-shift checks on the twelfth pool run and the ninth slice run; the
+thirteenth pool run past its global route. `signoff run --release` was run at
 both levels and is recorded in runs/release_1_0.rst.
 
 Known weaknesses of the benches: the pool bench judges the visit handover
@@ -219,7 +220,8 @@ tests need pytest.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` of both levels, the pool's idle-power run (`signoff/cwa_pool_idle.toml`) and our own checks (hours); it fails while the pool misses its targets. The pool's third build went from detailed route straight to its final stage (`FLOW_FINAL_SOURCE=route`), without the ECO |
 
 `build/` is scratch and never committed; CI starts with it empty. Its last
-run on a clean clone (`.ci/run`, empty HOME) passed in 969 s at commit
+run on a clean clone (`.ci/run`, empty HOME, `SIGNOFF_CORES=4`) passed in
+1,155 s at commit 4c7d9eb beside the pool's ECO; in 969 s at commit
 72365e5 on an otherwise idle machine; before that, in 1,031 s at commit
 da62624, with the pool's clock-tree repair and the slice's ECO sharing the
 machine (422 s at 6abcbdb beside a single sign-off run).
