@@ -282,3 +282,24 @@ pool's detailed route four hours.
   limit with an SLVT driver, no routing violation. The delay cells for
   hold (``make pool-eco-hold``) were not run: their routed round routes the
   whole pool again.
+
+Own checks on the final files (thirteenth session)
+--------------------------------------------------
+
+With the ninth slice run's final files:
+
+- ``make checks-flat-timing FLAT_REQUIRE_FINAL=1``: FAIL. Func setup at
+  SS -45.2 ps (150 endpoints, TNS -1.93 ns; -23.6 ps across the block
+  boundary on 2 of 16 sides); func hold at FF -58.6 ps (60 endpoints; -1.9
+  ps across the boundary); shift hold at FF -38.4 ps (87). The tenth run
+  read -83.6 ps (912), -29.2 ps (45) and -84.9 ps (463).
+- ``make checks-flat-clock FLAT_REQUIRE_FINAL=1``: FAIL. ``clk``
+  insertion up to 628.3 ps against 595 (slice 4's flops); slice flops
+  548.4 to 628.3 ps, each slice within 55.9 ps; slice clock pins 314.3 to
+  338.5 ps; spine flops 83.5 (the divider flop) to 602.9 ps, mean 539.5
+  ps; ``axi_clk`` 477.3 to 509.8 ps, skew 32.5 ps, passes.
+- ``make checks-hold``, ``checks-slvt``, ``checks-utilization`` at both
+  levels: PASS. Pool: 2,644 hold buffers, 269.7 um2 of 12,386.1 um2
+  (2.18%); SLVT 9,112 of 83,906 cells (10.86%); utilization 56.16%.
+  Slice (ninth run): 798 hold buffers, 1.67%; SLVT 12.52%; 53.82%.
+- Not run: idle power and scan shift on these files.
