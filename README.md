@@ -114,6 +114,17 @@ hold +11.3 ps, runs/slice_sixth_run.rst).
 
 ### Pool sign-off
 
+`signoff run signoff/cwa_pool.toml -j 8` on the twelfth pool run after its
+ECO, with the ninth slice run's abstract, views and GDS
+(runs/pool_twelfth_run.rst): of the checks that had reported when this was
+written, lock, placement, size, design, structure, grid, crossings, equiv,
+bench, parasitics, corners, coverage, power, lvs and macros pass;
+electrical fails only because nothing fails under its pending row any more,
+which is removed (no slew or capacitance miss); slack is open at setup -45.2
+ps at SS (145 endpoints, TNS -1.86 ns), func hold -58.6 ps at FF and shift
+hold -33.0 ps at FF; ir is open at 6.08% on VDD and 4.38% on VSS. The
+tenth run's sign-off, the pool's last complete one, follows.
+
 `signoff run signoff/cwa_pool.toml -j 6 --record` at commit c03d256 on the
 tenth pool run after its ECO of threshold swaps, with the eighth slice
 run's abstract, views and GDS (runs/pool_tenth_run.rst, figures in
