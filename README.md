@@ -72,14 +72,14 @@ the tree's repairs end at -19.7 ps against -50.7 ps and the global route at
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +31.0 ps (ninth run, sign-off); pool -83.6 ps in mode func, 42 of 28,124 endpoints, TNS -1.02 ns (tenth run after its ECO, sign-off; -97.2 ps before the ECO, -338.4 ps in the third build), `placed_bank` into `pop_channel` in the payload store, SLVT from end to end; flat across both levels -83.6 ps func (912 endpoints), -38.0 ps across the slice boundary on 8 of 16 sides, shift setup +4,397.6 ps | signoff runs of both levels, make checks-flat-timing |
-| hold at FF with OCV | slack >= 0 | slice +1.7 ps (ninth run, sign-off); pool (tenth run after its ECO, sign-off): func -23.7 ps at FF (39 endpoints) and -10.4 ps at SS (27, slice 0's `mig_data` into its port registers), shift -84.5 ps at FF (422 scan links from AXI registers, which test mode clocks about 180 ps early); flat -29.2 ps func (45), -84.9 ps shift (463), -1.8 ps across the slice boundary | signoff runs of both levels, make checks-flat-timing |
-| insertion delay | 595 ps (clk), 714 ps (axi_clk) | flat across both levels on the tenth pool run after its ECO and the eighth slice run: slice flops 511.6 to 578.6 ps, slice clock pins 298.0 to 306.4 ps; spine flops up to 632.9 ps, over the limit (947 spine flops over 595 ps); axi_clk up to 536.3 ps (doc/clock_plan.rst) | make checks-flat-clock, make clock-table |
-| skew | 80 ps in a level, 100 ps across | same flat run: each slice 58.6 ps, spine 154.0 ps without the divider flop (510.2 ps with it, as the check counts), axi_clk 57.4 ps; port registers within 53.3 ps of their mean at 6 of 430 against 48.8 ps (sign-off) | make checks-flat-clock, signoff clocks check |
-| hold buffers | under 10% of cell area | slice 1.78% (843 cells, 86.0 um2, eighth run); pool 1.48% (1,771 cells, 180.8 um2 of 12,246.2 um2, tenth run after its ECO) | make checks-hold on each level's final.odb |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +31.0 ps (ninth run, sign-off); pool -45.2 ps in mode func, 145 of 28,189 endpoints, TNS -1.86 ns (twelfth run after its ECO, sign-off; -83.6 ps in the tenth run), the AXI channel enables into the core; flat across both levels -45.2 ps func (150 endpoints), -23.6 ps across the slice boundary on 2 of 16 sides (twelfth pool run, ninth slice run) | signoff runs of both levels, make checks-flat-timing |
+| hold at FF with OCV | slack >= 0 | slice +1.7 ps (ninth run, sign-off); pool (twelfth run after its ECO, sign-off): func -58.6 ps at FF (18 endpoints, channel enables into core scan inputs) and -22.6 ps at SS (2), shift -33.0 ps at FF (8); flat -58.6 ps func (60), -38.4 ps shift (87), -1.9 ps across the slice boundary; the delay cells at the missing pins are not yet applied | signoff runs of both levels, make checks-flat-timing |
+| insertion delay | 595 ps (clk), 714 ps (axi_clk) | flat across both levels on the twelfth pool run after its ECO and the ninth slice run: slice flops 548.4 to 628.3 ps, over the limit, slice clock pins 314.3 to 338.5 ps; spine flops up to 602.9 ps; axi_clk up to 509.8 ps (doc/clock_plan.rst) | make checks-flat-clock, make clock-table |
+| skew | 80 ps in a level, 100 ps across | same flat run: each slice 55.9 ps, spine 519.4 ps as the check counts it with the divider flop at 83.5 ps, across the levels 544.8 ps, axi_clk 32.5 ps; port registers within 53.3 ps of their mean at 6 of 430 against 48.8 ps (tenth run's sign-off) | make checks-flat-clock, signoff clocks check |
+| hold buffers | under 10% of cell area | slice 1.78% (843 cells, 86.0 um2, eighth run); pool 2.18% (2,644 cells, 269.7 um2 of 12,386.1 um2, twelfth run after its ECO); slice 1.67% (ninth run) | make checks-hold on each level's final.odb |
 | idle power | at most 15% of the sustained run's | 9.45% over the spine and all eight slices (20.17 mW against 213.49 mW at TT; spine 59.77%, each slice about 0.75%), on the tenth pool run after its ECO and the eighth slice run, each slice with its own activity from the pool bench's idle and workload windows | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
-| SLVT share | at most 25% of cells | slice 12.10% (eighth run), pool 11.19% (tenth run after its ECO) | make checks-slvt on each level's final.odb |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.76 mV, ninth run); pool VDD 9.60% (67.2 mV at the channel table's register file) and VSS 5.69%, fed at the bumps (tenth run) | signoff runs of both levels |
+| SLVT share | at most 25% of cells | slice 12.52% (ninth run), pool 10.86% (twelfth run after its ECO) | make checks-slvt on each level's final.odb |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.76 mV, ninth run); pool VDD 6.08% (42.5 mV at the channel table's register file) and VSS 4.38%, fed at the bumps (twelfth run; 9.60% and 5.69% in the tenth) | signoff runs of both levels |
 | ingress rate | at least 128 bits a cycle | 122.24 bits a cycle after three attempts at the visit handover (120.36 before); a visit costs 16.2 cycles and carries 6.6 words (`visit_cost_cycles`, `visit_words`) | pool bench, run `workload`; signoff/pending |
 | tail latency | at most 100 cycles | 82 cycles | signoff bench check, slice |
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
