@@ -76,7 +76,7 @@ the tree's repairs end at -19.7 ps against -50.7 ps and the global route at
 | hold at FF with OCV | slack >= 0 | slice +1.7 ps (ninth run, sign-off); pool (twelfth run after its ECO, sign-off): func -58.6 ps at FF (18 endpoints, channel enables into core scan inputs) and -22.6 ps at SS (2), shift -33.0 ps at FF (8); flat -58.6 ps func (60), -38.4 ps shift (87), -1.9 ps across the slice boundary; the delay cells at the missing pins are not yet applied | signoff runs of both levels, make checks-flat-timing |
 | insertion delay | 595 ps (clk), 714 ps (axi_clk) | flat across both levels on the twelfth pool run after its ECO and the ninth slice run: slice flops 548.4 to 628.3 ps, over the limit, slice clock pins 314.3 to 338.5 ps; spine flops up to 602.9 ps; axi_clk up to 509.8 ps (doc/clock_plan.rst) | make checks-flat-clock, make clock-table |
 | skew | 80 ps in a level, 100 ps across | same flat run: each slice 55.9 ps, spine 519.4 ps as the check counts it with the divider flop at 83.5 ps, across the levels 544.8 ps, axi_clk 32.5 ps; port registers within 53.3 ps of their mean at 6 of 430 against 48.8 ps (tenth run's sign-off) | make checks-flat-clock, signoff clocks check |
-| hold buffers | under 10% of cell area | slice 1.78% (843 cells, 86.0 um2, eighth run); pool 2.18% (2,644 cells, 269.7 um2 of 12,386.1 um2, twelfth run after its ECO); slice 1.67% (ninth run) | make checks-hold on each level's final.odb |
+| hold buffers | under 10% of cell area | slice 1.67% (798 cells, 81.4 um2, ninth run); pool 2.18% (2,644 cells, 269.7 um2 of 12,386.1 um2, twelfth run after its ECO) | make checks-hold on each level's final.odb |
 | idle power | at most 15% of the sustained run's | 9.45% over the spine and all eight slices (20.17 mW against 213.49 mW at TT; spine 59.77%, each slice about 0.75%), on the tenth pool run after its ECO and the eighth slice run, each slice with its own activity from the pool bench's idle and workload windows | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
 | SLVT share | at most 25% of cells | slice 12.52% (ninth run), pool 10.86% (twelfth run after its ECO) | make checks-slvt on each level's final.odb |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.76 mV, ninth run); pool VDD 6.08% (42.5 mV at the channel table's register file) and VSS 4.38%, fed at the bumps (twelfth run; 9.60% and 5.69% in the tenth) | signoff runs of both levels |
