@@ -120,7 +120,9 @@ ECO, with the ninth slice run's abstract, views and GDS
 written, lock, placement, size, design, structure, grid, crossings, equiv,
 bench, parasitics, corners, coverage, power, lvs and macros pass;
 electrical fails only because nothing fails under its pending row any more,
-which is removed (no slew or capacitance miss); slack is open at setup -45.2
+which is removed (no slew or capacitance miss); clocks fails the same
+way, its row removed too (port skew and clock slew pass); exceptions,
+constrained, sdc, gatesim (18 of 18), routing and rtl pass; slack is open at setup -45.2
 ps at SS (145 endpoints, TNS -1.86 ns), func hold -58.6 ps at FF and shift
 hold -33.0 ps at FF; ir is open at 6.08% on VDD and 4.38% on VSS. The
 tenth run's sign-off, the pool's last complete one, follows.
