@@ -302,4 +302,8 @@ With the ninth slice run's final files:
   levels: PASS. Pool: 2,644 hold buffers, 269.7 um2 of 12,386.1 um2
   (2.18%); SLVT 9,112 of 83,906 cells (10.86%); utilization 56.16%.
   Slice (ninth run): 798 hold buffers, 1.67%; SLVT 12.52%; 53.82%.
-- Not run: idle power and scan shift on these files.
+- ``make checks-idle-power TARGET_LEVEL=cwa_pool``: FAIL, not judged.
+  The gate-level bench of both routed netlists was still compiling at the
+  one-hour time-out of its build (beside the pool's sign-off run) and was
+  stopped; no power figure came from it.
+- Not run: scan shift on these files.

@@ -194,8 +194,10 @@ the root, which a later tap would cure in the next clock tree.
 
 Not run in this state: a `make signoff` from a clean checkout (a full
 rebuild of both levels takes longer than a session); the delay cells for
-hold on the twelfth pool run (`make pool-eco-hold`); the idle-power and
-scan-shift checks on the twelfth pool run and the ninth slice run; the
+hold on the twelfth pool run (`make pool-eco-hold`); scan shift on the
+twelfth pool run and the ninth slice run; idle power on them, whose
+gate-level bench reached its one-hour build time-out beside the sign-off
+run and failed unjudged; the
 thirteenth pool run past its global route. `signoff run --release` was run at
 both levels and is recorded in runs/release_1_0.rst.
 
