@@ -307,3 +307,19 @@ With the ninth slice run's final files:
   one-hour time-out of its build (beside the pool's sign-off run) and was
   stopped; no power figure came from it.
 - Not run: scan shift on these files.
+
+Sign-off (thirteenth session)
+-----------------------------
+
+``signoff run signoff/cwa_pool.toml -j 8`` on the final files, started at
+commit 0260bf0, 20:18 to 22:35 UTC: SIGNOFF FAIL, 24 passed; failed:
+clocks, electrical, record; open: ir, slack, goals. clocks and electrical
+failed only on their pending rows, under which nothing failed any more
+(port skew 40.3 ps against 48.8 ps, no slew or capacitance miss); both
+rows are removed. record failed on the tenth run's figures in
+``signoff.csv``, whose pool rows now come from this run's report.json.
+Open: setup -45.2 ps at SS (145 endpoints, TNS -1.86 ns), hold -58.6 ps
+at FF in function (18 endpoints) and -33.0 ps in shift (8), IR drop VDD
+6.08% and VSS 4.38%, the ingress-rate and die-area goals. DRC 0
+violations, routing, LVS, gatesim (18 of 18) and mutants pass. Sign-off
+was not run again after the rows and the record were changed.

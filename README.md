@@ -115,17 +115,26 @@ hold +11.3 ps, runs/slice_sixth_run.rst).
 ### Pool sign-off
 
 `signoff run signoff/cwa_pool.toml -j 8` on the twelfth pool run after its
-ECO, with the ninth slice run's abstract, views and GDS
-(runs/pool_twelfth_run.rst): of the checks that had reported when this was
-written, lock, placement, size, design, structure, grid, crossings, equiv,
-bench, parasitics, corners, coverage, power, lvs and macros pass;
-electrical fails only because nothing fails under its pending row any more,
-which is removed (no slew or capacitance miss); clocks fails the same
-way, its row removed too (port skew and clock slew pass); exceptions,
-constrained, sdc, gatesim (18 of 18), routing and rtl pass; slack is open at setup -45.2
-ps at SS (145 endpoints, TNS -1.86 ns), func hold -58.6 ps at FF and shift
-hold -33.0 ps at FF; ir is open at 6.08% on VDD and 4.38% on VSS. The
-tenth run's sign-off, the pool's last complete one, follows.
+ECO, with the ninth slice run's abstract, views and GDS, started at commit
+0260bf0 (runs/pool_twelfth_run.rst; signoff/pending changed while it ran):
+
+    SIGNOFF FAIL cwa_pool (not signed off): 24 passed; failed: clocks,
+      electrical, record; open: ir, slack, goals
+    figures: setup_slack_ns=-0.045171 hold_slack_ns=-0.058569
+      cell_area_um2=12386 power_mw=300.19 ir_drop_pct=6.08 drc_violations=0
+
+Passed: lock, placement, size, design, structure, grid, crossings, equiv,
+bench, parasitics, corners, coverage, power, lvs, macros, gatesim (18 of
+18), routing, rtl, exceptions, constrained, sdc, mutants, drc and levels.
+clocks and electrical failed only because nothing failed under their
+pending rows any more (port skew 40.3 ps against 48.8, no slew or
+capacitance miss), so both rows are removed; record failed because
+runs/signoff.csv held the tenth run's figures, and its pool rows are now
+this run's, from its report.json. With these, the verdict on these files
+would be SIGNOFF OPEN, on slack (setup -45.2 ps at SS, 145 endpoints;
+func hold -58.6 ps and shift hold -33.0 ps at FF), ir (VDD 6.08%, VSS
+4.38%) and the goals (ingress rate, die area); sign-off was not run again
+to show it. The tenth run's sign-off follows.
 
 `signoff run signoff/cwa_pool.toml -j 6 --record` at commit c03d256 on the
 tenth pool run after its ECO of threshold swaps, with the eighth slice
