@@ -52,11 +52,15 @@ Measured
 .. include:: clock_measured.inc
 
 Against the targets (``make checks-flat-clock``, same run): the eight slice
-pins lie within 8.4 ps of each other at SS (26.0 ps at FF) and each
-slice's flops within 58.6 ps, and the ``axi_clk`` tree meets its limits (536.3 ps, 57.4 ps of
-skew). The spine's tree misses: its latest flop arrives at 632.9 ps, over
-the 595 ps limit, with 947 spine flops over it (the dispatch engine of
-slice 7 latest), and it spreads over 154.0 ps against 80; the clock tree
-stage of the same run read the spine at 523.7 ps mean and 578.3 ps latest
-before routing. The SRAM pins stand 64.5 to 99.5 ps ahead of their
-level's flop mean at SS, not 110.
+pins lie within 24.2 ps of each other at SS (314.3 to 338.5 ps), each
+slice's flops within 55.9 ps, and the ``axi_clk`` tree meets its limits
+(509.8 ps, 32.5 ps of skew). Three targets miss. The slices' flops arrive
+at 548.4 to 628.3 ps, and every slice's latest flop is over the 595 ps
+limit (604.2 to 628.3 ps, slice 4 latest): the trunks bring the slice pins
+to 314.3 to 338.5 ps, against the 200 ps aimed at for the trunk to slice
+0, and each slice's own tree adds 234 to 290 ps. The spine's flops arrive at 83.5 to 602.9 ps (mean 539.5 ps):
+the check counts the divider flop at the root, which the plan holds to no
+window, as a spine flop, so the spine's skew reads 519.4 ps and the skew
+across the levels 544.8 ps. The SRAM pins stand 63.0 ps (SRAM 0) and 92.2
+ps (SRAM 1) ahead of their slice's flop mean and 48.2 to 127.0 ps ahead of
+the spine's at SS, not 110 ps.
