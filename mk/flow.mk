@@ -237,7 +237,12 @@ FLOW_POOL_CLOCKS := $(FLOW_ROOT)/flow/scripts/cwa_pool/clock_report.tcl $(FLOW_R
 # route, setup at SS, then hold at FF and hold at SS, each of which routes
 # the nets again, and last the hold cells that cost setup at SS come out
 # again (flow/scripts/hold_setup.tcl). Sign-off times hold at both corners, and the tenth run
-# missed it at SS on slice 0's migration inputs.
+# missed it at SS on slice 0's migration inputs. The hold misses that the
+# removal gives back, and every endpoint under the hold margin, then take
+# delay cells at the endpoint's own pin where setup at SS has room for them
+# (eco_hold.tcl on the global route's estimates, one corner and one mode a
+# session), placed and routed globally before the detailed route
+# (eco_apply.tcl): at the pool a routed round routes the whole block again.
 FLOW_REPAIR_CORNER := $(FLOW_ROOT)/flow/scripts/repair_corner.tcl
 $(FLOW_BUILD)/cwa_pool/cts.odb: $(FLOW_BUILD)/cwa_pool/detail.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
   $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/cts.tcl $(FLOW_ROOT)/flow/scripts/cwa_pool/cts_balance.tcl $(FLOW_ROOT)/flow/scripts/restitch.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER)
@@ -250,13 +255,18 @@ $(FLOW_BUILD)/cwa_pool/cts.odb: $(FLOW_BUILD)/cwa_pool/detail.odb $(FLOW_ROOT)/f
 $(FLOW_BUILD)/cwa_pool/cts.odb: FLOW_TIMEOUT := 7200
 $(FLOW_BUILD)/cwa_pool/groute.odb: $(FLOW_BUILD)/cwa_pool/cts.odb $(FLOW_ROOT)/flow/scripts/common.tcl $(FLOW_ROOT)/flow/cwa_pool.tcl \
   $(FLOW_CORNERS_TCL) $(FLOW_ROOT)/flow/scripts/cwa_pool/groute.tcl $(FLOW_POOL_CLOCKS) $(FLOW_REPAIR_CORNER) \
-  $(FLOW_ROOT)/flow/scripts/hold_setup.tcl
+  $(FLOW_ROOT)/flow/scripts/hold_setup.tcl $(FLOW_ROOT)/flow/scripts/eco_hold.tcl $(FLOW_ROOT)/flow/scripts/eco_apply.tcl
 	$(call flow_openroad,cwa_pool,groute,FLOW_GROUTE_STEP=balance,_balance)
 	$(call flow_openroad,cwa_pool,groute)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_FROM=groute_setup FLOW_REPAIR_TO=groute_hold FLOW_REPAIR_ROUTE=1,_hold)
 	$(call flow_openroad,cwa_pool,repair_corner,FLOW_REPAIR=hold FLOW_REPAIR_CORNER=slow FLOW_REPAIR_FROM=groute_hold FLOW_REPAIR_TO=groute_hold_slow FLOW_REPAIR_ROUTE=1,_hold_slow)
-	$(call flow_openroad,cwa_pool,hold_setup,FLOW_HOLD_SETUP_STEP=find FLOW_REPAIR_FROM=groute_hold_slow FLOW_REPAIR_TO=groute,_find)
-	$(call flow_openroad,cwa_pool,hold_setup,FLOW_REPAIR_FROM=groute_hold_slow FLOW_REPAIR_TO=groute)
+	$(call flow_openroad,cwa_pool,hold_setup,FLOW_HOLD_SETUP_STEP=find FLOW_REPAIR_FROM=groute_hold_slow FLOW_REPAIR_TO=groute_hold_setup,_find)
+	$(call flow_openroad,cwa_pool,hold_setup,FLOW_REPAIR_FROM=groute_hold_slow FLOW_REPAIR_TO=groute_hold_setup)
+	$(call flow_openroad,cwa_pool,eco_hold,FLOW_ECO_HOLD_STEP=shift FLOW_SDC=flow/sdc/cwa_pool_shift.sdc $(POOL_GROUTE_HOLD),_groute_shift)
+	$(call flow_openroad,cwa_pool,eco_hold,FLOW_ECO_HOLD_STEP=fast FLOW_SDC=flow/sdc/cwa_pool_func.sdc $(POOL_GROUTE_HOLD),_groute_fast)
+	$(call flow_openroad,cwa_pool,eco_hold,FLOW_ECO_HOLD_STEP=slow FLOW_SDC=flow/sdc/cwa_pool_func.sdc $(POOL_GROUTE_HOLD),_groute_slow)
+	$(call flow_openroad,cwa_pool,eco_apply,FLOW_ECO_SOURCE=groute_hold_setup FLOW_ECO_GLOBAL_ONLY=1 FLOW_ECO_TARGET=groute,_groute)
+POOL_GROUTE_HOLD := FLOW_ECO_SOURCE=groute_hold_setup FLOW_ECO_HOLD_PARASITICS=global_route
 $(FLOW_BUILD)/cwa_pool/groute.odb: FLOW_TIMEOUT := 7200
 # The pool's detailed route took 2 h 35 min on six threads in the tenth run,
 # close to its three hours, and peaked at 30 GB. It runs on ten, with no

@@ -216,7 +216,9 @@ proc setup_room {inst} {
 
 set hold_swaps 0
 for {set round 1} {$round <= ($eco_hold_view ? 3 : 0)} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max [expr {$eco_hold_target * 1e-12}]]
+  # -slack_max takes the libraries' time unit, ps. Given in seconds, as
+  # it was for the slice's ninth run, it aimed the swaps at 0 ps.
+  set ends [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max $eco_hold_target]
   if {![llength $ends]} {
     break
   }

@@ -1,5 +1,12 @@
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 set eco_source [expr {[info exists ::env(FLOW_ECO_SOURCE)] ? $::env(FLOW_ECO_SOURCE) : "route"}]
+# FLOW_ECO_GLOBAL_ONLY = 1 applies the list to a database before its
+# detailed route (the pool's global route, eco_hold.tcl with
+# FLOW_ECO_HOLD_PARASITICS = global_route): the cells are placed, the whole
+# design is routed globally again, and FLOW_ECO_TARGET names the stage
+# written. No wire is drawn.
+set eco_global_only [expr {[info exists ::env(FLOW_ECO_GLOBAL_ONLY)] && $::env(FLOW_ECO_GLOBAL_ONLY)}]
+set eco_target [expr {[info exists ::env(FLOW_ECO_TARGET)] ? $::env(FLOW_ECO_TARGET) : "eco"}]
 open_stage $eco_source
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -52,7 +59,9 @@ if {[llength $repairs]} {
       lappend locked $inst
     }
   }
-  global_route -start_incremental
+  if {!$eco_global_only} {
+    global_route -start_incremental
+  }
   set touched {}
   set buffers 0
   foreach repair $repairs {
@@ -137,6 +146,19 @@ if {[llength $repairs]} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  if {$eco_global_only} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+    global_route -allow_congestion -congestion_iterations $congestion_iterations_route \
+      -congestion_report_file $build/reports/${eco_target}_congestion.rpt -verbose
+    global_connect
+    puts "eco: $buffers buffers and delay cells placed, routed globally"
+    save_stage $eco_target
+    exit
+  }
   # Nets named by an earlier attempt whose route stopped on a pin without an
   # access point (FLOW_ECO_FRESH_RETRY, below) lose their wires too.
   if {[file exists $build/eco_reroute.txt]} {
@@ -222,4 +244,4 @@ if {[llength $repairs]} {
 
 # SUPPLY
 global_connect
-save_stage eco
+save_stage $eco_target

@@ -26,13 +26,30 @@ open_stage_corners $eco_source $eco_corner
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_hold_$step.spef
-read_spef -corner $eco_corner $build/eco_hold_$step.spef
+# FLOW_ECO_HOLD_PARASITICS = global_route chooses the cells on a database
+# before its detailed route, from the global route's estimates, so that
+# they go in before the wires: at the pool a routed round routes the whole
+# block again.
+set eco_estimate [expr {[info exists ::env(FLOW_ECO_HOLD_PARASITICS)] && $::env(FLOW_ECO_HOLD_PARASITICS) eq "global_route"}]
+if {$eco_estimate} {
+  # Before the detailed route the cells aim at the hold margin of the
+  # global route's repairs, for the wires and the ECO's swaps to come.
+  set eco_hold_target $hold_margin
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -global_routing
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco_hold_$step.spef
+  read_spef -corner $eco_corner $build/eco_hold_$step.spef
+}
 # The SDC counts the port budgets from the mean clock arrival (eco.tcl).
 read_constraints
 set_propagated_clock [all_clocks]
+if {$eco_estimate} {
+  estimate_parasitics -global_routing
+}
 
 # Hold each cell gives at least, and setup it costs at most, in ps at the
 # corner (the library's RVT delay at 10 ps input slew and 0.72 fF, less 5%
@@ -69,8 +86,10 @@ proc cells_for {need gains} {
 proc hold_misses {} {
   global eco_hold_target
   set misses [dict create]
+  # -slack_max takes the libraries' time unit (ps); a path end's slack is
+  # in seconds.
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max [expr {$eco_hold_target * 1e-12}]] {
+      -slack_max $eco_hold_target] {
     set pin [$path_end pin]
     set name [get_full_name $pin]
     set slack [expr {[$path_end slack] * 1e12}]
@@ -88,6 +107,8 @@ proc net_of {pin_name} {
 }
 
 set misses [hold_misses]
+puts [format "eco hold (%s): worst hold slack %.1f ps, worst setup slack %.1f ps at %s" $step \
+  [sta::worst_slack -min] [sta::worst_slack -max] $eco_corner]
 puts "eco hold ($step): [dict size $misses] endpoints under $eco_hold_target ps"
 if {$step eq "shift"} {
   set file [open $build/eco_hold_shift.txt w]
