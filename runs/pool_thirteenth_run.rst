@@ -124,3 +124,53 @@ again and are left to the hold ECO at the missing pins. Not run: the
 detailed route of this run, and every stage after it. The change is in
 ``cts.tcl`` from this record on; the twelfth run's databases were built
 before it, so ``make`` builds the pool again from its clock tree.
+
+Hold delay cells before the detailed route (fourteenth session)
+---------------------------------------------------------------
+
+The removal of the hold cells that cost setup gives hold misses back, and
+a routed round of delay cells at the missing pins routes the whole pool
+again. The global route's rule now ends with the hold ECO's three
+sessions on the global route's estimates (``eco_hold.tcl`` with
+``FLOW_ECO_HOLD_PARASITICS=global_route``, one corner and one mode a
+session, aiming at the 10 ps hold margin of the global route's repairs)
+and places their cells and routes globally again (``eco_apply.tcl`` with
+``FLOW_ECO_GLOBAL_ONLY=1``), before any wire is drawn. The new steps start from the stage's database
+above (``groute.odb``, which the rule now names ``groute_hold_setup.odb``)
+and ran on it as the rule runs them, in a folder of their own, on two
+threads (the apply on four).
+
+Writing these steps found that ``eco_hold.tcl`` and ``eco.tcl`` gave the
+hold target to ``find_timing_paths -slack_max`` in seconds, where it takes
+the libraries' unit (ps), so that both aimed at 0 ps; both now give ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session (global-route estimates)
+     - before the cells
+     - after the cells
+   * - FF, func: worst hold slack, endpoints under 10 ps
+     - -56.9 ps (``fresh[14]``'s scan input, from ``ch_enable[51]``), 72
+     - +4.0 ps, 75
+   * - FF, shift
+     - +2.3 ps, 5 (2 of them scan inputs)
+     - +10.1 ps, 0
+   * - SS, func: worst hold slack
+     - -56.5 ps
+     - +25.4 ps
+   * - SS, func: worst setup slack
+     - -33.5 ps
+     - +0.6 ps
+
+The slow session kept every endpoint that the fast and shift sessions
+listed, since each had room at SS for its cells and 10 ps more: 75 delay
+cells (``HB1`` to ``HB4``, two ``HB4`` in series at ``fresh[14]``'s scan
+input) at 74 pins, the payload banks' write data and eight slices'
+payload pins among them. The global route after them has no overflow
+(1,154,622 um). The setup figure after the cells is better than before
+them, which the cells cannot cause: the global route was run again from
+scratch, and the paths that made the difference were not read.
+
+The detailed route started from this database at 23:51 UTC, on ten
+threads as the route rule runs it.
