@@ -1164,13 +1164,18 @@ points as the grid's sources (``make pool-bumps`` writes them from the power
 stage's grid): a bump feeds each M9 strap of its rail under its pad, at the
 pad's centre line, and a bump with none under its pad feeds the nearest one.
 The bump grid is taken from the pool's south-west corner, VDD at multiples
-of 50 um in both directions and VSS 25 um off in both. The M9 straps, 1.6 um
-wide, alternate between the rails every 5 um, VSS first at 5 um, so that a
-strap of each rail runs under the centre of every bump of that rail. With
-pairs of straps every 43.2 um (tenth pool run), no VDD strap lay under the
-bumps nearest the spine's centre line, and the channel table's register file
-at its south end read 9.60% of drop. The mesh reaches the spine's own grid
-and each slice's M5 supply pins. A slice has M1 and M2 rails and M4 and M5 straps, and the straps
+of 50 um in both directions and VSS 25 um off in both. The M9 straps, 2.0 um
+wide (the layer's widest), alternate between the rails every 5 um, VSS first
+at 5 um, so that a strap of each rail runs under the centre of every bump of
+that rail. With pairs of straps every 43.2 um (tenth pool run), no VDD strap
+lay under the bumps nearest the spine's centre line, and the channel table's
+register file at its south end read 9.60% of drop. The M8 straps, 2.0 um
+wide, form a pair every 5.4 um, and the spine's M5 straps, 0.216 um wide, a
+pair every 2.7 um: on the twelfth pool run's placement and power the drop
+was spread over the whole pool (2.6% on average) and was set by M8, and this
+grid brings it from 6.08% to 2.08% on VDD and 2.14% on VSS (the grid study,
+runs/pool_grid_study.rst; not yet built). The mesh reaches the spine's own
+grid and each slice's M5 supply pins. A slice has M1 and M2 rails and M4 and M5 straps, and the straps
 also cross the M4 supply pins of its SRAMs.
 
 The 3% static drop allowed per rail is split into 1% inside a slice and 2% at

@@ -155,24 +155,28 @@ set clock_port clk
 # whole pool. M8 lands on the slices' M5 supply pins and on the spine's M5
 # straps through M6 and M7.
 set rail_layers {M1 M2}
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
-# At 21.6 um of M8 pitch the spine's M5 straps carried the current of the
-# bank channel's logic 10 um along their length, 16.2 mV of drop at SS in the
-# third build's sign-off. M8 carries no signals, so its pitch is halved.
-set strap_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 5.4}
+# The grid study on the twelfth run's final database with the sign-off's
+# instance power and bump points (runs/pool_grid_study.rst) found the drop
+# spread over the whole pool (18.2 mV on average, 2.6%) and set by M8: at a
+# pair of 1.6 um straps every 10.8 um, 6.08% at worst; at a pair of 2.0 um
+# straps (the layer's widest) every 5.4 um, with M9 at its widest, 2.46%;
+# with the M5 straps 0.216 um wide every 2.7 um as well, 2.08% (VDD) and
+# 2.14% (VSS). M8 carries no signals.
+set strap_m5 {width 0.216 spacing 0.072 pitch 2.7 offset 1.35}
+set strap_m8 {width 2.0 spacing 0.7 pitch 5.4 offset 2.7}
 # M9 straps alternate every 5 um, VSS first at 5 um from the die's west edge,
 # so that a strap of each rail lies under the centre of every bump of that
 # rail (bumps.tcl: VDD at multiples of 50 um, VSS half a pitch off). At a
 # pair every 43.2 um the spine's centre line had no VDD strap under any bump,
 # and the register file at its south end drew its current from bumps 45 um
 # away along 1.6 um of M9 (9.60% of drop in the tenth run's sign-off).
-set strap_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 5.0}
+set strap_m9 {width 2.0 spacing 3.0 pitch 10.0 offset 5.0}
 # The stack from M5 to M8 is held to this many rows of cuts: its M6 pad may be
 # at most 0.64 um tall, and a full M8 strap's height gave 1.54 um.
 set stack_rows 8
 # The channel table's register file has 18 M4 bars a supply and only one or
 # two core straps over it. Straps of its own at this pitch feed every bar.
-set strap_regfile_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set strap_regfile_m5 {width 0.216 spacing 0.072 pitch 1.08 offset 0.3}
 set supply_pin_layer M9
 
 # SCAN
