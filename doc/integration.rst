@@ -11,10 +11,9 @@ codeword encoder pool*. These notes cover what the chip must provide around
 the pool and what it receives.
 
 Every figure below names the run that produced it. The pool's figures come
-from its tenth run after its ECO of threshold swaps, which is routed and not
-signed off, and the slice's from its eighth run, which passes every sign-off
-check and misses only its die-area goal by 2.8 um2 (runs/pool_tenth_run.rst,
-runs/slice_eighth_run.rst).
+from its twelfth run after its ECO of threshold swaps, which is routed and
+not signed off, and the slice's from its ninth run, which is signed off
+(SIGNOFF PASS; runs/pool_twelfth_run.rst, runs/slice_ninth_run.rst).
 
 Outline and pins
 ----------------
@@ -27,14 +26,14 @@ Outline and pins
      - die (um)
      - source
    * - ``cwa_pool``
-     - 544.212 x 279.72
-     - tenth pool run
+     - 542.862 x 279.72
+     - twelfth pool run
    * - ``cwa_slice``
-     - 216.108 x 64.8
-     - eighth slice run
+     - 215.892 x 64.8
+     - ninth slice run
 
-Every signal pin sits on the die edge. The table gives the pins of the tenth
-pool run's final layout, with their layer and their span along the edge
+Every signal pin sits on the die edge. The table gives the pins of the
+twelfth pool run's final layout, with their layer and their span along the edge
 (x from the west edge, y from the south edge).
 
 .. list-table::
@@ -50,14 +49,14 @@ pool run's final layout, with their layer and their span along the edge
      - ``in_valid``, ``in_channel[5:0]``, ``in_data[127:0]``, ``in_ready``
      - 136
      - M5
-     - x 226.4 to 317.1
+     - x 225.7 to 316.4
    * - south
      - ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_clk_sync``, ``test_mode``,
        ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``, ``ev_valid``,
        ``ev_channel[5:0]``, ``ev_time[19:0]`` and the 112 ``s_axi_*`` pins
      - 165
      - M5
-     - x 228.7 to 291.7
+     - x 228.0 to 291.0
    * - east
      - ``egK_*`` for K = 0 to 3
      - 168
@@ -70,8 +69,8 @@ pool run's final layout, with their layer and their span along the edge
      - see below
 
 On the south edge the AXI pins lie west of the clock and reset group
-(``clk`` at x = 272.1 um; the AXI pins at x 228.7 to 271.3 um, the
-timing-event pins at 281.7 to 291.7 um) and the timing-event pins east of it. Each egress
+(``clk`` at x = 271.4 um; the AXI pins at x 228.0 to 270.6 um, the
+timing-event pins at 281.0 to 291.0 um) and the timing-event pins east of it. Each egress
 group has 42 pins (``egK_valid``, ``egK_data[31:0]``, ``egK_channel[5:0]``,
 ``egK_first``, ``egK_last`` and ``egK_credit``) beside its slice: groups 0
 and 4 at y = 242.3 to 248.2 um, 1 and 5 at 172.1 to 178.0 um, 2 and 6 at
@@ -100,22 +99,23 @@ delay.
      - FF (ps)
      - source
    * - ``clk`` port registers of the pool
-     - 526.1
-     - 402.4
-     - 332.5
-     - sign-off, tenth pool run after its ECO
+     - 508.5
+     - 386.6
+     - 318.1
+     - sign-off, twelfth pool run after its ECO
    * - ``axi_clk`` port registers of the pool
-     - 470.7
-     - 336.7
-     - 262.9
-     - sign-off, tenth pool run after its ECO
+     - 454.4
+     - 321.3
+     - 247.8
+     - sign-off, twelfth pool run after its ECO
 
 Sign-off takes each port register's latency midway between early and late,
 with 5% OCV, and counts the slices as their abstracts, so the means are those
 of the spine's port registers. The flat run on the final files of both
-levels puts the slices' own registers 511.6 to 578.6 ps behind the ``clk``
-pin at SS and the spine's 478.9 to 632.9 ps (*Clock plan of the Izmir-CWA
-pool*, Measured).
+levels puts the slices' own registers 548.4 to 628.3 ps behind the ``clk``
+pin at SS and the spine's 477.3 to 602.9 ps, the AXI registers among them
+and the divider flop at the root apart (*Clock plan of the Izmir-CWA pool*,
+Measured).
 
 ``axi_clk`` is made inside the pool by dividing ``clk`` by two, and it is
 not an output. The AXI master outside the pool must run on the same divided
@@ -286,13 +286,13 @@ the chip's.
      - source
    * - ``cwa_slice``
      - 1%
-     - 0.35% (2.43 mV) on each rail
-     - sign-off, eighth slice run
+     - 0.54% (3.76 mV)
+     - sign-off, ninth slice run
    * - ``cwa_pool``
      - 2%
-     - VDD 9.60% (67.2 mV at the channel table's register file), VSS 5.69%
-       (39.9 mV in the spine's north-west)
-     - sign-off, tenth pool run
+     - VDD 6.08% (42.5 mV at the channel table's register file), VSS 4.38%
+       (30.7 mV among hold cells in the spine's north-west)
+     - sign-off, twelfth pool run
 
 The slice's sign-off fed each rail with ideal supplies at its own pin shapes
 (42 on M5); the pool's fed VDD at 50 and VSS at 55 bump points on M9,
@@ -344,35 +344,28 @@ of the Izmir-CWA pool*.
 Pending items
 -------------
 
-The slice passes every sign-off check (eighth slice run) and misses its
-die-area goal by 2.8 um2. The pool is not signed off; every miss stands on
-the pending list (signoff/pending) with its figure:
+The slice is signed off (ninth slice run). The pool is not; every miss
+stands on the pending list (signoff/pending) with its figure:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - item
-     - figure, tenth pool run after its ECO (sign-off)
+     - figure, twelfth pool run after its ECO (sign-off)
    * - setup and hold
-     - setup -83.6 ps at SS in mode func (42 of 28,124 endpoints, in the
-       payload store); hold -23.7 ps at FF and -10.4 ps at SS in func,
-       -84.5 ps at FF in shift (422 scan links from the AXI registers, which
-       test mode clocks about 180 ps early), output hold -19.1 ps at
-       ``scan_out[9]``
-   * - electrical
-     - slew at 45 pins at SS, worst 369 ps against 320 ps
-   * - clocks
-     - port skew 53.3 ps at SS against 48.8 ps at 6 of 430 port registers
+     - setup -45.2 ps at SS in mode func (145 of 28,189 endpoints, TNS
+       -1.86 ns: the AXI channel enables into the channel flags and the
+       dispatch engines); hold -58.6 ps at FF and -22.6 ps at SS in func,
+       -33.0 ps at FF and -11.5 ps at SS in shift
    * - IR drop
-     - VDD 9.60%, VSS 5.69%, against 2%
+     - VDD 6.08%, VSS 4.38%, against 2%
    * - ingress rate
      - 122.24 payload bits a cycle against 128 in the pool bench's workload
        run
    * - die area
-     - pool 152,227.0 um2 against 149,615; slice 14,003.8 um2 against
-       14,001, both after the RTL grew
+     - pool 151,850.4 um2 against 149,615, after the RTL grew
 
-Flat timing across both levels on the same final files reads setup -83.6 ps
-in func at SS, hold -29.2 ps in func and -84.9 ps in shift at FF, and a
-``clk`` insertion of 632.9 ps against 595 ps at a spine flop.
+Flat timing across both levels on the same final files reads setup -45.2 ps
+in func at SS, hold -58.6 ps in func and -38.4 ps in shift at FF, and a
+``clk`` insertion of 628.3 ps against 595 ps at a flop of slice 4.

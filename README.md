@@ -29,44 +29,42 @@ column beside it.
 **The slice is signed off; the pool is not.** The slice's ninth run gives
 SIGNOFF PASS (setup +31.0 ps at SS, hold +1.7 ps at FF, die 13,989.8 um2
 under the goal of 14,001; runs/slice_ninth_run.rst, at commit 7f4f4bd with
-the die-area pending row taken out in a34c701). The pool's figures below
-come from commit c03d256 and the runs that each row names. The pool's last sign-off run is on the tenth
-run after its ECO of threshold swaps (runs/pool_tenth_run.rst): 23 checks
-pass, routing, DRC and mutants among them, and the rest are open on their
-pending rows: setup misses by 83.6 ps at SS, hold by 23.7 ps in function
-and 84.5 ps in shift at FF, static IR drop stands at 9.60% against 2%, port
-skew at 53.3 ps against 48.8, slew at 45 pins, and the ingress rate at
-122.24 bits a cycle against 128. Every miss stands in signoff/pending with
-its figure and cause. Release 1.0 is not declared (runs/release_1_0.rst).
+the die-area pending row taken out in a34c701). The pool's best routed
+database is its twelfth run after its ECO of threshold swaps
+(runs/pool_twelfth_run.rst), and the pool's figures below are that run's
+unless a row names another. Its sign-off, started at commit 0260bf0,
+passes 24 checks, routing, DRC, LVS, gatesim and mutants among them, and
+is open on three: slack (setup -45.2 ps at SS on the AXI channel enables
+into the core; hold -58.6 ps at FF in function, -33.0 ps in shift), static
+IR drop (VDD 6.08%, VSS 4.38% against 2%) and the goals (ingress rate
+122.24 against 128 bits a cycle, die area 151,850.4 against 149,615 um2).
+Every miss stands in signoff/pending with its figure and cause. Release
+1.0 is not declared (runs/release_1_0.rst).
 
-The eleventh pool run, on the ninth slice run, carries a change at the cause
-of each of these misses (runs/pool_eleventh_run.rst): the worst setup path
-taken off the payload store's arbitration in the RTL, the AXI tree's
-test-mode clock delayed to the divided edge, M9 straps under every bump,
-larger hold and slew margins, and the spine's tree balanced again on the
-finished tree. It had reached its clock tree, and the ninth slice run its
-ECO, when these files were written; neither has been routed to sign-off, so
-the pool's figures below are still the tenth run's.
+The AXI registers' clock passes the divider's weak cells and slows from FF
+to SS about twice as much as the core's trunks, so the AXI registers stand
+some 90 ps before the core's at FF and 65 ps after them at SS: hold repair
+at FF put delay cells on the channel enables' nets, which cost the long
+paths into the core their setup at SS. The global route's rule now takes
+out the hold cells that cost setup at SS (flow/scripts/hold_setup.tcl)
+and then puts delay cells at each pin that misses hold, where setup at SS
+has room for them, before any wire is drawn (eco_hold.tcl and
+eco_apply.tcl on the global route's estimates).
 
-The twelfth pool run took the eleventh run's tree on with the AXI
-registers 50 ps ahead of the spine, port-register leaves balanced to 15 ps
-and a hold margin of 10 ps (runs/pool_twelfth_run.rst). Its hold repairs at
-global route, one corner a session, put delay cells on the channel
-enables' nets, which AXI registers drive into some 820 ps of core logic:
-the AXI clock passes the divider's weak cells and slows down from FF to SS
-far more than the core's trunks, so these registers stand 90 ps early at
-FF and 65 ps late at SS. A last step of the global route
-(flow/scripts/hold_setup.tcl) now takes out the hold cells on paths that
-miss setup at SS and repairs setup again: -107.5 ps (TNS -81.1 ns) became
--46.8 ps (TNS -1.65 ns). The run was then routed in full without a
-violation (3 h 43 min on ten threads), and its ECO of 828 threshold swaps
-took setup from -87.8 ps (TNS -26.1 ns) to -45.2 ps (TNS -1.86 ns) against
-its own extraction at SS.
+The thirteenth pool run, on the twelfth run's placement, makes the AXI
+divider's flop, inverter and mux SLVT and carries these delay cells
+(runs/pool_thirteenth_run.rst): at its global route setup stands at +0.6 ps
+at SS and hold at +4.0 ps at FF, against -46.8 ps and the twelfth run's
+hold misses, by the global route's estimates. Its detailed route started
+at commit daf4ad0; it has no routed figures in this state.
 
-The thirteenth pool run, a trial on the twelfth run's placement, makes
-the divider's flop, inverter and mux SLVT (runs/pool_thirteenth_run.rst):
-the tree's repairs end at -19.7 ps against -50.7 ps and the global route at
--33.5 ps (TNS -0.04 ns) against -46.8 ps. It has not been routed.
+A grid study on the twelfth run's final files (runs/pool_grid_study.rst)
+found the static drop spread over the whole pool and set by the M8 straps'
+pitch; a denser grid, now in flow/cwa_pool.tcl for the next build, brings
+it to 2.08% on VDD and 2.14% on VSS on the same placement and power. The
+clock targets that the flat run misses (slice flops up to 628.3 ps against
+595) need the trunk and slice tree of the clock plan, which no build has
+yet.
 
 ## Targets and results
 
