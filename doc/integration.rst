@@ -246,17 +246,18 @@ on no chain.
      - no
    * - 8
      - the spine
-     - 6,414
+     - 6,422
      - no
    * - 9
      - the spine
-     - 6,414
+     - 6,422
      - no
 
 The scan flops of ASAP7 have only an inverted output, so a chain may invert.
-The lengths and inversions are those of the eighth slice run and the tenth
-pool run (``make checks-scan`` shifts all ten chains of the final netlists),
-and they change with the netlist.
+The lengths and inversions are those of the ninth slice run and the twelfth
+pool run (``make checks-scan SCAN_LEVEL=cwa_pool`` shifted all ten chains of
+their final netlists, 59,244 flops, without a mismatch), and they change
+with the netlist.
 
 Supply and IR drop
 ------------------
