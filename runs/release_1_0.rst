@@ -4,24 +4,26 @@ Release 1.0 runs
 ``signoff run --release`` applies the release bars: nothing may be open, so
 every item that stands in signoff/pending fails. It was run at both levels
 on the final files that the README's figures come from. Release 1.0 is not
-declared: neither level passes its bars, and no ``make signoff`` from a
-clean checkout has run on these files (a full rebuild of both levels takes
-longer than a session).
+declared: the slice passes its bars (ninth slice run), the pool does not,
+and no ``make signoff`` from a clean checkout has run on these files (a
+full rebuild of both levels takes longer than a session).
 
 Slice
 -----
 
-``signoff run signoff/cwa_slice.toml --release -j 4 --out
-build/signoff/release_slice`` on the eighth slice run's final database and
-GDS, with the slice files of commit d269096:
+``signoff run signoff/cwa_slice.toml --release -j 3 --out
+build/release/cwa_slice`` on the ninth slice run's final database and GDS,
+started at commit eefcaa1 (the ninth run was built at commit 7f4f4bd):
 
-    SIGNOFF FAIL cwa_slice (not signed off): 28 passed; failed: goals;
-      not applicable: frozen, antenna, rebuilt, levels, faults
-    FAIL  goals        die_area_um2: 14004 (at most 14001)
-    figures: setup_slack_ns=0.019439 hold_slack_ns=0.007193 cell_area_um2=4844.9 power_mw=30.041
+    SIGNOFF PASS cwa_slice: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    figures: bench_tail_latency_cycles=82 bench_codeword_period_cycles=668
+      bench_park_restore_cycles=13 die_area_um2=13990 cell_area_um2=4863.7
+      power_mw=30.205 setup_slack_ns=0.031015 hold_slack_ns=0.001735
 
-Every check but the goals passes, record included. The die-area goal misses
-by 2.8 um2: the outline was derived again at 54% after the RTL grew.
+Every check passes under the release bars, record among them: the slice
+meets its release. The eighth slice run's release run, at commit d269096,
+failed its goals on a die area of 14,004 um2 against 14,001.
 
 Pool
 ----
