@@ -306,7 +306,18 @@ With the ninth slice run's final files:
   The gate-level bench of both routed netlists was still compiling at the
   one-hour time-out of its build (beside the pool's sign-off run) and was
   stopped; no power figure came from it.
-- Not run: scan shift on these files.
+- ``make checks-scan SCAN_LEVEL=cwa_pool`` (fourteenth session, with the
+  ninth slice run's netlist): PASS, ten chains and 59,244 flops shifted
+  without a mismatch; chains 8 and 9 hold 6,422 spine flops each and agree
+  with the scan stage's report. ``make checks-scan`` on the ninth slice run:
+  PASS, 5,800 flops.
+- The four-state run on the final netlists (fourteenth session): the slice
+  alone passes (``make checks-xprop-slice
+  XPROP_NETLIST=build/flow/cwa_slice/final.v``); the pool with both
+  netlists fails (``make checks-xprop-pool``): after the reset's release
+  every slice output and ``scan_out[7:0]`` stay unknown, no ingress word is
+  taken, and ``STATUS`` reads ``0x00xxxx0X`` (core ready, the slices'
+  running and clock-enable bits unknown).
 
 Sign-off (thirteenth session)
 -----------------------------
