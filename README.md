@@ -201,12 +201,15 @@ the root, which a later tap would cure in the next clock tree.
 
 Not run in this state: a `make signoff` from a clean checkout (a full
 rebuild of both levels takes longer than a session); the delay cells for
-hold on the twelfth pool run (`make pool-eco-hold`); scan shift on the
-twelfth pool run and the ninth slice run; idle power on them, whose
-gate-level bench reached its one-hour build time-out beside the sign-off
-run and failed unjudged; the
-thirteenth pool run past its global route. `signoff run --release` was run at
-both levels and is recorded in runs/release_1_0.rst.
+hold on the twelfth pool run (`make pool-eco-hold`, whose routed round
+routes the whole pool again); the thirteenth pool run past its detailed
+route, and the next pool build (the new grid) past its placement. On the
+twelfth pool run and the ninth slice run, scan shift passes at both levels,
+and the four-state run passes on the slice's final netlist and fails on the
+pool's (every slice output and the `STATUS` register unknown after reset;
+runs/pool_twelfth_run.rst). `signoff run --release` passes at the slice
+(ninth run) and was last run at the pool on its tenth run
+(runs/release_1_0.rst).
 
 Known weaknesses of the benches: the pool bench judges the visit handover
 at the pool's ports alone, so it places the pick window from the egress of an
