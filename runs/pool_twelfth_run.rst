@@ -317,7 +317,24 @@ With the ninth slice run's final files:
   netlists fails (``make checks-xprop-pool``): after the reset's release
   every slice output and ``scan_out[7:0]`` stay unknown, no ingress word is
   taken, and ``STATUS`` reads ``0x00xxxx0X`` (core ready, the slices'
-  running and clock-enable bits unknown).
+  running and clock-enable bits unknown). Traced with probes in the
+  four-state run: the first net to turn unknown is ``command_pending`` of
+  every dispatch engine, at the first core edge after the reset's
+  release. Each engine's one-hot copies of its channels
+  (``visit_onehot``, ``next_onehot``, 1,024 flops in all) have no reset;
+  through the gates of the late select (``late`` in
+  ``cwa_dispatch_slice``) they make the command's valid unknown although
+  every choice is invalid in that state, where the RTL's select gives 0.
+  From there the slices' clock-enable flops, their gates and every slice
+  flop turn unknown. With those flops forced to 0 during reset, 19 words
+  are taken and the slices stop cleanly; two more sources show then: an
+  arbiter result with an unknown channel at about cycle 96 (being traced),
+  and each slice's ``scan_out``, the output of an unreset payload flop at
+  the end of its chain, which stays unknown in a slice whose clock is
+  stopped after reset. None of them was found to change function in a
+  state that can be reached; the gate-level run's pessimism is real
+  unknown state in the netlist, and the check stays a miss until the RTL
+  resets these flops or the chain ends on a reset flop.
 
 Sign-off (thirteenth session)
 -----------------------------
