@@ -351,3 +351,34 @@ at FF in function (18 endpoints) and -33.0 ps in shift (8), IR drop VDD
 6.08% and VSS 4.38%, the ingress-rate and die-area goals. DRC 0
 violations, routing, LVS, gatesim (18 of 18) and mutants pass. Sign-off
 was not run again after the rows and the record were changed.
+
+Trunk delays (fourteenth session)
+---------------------------------
+
+A probe read the final database with its extraction at SS (late
+arrivals, mode func) along the trunks to slices 0 and 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - slice 0
+     - slice 4
+   * - root gate output
+     - 88.5 ps
+     - 86.9 ps
+   * - each of five 50 um trunk segments (wire only)
+     - 21 to 33 ps
+     - 22 to 32 ps
+   * - each repeater (``BUFx16f`` SLVT)
+     - 5 to 9 ps
+     - 7 to 11 ps
+   * - slice clock pin
+     - 289.8 ps
+     - 300.9 ps
+
+The wire takes some 140 ps of the trunk's 200, on minimum-width M4 to M7.
+A wider wire on the upper routing layers for the trunk nets, which the
+clock plan asks for and the flow does not yet build (the global route's
+steps clear every non-default rule before they route), is the lever for
+the slice flops' insertion miss.
