@@ -377,8 +377,9 @@ arrivals, mode func) along the trunks to slices 0 and 4:
      - 289.8 ps
      - 300.9 ps
 
-The wire takes some 140 ps of the trunk's 200, on minimum-width M4 to M7.
-A wider wire on the upper routing layers for the trunk nets, which the
-clock plan asks for and the flow does not yet build (the global route's
-steps clear every non-default rule before they route), is the lever for
-the slice flops' insertion miss.
+The wire takes some 140 ps of the trunk's 200. The trunk nets are routed
+at minimum width, since the global route's steps clear every non-default
+rule before they route; which layers they took was not read. A wider wire
+on the upper routing layers for the trunk nets, which the clock plan asks
+for and the flow does not yet build, is the lever for the slice flops'
+insertion miss.
