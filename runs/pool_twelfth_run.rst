@@ -305,7 +305,11 @@ With the ninth slice run's final files:
 - ``make checks-idle-power TARGET_LEVEL=cwa_pool``: FAIL, not judged.
   The gate-level bench of both routed netlists was still compiling at the
   one-hour time-out of its build (beside the pool's sign-off run) and was
-  stopped; no power figure came from it.
+  stopped; no power figure came from it. Run again in the fourteenth
+  session with ``CHECKS_TIMEOUT=10800``: PASS, idle standard-cell power
+  9.40% of the workload's (20.25 mW against 215.38 mW at TT), the spine
+  18.86 mW against 31.66 mW and each slice 0.17 mW against about 23.0 mW,
+  with 97.4% of the spine's cell pins and 98.5% of each slice's annotated.
 - ``make checks-scan SCAN_LEVEL=cwa_pool`` (fourteenth session, with the
   ninth slice run's netlist): PASS, ten chains and 59,244 flops shifted
   without a mismatch; chains 8 and 9 hold 6,422 spine flops each and agree
