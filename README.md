@@ -75,7 +75,7 @@ yet.
 | insertion delay | 595 ps (clk), 714 ps (axi_clk) | flat across both levels on the twelfth pool run after its ECO and the ninth slice run: slice flops 548.4 to 628.3 ps, over the limit, slice clock pins 314.3 to 338.5 ps; spine flops up to 602.9 ps; axi_clk up to 509.8 ps (doc/clock_plan.rst) | make checks-flat-clock, make clock-table |
 | skew | 80 ps in a level, 100 ps across | same flat run: each slice 55.9 ps, spine 519.4 ps as the check counts it with the divider flop at 83.5 ps, across the levels 544.8 ps, axi_clk 32.5 ps; port registers within 53.3 ps of their mean at 6 of 430 against 48.8 ps (tenth run's sign-off) | make checks-flat-clock, signoff clocks check |
 | hold buffers | under 10% of cell area | slice 1.67% (798 cells, 81.4 um2, ninth run); pool 2.18% (2,644 cells, 269.7 um2 of 12,386.1 um2, twelfth run after its ECO) | make checks-hold on each level's final.odb |
-| idle power | at most 15% of the sustained run's | 9.45% over the spine and all eight slices (20.17 mW against 213.49 mW at TT; spine 59.77%, each slice about 0.75%), on the tenth pool run after its ECO and the eighth slice run, each slice with its own activity from the pool bench's idle and workload windows | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
+| idle power | at most 15% of the sustained run's | 9.40% over the spine and all eight slices (20.25 mW against 215.38 mW at TT; spine 59.58%, each slice about 0.76%), on the twelfth pool run after its ECO and the ninth slice run, each slice with its own activity from the pool bench's idle and workload windows | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
 | SLVT share | at most 25% of cells | slice 12.52% (ninth run), pool 10.86% (twelfth run after its ECO) | make checks-slvt on each level's final.odb |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.76 mV, ninth run); pool VDD 6.08% (42.5 mV at the channel table's register file) and VSS 4.38%, fed at the bumps (twelfth run; 9.60% and 5.69% in the tenth) | signoff runs of both levels |
 | ingress rate | at least 128 bits a cycle | 122.24 bits a cycle after three attempts at the visit handover (120.36 before); a visit costs 16.2 cycles and carries 6.6 words (`visit_cost_cycles`, `visit_words`) | pool bench, run `workload`; signoff/pending |
@@ -132,7 +132,14 @@ this run's, from its report.json. With these, the verdict on these files
 would be SIGNOFF OPEN, on slack (setup -45.2 ps at SS, 145 endpoints;
 func hold -58.6 ps and shift hold -33.0 ps at FF), ir (VDD 6.08%, VSS
 4.38%) and the goals (ingress rate, die area); sign-off was not run again
-to show it. The tenth run's sign-off follows.
+to show it.
+
+Our own checks on the twelfth run's final files with the ninth slice run's:
+scan shift (ten chains, 59,244 flops), hold-buffer and SLVT shares,
+utilization and idle power (9.40%) pass; flat timing and the flat clock
+targets fail as the table gives; the four-state run passes on the slice's
+netlist and fails on the pool's (runs/pool_twelfth_run.rst). The tenth
+run's sign-off follows.
 
 `signoff run signoff/cwa_pool.toml -j 6 --record` at commit c03d256 on the
 tenth pool run after its ECO of threshold swaps, with the eighth slice
@@ -204,7 +211,7 @@ rebuild of both levels takes longer than a session); the delay cells for
 hold on the twelfth pool run (`make pool-eco-hold`, whose routed round
 routes the whole pool again); the thirteenth pool run past its detailed
 route, and the next pool build (the new grid) past its placement. On the
-twelfth pool run and the ninth slice run, scan shift passes at both levels,
+twelfth pool run and the ninth slice run, scan shift and idle power pass,
 and the four-state run passes on the slice's final netlist and fails on the
 pool's (every slice output and the `STATUS` register unknown after reset;
 runs/pool_twelfth_run.rst). `signoff run --release` passes at the slice
