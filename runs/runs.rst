@@ -305,12 +305,12 @@ Runs
      - die 215.892 x 64.8 um (13,989.8 um2)
    * - pool, twelfth run (the eleventh's tree)
      - pool
-     - global route; detailed route stopped at its start (DRT-0222)
-     - -43.7 after the setup repair, -107.5 after the hold repairs
-     - -81,102
-     - -6.7 at FF after repair
+     - sign-off after the detailed route and the ECO: SIGNOFF FAIL, 24 passed, open on slack, IR and goals
+     - -45.2 (sign-off; -107.5 at global route after the hold repairs, -46.8 after the removal of 8 hold cells)
+     - -1,860
+     - -58.6 at FF (sign-off)
      - 0 (global route)
-     - not run
+     - 0
      - die 542.862 x 279.72 um
    * - pool, thirteenth run (trial: AXI divider cells SLVT, on the twelfth's placement)
      - pool
@@ -324,5 +324,5 @@ Runs
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``, ``pool_grid_study.rst``, ``release_1_0.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.
