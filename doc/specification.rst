@@ -1393,6 +1393,19 @@ RTL changes after the freeze
   position while the lookup is valid. Every port behaves as before in every
   cycle: the pool bench's run logs are the same as before the change, line
   for line, with 122.24 bits a cycle.
+- The AXI reset synchronizer's clean copy is cleared while the AXI clock
+  is held stopped, and the dispatch engines reset their one-hot channel
+  copies and their next grant's word count (the reason: the pool's
+  four-state run on the twelfth pool run's final netlists, where every
+  slice output stayed unknown after reset). The clean copy changes only on
+  AXI edges, and the AXI clock stops while both resets are low, so the AXI
+  registers took one step out of reset at the first AXI edge after the
+  release, and the time base could start from a stale ``NOW`` load. The
+  engines' registers are don't-care while their valid flags are low, but
+  the gates of the late select and of the word count's next value carried
+  their power-up value into the commands. The resets add 1,080 reset terms
+  and about 1,840 cells to the spine's synthesis; the pool bench prints the
+  same figures (122.24 bits a cycle).
 
 Verification
 ------------

@@ -28,6 +28,7 @@ module cwa_clock_root
   cwa_reset_sync u_divider_reset (
     .clk         (clk),
     .rst_pin_n   (divider_pin_n),
+    .stop_n      (1'b1),
     .test_mode   (test_mode),
     .rst_async_n (divider_rst_n),
     .rst_n       ()
@@ -45,6 +46,7 @@ module cwa_clock_root
   cwa_reset_sync u_core_reset (
     .clk         (clk),
     .rst_pin_n   (rst_n),
+    .stop_n      (1'b1),
     .test_mode   (test_mode),
     .rst_async_n (core_rst_async_n),
     .rst_n       (core_rst_n)
@@ -53,6 +55,7 @@ module cwa_clock_root
   cwa_reset_sync u_axi_reset (
     .clk         (axi_clk),
     .rst_pin_n   (axi_rst_n),
+    .stop_n      (divider_rst_n),
     .test_mode   (test_mode),
     .rst_async_n (axi_rst_async_n),
     .rst_n       (axi_rst_n_sync)

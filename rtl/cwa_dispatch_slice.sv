@@ -622,6 +622,12 @@ module cwa_dispatch_slice
       visit_closing       <= 1'b0;
       handover            <= 1'b0;
       tail_count          <= '0;
+      // Don't-care while idle, but their gates reach the late select and
+      // the word count's next value, so a gate-level four-state run would
+      // carry their power-up value into them.
+      visit_onehot        <= '0;
+      next_onehot         <= '0;
+      next_words          <= '0;
     end else begin
       // commands
       if (command_valid) begin

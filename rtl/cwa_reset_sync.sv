@@ -2,6 +2,7 @@
 module cwa_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
+  input  logic stop_n,      // low while this domain's clock is held stopped
   input  logic test_mode,
   output logic rst_async_n,
   output logic rst_n
@@ -17,9 +18,16 @@ module cwa_reset_sync (
       sync_q <= {sync_q[0], 1'b1};
   end
 
-  // Plain flop, so that this copy changes only on clock edges.
-  always_ff @(posedge clk)
-    clean_q <= sync_q[1];
+  // Changes only on clock edges, except that it is cleared while the clock
+  // is held stopped: the AXI clock stops while both resets are low, and the
+  // copy would otherwise let the AXI registers run at the first edge after
+  // the release.
+  always_ff @(posedge clk or negedge stop_n) begin
+    if (!stop_n)
+      clean_q <= 1'b0;
+    else
+      clean_q <= sync_q[1];
+  end
 
   // Test mode bypass
   assign rst_async_n = test_mode ? rst_pin_n : sync_q[1];
