@@ -331,14 +331,32 @@ With the ninth slice run's final files:
   every choice is invalid in that state, where the RTL's select gives 0.
   From there the slices' clock-enable flops, their gates and every slice
   flop turn unknown. With those flops forced to 0 during reset, 19 words
-  are taken and the slices stop cleanly; two more sources show then: an
-  arbiter result with an unknown channel at about cycle 96 (being traced),
-  and each slice's ``scan_out``, the output of an unreset payload flop at
-  the end of its chain, which stays unknown in a slice whose clock is
-  stopped after reset. None of them was found to change function in a
-  state that can be reached; the gate-level run's pessimism is real
-  unknown state in the netlist, and the check stays a miss until the RTL
-  resets these flops or the chain ends on a reset flop.
+  are taken and the slices stop cleanly. Three more sources show then:
+
+  - The AXI reset synchronizer's clean copy (``u_clock_root.u_axi_reset``)
+    is a plain flop on the AXI clock, which stops while both resets are
+    low, so it keeps its old value through such a reset and the AXI
+    registers take one step at the first AXI edge after the release. The
+    deadline tracker's ``NOW`` load sampled it and the time base stayed
+    unknown from then on, and with it the arbiter's keys (an arbiter
+    result with an unknown channel at about cycle 96). This one is a
+    fault in the design, not only in the gate-level run: a write or a
+    stale ``NOW`` load could act in that step.
+  - Each engine's ``next_words`` has no reset, and the gates of its next
+    value (``NOR(Q, ~Q)`` in effect) keep it unknown at an engine's first
+    grant (cycle 220 for engine 3).
+  - Each slice's ``scan_out`` is the output of an unreset payload flop at
+    the end of its chain, which stays unknown in a slice whose clock is
+    stopped after reset; it has no function while ``scan_en`` is low.
+
+  The RTL now clears the AXI copy while the AXI clock is held stopped and
+  resets the engines' one-hot copies and ``next_words`` (specification,
+  RTL changes after the freeze). On the resynthesized spine with the
+  slice's final netlist the four-state run takes 120 words and sends 176,
+  as on RTL, and ``STATUS`` reads ``0x00000001``; only the slices'
+  ``scan_out`` stays unknown (621 of 621 samples), so the check still
+  fails. Ending each slice chain on a reset flop needs the slice built
+  again and is not done.
 
 Sign-off (thirteenth session)
 -----------------------------
