@@ -177,11 +177,14 @@ and all eight slices and passes (`make checks-idle-power`).
 
 RTL freeze is declared (doc/specification.rst, RTL freeze): later RTL
 changes need a reason from a report, a review finding or a failing test.
-Twelve changes have been made since, each with its reason in the
+Thirteen changes have been made since, each with its reason in the
 specification. Four of them shorten the spine's decision paths with
 one-hot copies and late selects and keep every port's behaviour in every
-cycle (the pool bench's logs and figures are identical), and the last stops
-the slice's input check in test mode; the pool's
+cycle (the pool bench's logs and figures are identical), one stops the
+slice's input check in test mode, and the last clears the AXI reset
+synchronizer's clean copy while the AXI clock is stopped and resets the
+dispatch engines' one-hot copies, found by the four-state run on the
+pool's gate netlists (no routed build carries it yet); the pool's
 synthesis also leaves the registers that a late decision loads without
 clock gates (doc/clock_plan.rst). The function-mode SDC of the pool holds
 no setup check on `scan_in`, with its reason.
@@ -200,11 +203,10 @@ The pool's ECO loads the slow corner alone (`FLOW_ECO_CORNERS = slow`) and
 keeps every wire (`FLOW_ECO_NO_ROUTE = 1`): at the pool's size a routed
 repair routes the whole block again, and its first try stopped on a pin cut
 off by a new buffer. Its threshold swaps take TNS at SS from -12.7 to
--1.0 ns; the worst path is SLVT already. The hold misses that remain need
-delay cells (`flow/scripts/eco_hold.tcl`, `make pool-eco-hold`, written,
-its shift session not yet seeing the test-mode clock as sign-off does, and
-not applied); the shift misses come from the AXI tree's test-mode source at
-the root, which a later tap would cure in the next clock tree.
+-1.0 ns; the worst path is SLVT already. The delay cells for hold
+(`flow/scripts/eco_hold.tcl`) therefore go in at the end of the global
+route, on its estimates, before any wire is drawn; `make pool-eco-hold`
+still runs them on a routed database as a trial outside the rule.
 
 Not run in this state: a `make signoff` from a clean checkout (a full
 rebuild of both levels takes longer than a session); the delay cells for
@@ -214,7 +216,9 @@ route, and the next pool build (the new grid) past its placement. On the
 twelfth pool run and the ninth slice run, scan shift and idle power pass,
 and the four-state run passes on the slice's final netlist and fails on the
 pool's (every slice output and the `STATUS` register unknown after reset;
-runs/pool_twelfth_run.rst). `signoff run --release` passes at the slice
+runs/pool_twelfth_run.rst). With the RTL fixes it found, the run on the
+resynthesized spine fails only on the slices' `scan_out`, the output of an
+unreset flop at the end of each slice chain. `signoff run --release` passes at the slice
 (ninth run) and was last run at the pool on its tenth run
 (runs/release_1_0.rst).
 
