@@ -22,3 +22,13 @@ Synthesis
 75,436 cells and 15,619.0 um2 (the twelfth run's netlist: 73,313 cells,
 15,452.1 um2); one flop more takes an asynchronous clear (the AXI copy),
 and 1,080 flops of the engines take the synchronous reset.
+Synthesis at the rule's six threads gives the same netlist size as a trial
+at two.
+
+Power grid
+----------
+
+``pdngen`` draws the new grid without an error. ``make pool-bumps`` on the
+new power stage writes the same 50 VDD and 55 VSS feed points into the
+sign-off configuration as before: each bump still finds an M9 strap of its
+rail under its centre.
