@@ -173,4 +173,11 @@ them, which the cells cannot cause: the global route was run again from
 scratch, and the paths that made the difference were not read.
 
 The detailed route started from this database at 23:51 UTC, on ten
-threads as the route rule runs it.
+threads as the route rule runs it, and stopped at the rule's four-hour
+time-out in its twelfth iteration, with 96 violations after its eleventh
+(the twelfth run had 68 there and reached 0 in its eighteenth, in 3 h 32
+min). No routed database was written. The machine ran the next build's
+placement and clock tree, the gate-level checks and CI beside it, about
+16 threads on 15 cores for most of the four hours; the route rule asks
+for a machine with no other large job. The run stays at its global route;
+the fourteenth run carries the same changes and more.

@@ -314,10 +314,10 @@ Runs
      - die 542.862 x 279.72 um
    * - pool, thirteenth run (trial: AXI divider cells SLVT, on the twelfth's placement)
      - pool
-     - global route
-     - -33.5 (global route, after the removal of 3 hold cells and setup repair)
-     - -41
-     - hold misses given back by the removal, not read
+     - global route with hold delay cells at the missing pins; detailed route stopped at its four-hour time-out (96 violations, twelfth iteration)
+     - +0.6 (global route, after 75 hold cells; -33.5 before them)
+     -
+     - +4.0 at FF (global route)
      - 0 (global route)
      - not run
      - die 542.862 x 279.72 um

@@ -55,8 +55,13 @@ The thirteenth pool run, on the twelfth run's placement, makes the AXI
 divider's flop, inverter and mux SLVT and carries these delay cells
 (runs/pool_thirteenth_run.rst): at its global route setup stands at +0.6 ps
 at SS and hold at +4.0 ps at FF, against -46.8 ps and the twelfth run's
-hold misses, by the global route's estimates. Its detailed route started
-at commit daf4ad0; it has no routed figures in this state.
+hold misses, by the global route's estimates. Its detailed route, started
+at commit daf4ad0 beside other jobs, stopped at the rule's four-hour
+time-out in its twelfth iteration (96 violations), so it has no routed
+figures. The fourteenth pool run (runs/pool_fourteenth_run.rst) carries
+the same changes with the denser grid below and the RTL fixes that the
+four-state run found, from synthesis; it is in its clock tree in this
+state.
 
 A grid study on the twelfth run's final files (runs/pool_grid_study.rst)
 found the static drop spread over the whole pool and set by the M8 straps'
@@ -212,7 +217,7 @@ Not run in this state: a `make signoff` from a clean checkout (a full
 rebuild of both levels takes longer than a session); the delay cells for
 hold on the twelfth pool run (`make pool-eco-hold`, whose routed round
 routes the whole pool again); the thirteenth pool run past its detailed
-route, and the next pool build (the new grid) past its placement. On the
+route, and the fourteenth pool run past its clock tree. On the
 twelfth pool run and the ninth slice run, scan shift and idle power pass,
 and the four-state run passes on the slice's final netlist and fails on the
 pool's (every slice output and the `STATUS` register unknown after reset;
