@@ -32,3 +32,20 @@ Power grid
 new power stage writes the same 50 VDD and 55 VSS feed points into the
 sign-off configuration as before: each bump still finds an M9 strap of its
 rail under its centre.
+
+Placement
+---------
+
+The floorplan derives the outline again from the larger scan netlist: a
+spine 105.084 um wide and a die of 543.402 x 279.72 um (152,000.4 um2,
+against 151,850.4 in the twelfth run and the goal of 149,615). The
+placement repair with ideal clocks ends at -81.5 ps (TNS -3.19 ns, 1,150
+endpoints), against -20.5 ps in the eleventh run's placement, which the
+twelfth and thirteenth runs reuse. Read on the placed database at SS,
+every one of the worst endpoints is a bit of an engine's ``next_onehot``:
+the grant's 64-way one-hot vector crosses the spine on a long buffered net
+(181 ps in one buffer's stage) and now passes the reset's gate as well as
+the enable's before the flop (-82.7 ps from ``ch_enable[38]``). The reset
+of ``next_onehot`` costs that path its margin; a variant that resets only
+``visit_onehot`` and ``next_words`` is being checked in the gate-level
+four-state run.
