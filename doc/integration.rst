@@ -315,8 +315,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final files,
-one folder a level, with a manifest of the inputs. It ran on the tenth pool
-run after its ECO and the eighth slice run and left eleven files a level:
+one folder a level, with a manifest of the inputs. It ran on the twelfth
+pool run after its ECO and the ninth slice run and left eleven files a
+level:
 
 - the final database of each level, its GDS and its netlist
 - the slice's abstract LEF, and an abstract LEF of the pool

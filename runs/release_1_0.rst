@@ -30,7 +30,9 @@ Pool
 
 ``signoff run signoff/cwa_pool.toml --release -j 4 --out`` to a folder
 outside ``build/signoff``, at commit 5e1204f on the tenth pool run after its
-ECO, with the eighth slice run:
+ECO, with the eighth slice run (not run again on the twelfth pool run, whose
+ordinary sign-off is open on slack, IR and the goals, each of which the
+release bars fail):
 
     SIGNOFF FAIL cwa_pool (not signed off): 24 passed; failed: ir, slack, clocks,
       electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults
@@ -46,8 +48,11 @@ rate and the die area, and levels on the slice, which is not signed off.
 Hand-off
 --------
 
-``make handoff`` built every view of both levels from the same final files
-(the tenth pool run after its ECO and the eighth slice run): eleven files a
-level in ``build/handoff/cwa_slice`` and ``build/handoff/cwa_pool``, each
-with its manifest. The hand-off goes on from these best routed databases
+``make handoff`` built every view of both levels from the final files of
+the twelfth pool run after its ECO and the ninth slice run (fourteenth
+session; the tenth and eighth runs before): eleven files a level in
+``build/handoff/cwa_slice`` and ``build/handoff/cwa_pool``, each with its
+manifest. The pool's timing views have no arcs at the 112 AXI4-Lite ports,
+``scan_en``, ``test_mode``, ``scan_in[8]`` and ``scan_out[9]``, as the
+manifest lists. The hand-off goes on from these best routed databases
 while the pool's items stay open.
