@@ -46,6 +46,10 @@ every one of the worst endpoints is a bit of an engine's ``next_onehot``:
 the grant's 64-way one-hot vector crosses the spine on a long buffered net
 (181 ps in one buffer's stage) and now passes the reset's gate as well as
 the enable's before the flop (-82.7 ps from ``ch_enable[38]``). The reset
-of ``next_onehot`` costs that path its margin; a variant that resets only
-``visit_onehot`` and ``next_words`` is being checked in the gate-level
-four-state run.
+of ``next_onehot`` costs that path its margin. A variant without it
+(``visit_onehot`` and ``next_words`` reset alone), synthesized and run in
+the gate-level four-state run with the slice's final netlist, takes no
+word at all and reads ``STATUS`` as ``0x00xxxx0X`` again, so the committed
+RTL keeps the reset; taking it off the grant's path (an asynchronous clear,
+or a select that the unknown copy cannot reach) is left to the next RTL
+change.
