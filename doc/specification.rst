@@ -1404,8 +1404,11 @@ RTL changes after the freeze
   engines' registers are don't-care while their valid flags are low, but
   the gates of the late select and of the word count's next value carried
   their power-up value into the commands. The resets add 1,080 reset terms
-  and about 1,840 cells to the spine's synthesis; the pool bench prints the
-  same figures (122.24 bits a cycle).
+  and about 2,100 cells to the spine's synthesis (75,436 cells); the pool
+  bench prints the same figures (122.24 bits a cycle). The reset of
+  ``next_onehot`` lies on the grant's path into it, the worst at the
+  fourteenth pool run's placement (-81.5 ps with ideal clocks, against
+  -20.5 ps before); without it the gate-level run takes no word.
 
 Verification
 ------------
