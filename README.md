@@ -60,8 +60,11 @@ at commit daf4ad0 beside other jobs, stopped at the rule's four-hour
 time-out in its twelfth iteration (96 violations), so it has no routed
 figures. The fourteenth pool run (runs/pool_fourteenth_run.rst) carries
 the same changes with the denser grid below and the RTL fixes that the
-four-state run found, from synthesis; it is in its clock tree in this
-state.
+four-state run on the gate netlists found, from synthesis; it is in its
+clock tree in this state. One of those fixes is a fault of the design:
+after a reset of both domains the AXI registers took one step at the first
+AXI edge, since the AXI reset synchronizer's last flop kept its value while
+the AXI clock was stopped.
 
 A grid study on the twelfth run's final files (runs/pool_grid_study.rst)
 found the static drop spread over the whole pool and set by the M8 straps'
