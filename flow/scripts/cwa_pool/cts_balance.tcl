@@ -34,9 +34,10 @@ set divider [clock_driver_of [[$axi_mux findITerm $axi_mux_divided_pin] getNet]]
 while {$divider ne "" && [$divider findITerm CLK] eq "NULL"} {
   set divider [clock_driver_of [[$divider findITerm A] getNet]]
 }
+# Once the root line has come out entirely, the port drives the mux.
 set head [$axi_mux findITerm $axi_mux_clock_pin]
-while {[string match clk_test_delay_* [[clock_driver_of [$head getNet]] getName]]} {
-  set head [[clock_driver_of [$head getNet]] findITerm A]
+while {[set driver [clock_driver_of [$head getNet]]] ne "" && [string match clk_test_delay_* [$driver getName]]} {
+  set head [$driver findITerm A]
 }
 set axi_pins [list [$divider findITerm CLK] $head]
 set taps [list [[$block findBTerm $clock_port] getNet]]
