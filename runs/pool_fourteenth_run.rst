@@ -53,3 +53,16 @@ word at all and reads ``STATUS`` as ``0x00xxxx0X`` again, so the committed
 RTL keeps the reset; taking it off the grant's path (an asynchronous clear,
 or a select that the unknown copy cannot reach) is left to the next RTL
 change.
+
+Clock tree
+----------
+
+The tree's session ran as the rule runs it. Its balance (``cts_balance``)
+read the spine's flops at 71.2 to 648.4 ps (mean 566.2 ps) at SS, took all
+three stages of the root line out (latest expected at 563.2 ps against
+565.0), delayed 4 early leaves and lifted 34 late ones, and then stopped on
+an error: with no root-line stage left, the port drives the AXI test mux,
+and the walk back from the mux to the head of its delay chain asked a
+missing driver for its name. The walk now stops at the port. The balance
+and the three repair sessions ran again from the tree's database, as the
+rule runs them, before the global route's rule.
