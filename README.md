@@ -264,10 +264,11 @@ tests need pytest.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` of both levels, the pool's idle-power run (`signoff/cwa_pool_idle.toml`) and our own checks (hours); it fails while the pool misses its targets. The pool's third build went from detailed route straight to its final stage (`FLOW_FINAL_SOURCE=route`), without the ECO |
 
 `build/` is scratch and never committed; CI starts with it empty. Its last
-run on a clean clone (`.ci/run`, empty HOME) passed in 1,017 s at commit
-809508e, at low priority beside the pool's detailed route and clock tree
-(pool coverage 99.0% of lines and 98.5% of branches on the RTL with the
-reset fixes); before that in 1,050 s at commit 550eb2d; with `SIGNOFF_CORES=4` in 1,155 s at commit 4c7d9eb beside the
+run on a clean clone (`.ci/run`, empty HOME) passed in 1,089 s at commit
+ab0fca9, at low priority beside the pool's clock tree and mutant run; in
+1,017 s at commit 809508e beside the pool's detailed route (pool coverage
+99.0% of lines and 98.5% of branches on the RTL with the reset fixes);
+before that in 1,050 s at commit 550eb2d; with `SIGNOFF_CORES=4` in 1,155 s at commit 4c7d9eb beside the
 pool's ECO; in 969 s at commit
 72365e5 on an otherwise idle machine; before that, in 1,031 s at commit
 da62624, with the pool's clock-tree repair and the slice's ECO sharing the
