@@ -66,3 +66,39 @@ and the walk back from the mux to the head of its delay chain asked a
 missing driver for its name. The walk now stops at the port. The balance
 and the three repair sessions ran again from the tree's database, as the
 rule runs them, before the global route's rule.
+
+The tree came out slower than the thirteenth run's on the twelfth run's
+placement, read by the same reports at SS before the balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree (SS, estimate)
+     - thirteenth run
+     - fourteenth run
+   * - root line built
+     - 5 stages
+     - 3 stages
+   * - slice 0's clock pin
+     - 258.2 ps
+     - 300.0 ps
+   * - spine flops, mean and latest
+     - 522.5, 563.0 ps
+     - 566.3, 648.4 ps
+   * - AXI flops, mean
+     - 443.7 ps
+     - 628.7 ps
+   * - after the balance: spine mean, AXI mean
+     - 515.6, 443.7 ps
+     - 498.3, 630.3 ps
+   * - setup at SS before the tree's repair
+     - -123.2 ps (TNS -26.9 ns)
+     - -336.0 ps (TNS -389.8 ns)
+
+With the root line gone there is no earlier tap for the AXI tree, which
+stands 132 ps behind the spine's mean instead of 50 ps ahead of it. What
+made the trunks, the spine's tree and above all the AXI tree slower on
+this placement (the RTL's reset terms, the new placement, the wider
+outline) was not read; the run goes on to its global route for the new
+grid's routing, and its timing is not a candidate for the detailed route
+as it stands.
