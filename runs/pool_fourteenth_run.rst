@@ -102,3 +102,12 @@ this placement (the RTL's reset terms, the new placement, the wider
 outline) was not read; the run goes on to its global route for the new
 grid's routing, and its timing is not a candidate for the detailed route
 as it stands.
+
+The tree's bounded setup repair took setup at SS from -336.0 ps to -295.4
+ps (TNS -318.5 ns), against -27.3 ps in the thirteenth run; the AXI flops
+stand at 624.4 ps mean and the spine's at 496.9 ps. The run was stopped
+there, in its hold repair, since the global route's steps could not end
+before the session did and the tree needs its cause found first: its
+databases up to ``cts_setup.odb`` stay in the build folder, and the next
+step is to read why the AXI tree and the trunks came out slower on this
+placement before the tree is built again.
