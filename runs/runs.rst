@@ -321,8 +321,17 @@ Runs
      - 0 (global route)
      - not run
      - die 542.862 x 279.72 um
+   * - pool, fourteenth run (dense grid, reset fixes, hold cells at global route)
+     - pool
+     - clock tree, its setup repair; stopped
+     - -295.4 (tree, after its bounded repair; -81.5 at placement)
+     - -318,550
+     - not run
+     - not run
+     - not run
+     - die 543.402 x 279.72 um
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``, ``pool_grid_study.rst``, ``release_1_0.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``, ``pool_grid_study.rst``, ``pool_fourteenth_run.rst``, ``release_1_0.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.

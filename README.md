@@ -63,8 +63,8 @@ the same changes with the denser grid below and the RTL fixes that the
 four-state run on the gate netlists found, from synthesis. Its clock tree
 came out far slower than the thirteenth run's (AXI registers 132 ps behind
 the spine's mean at SS instead of 50 ps ahead, setup -336.0 ps before the
-tree's repair), for causes not yet read, and it goes on to its global
-route for the new grid's routing alone. One of those fixes is a fault of the design:
+tree's repair, -295.4 ps after it), for causes not yet read, and it was
+stopped there; the new grid's routing has not been seen. One of those fixes is a fault of the design:
 after a reset of both domains the AXI registers took one step at the first
 AXI edge, since the AXI reset synchronizer's last flop kept its value while
 the AXI clock was stopped.
@@ -223,7 +223,7 @@ Not run in this state: a `make signoff` from a clean checkout (a full
 rebuild of both levels takes longer than a session); the delay cells for
 hold on the twelfth pool run (`make pool-eco-hold`, whose routed round
 routes the whole pool again); the thirteenth pool run past its detailed
-route, and the fourteenth pool run past its clock tree's repairs. On the
+route, and the fourteenth pool run past its clock tree's setup repair. On the
 twelfth pool run and the ninth slice run, scan shift and idle power pass,
 and the four-state run passes on the slice's final netlist and fails on the
 pool's (every slice output and the `STATUS` register unknown after reset;
