@@ -192,7 +192,8 @@ Second review
      - high
      - Registers read across the domains are cleared by a reset request
        synchronized into their own domain and change only on clock edges.
-       The ports go quiet at once.
+       ``in_ready`` and the AXI ready and valid outputs go low at once, the
+       egress outputs at the second rising edge of ``clk``.
      - * pool bench, runs ``axi_reset`` and ``core_reset`` (reset alone in
          mid-traffic, access in the first cycle after)
        * sign-off check ``crossings``

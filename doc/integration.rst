@@ -147,14 +147,17 @@ its own domain, and must stay low for at least four cycles of its own clock.
    * - ``rst_n``
      - ``in_ready`` falls at once. Staged payload, deadlines, the channel
        table, parked contexts and every slice's state are lost, egress
-       outputs go low and every credit counter returns to 16. AXI registers
+       outputs go low at the second rising edge of ``clk`` after ``rst_n``
+       falls, and every credit counter returns to 16. AXI registers
        keep their values and AXI transfers go on. After release,
-       ``in_ready`` rises within 80 core cycles and timing events are taken
-       from the 8th cycle.
+       ``in_ready`` rises within 80 core cycles. An event is taken from the
+       ninth rising edge of ``clk`` after ``rst_n`` rises, and events at the
+       eight edges before it are ignored.
    * - ``axi_rst_n``
      - AXI ready and valid outputs fall at once and no AXI transfer is taken.
-       Two to four AXI cycles later every AXI register returns to its reset
-       value, so every channel is disabled, and the ingress goes on taking
+       At the second to fourth rising edge of ``axi_clk`` after
+       ``axi_rst_n`` falls, every AXI register returns to its reset value, so
+       every channel is disabled, and the ingress goes on taking
        words and dropping them. After release, the AXI ready outputs rise
        within 4 AXI cycles, and software must write ``ENABLE`` again.
 
@@ -213,8 +216,10 @@ Neighbour rules
 - The pool takes 128 payload bits a cycle from the MAC only under the
   traffic rule in the ingress section of the interface document. Every
   channel sent to stays enabled, at most 5 words go in a row to one channel,
-  and neither side gets more than 64 bits a cycle over any 1,000 cycles. The
-  side limit follows from four slices per side.
+  neither side gets more than 64 bits a cycle over any 1,000 cycles, and no
+  channel gets more than 32 words in any 1,000 cycles. The side limit
+  follows from four slices per side, the channel limit from one slice
+  folding a channel at a time.
 - Each egress port starts with 16 credits, and a mapper must never return
   more credits than words it has received since reset. A slice sends up to
   0.77 words a cycle, so each credit should come back within about 20 cycles

@@ -192,21 +192,22 @@ cycles of its clock.
    * - ``rst_n`` low
      - ``in_ready`` falls at once. All staged payload, all deadlines, every
        channel table entry, every parked context and every slice's state are
-       lost. Egress outputs go low and every slice's credit counter returns to
-       16. The symbol mappers share ``rst_n`` and must drop any part of a
+       lost. Egress outputs go low at the second rising edge of ``clk``
+       after ``rst_n`` falls, and every slice's credit counter returns to 16. The symbol mappers share ``rst_n`` and must drop any part of a
        codeword that they hold. AXI registers keep their values and AXI
        transfers go on. The core status counters (drop, codeword, park and
        migrate counts) read 0 from the second AXI cycle after ``rst_n`` falls.
    * - ``rst_n`` rises
      - The channel table is written empty, which takes 64 cycles. ``in_ready``
-       rises no later than 80 cycles of ``clk`` after ``rst_n`` rises. Timing
-       events are taken from the 8th cycle after ``rst_n`` rises. A word
-       offered before ``in_ready`` rises waits, and a timing event before the
-       8th cycle is ignored.
+       rises no later than 80 cycles of ``clk`` after ``rst_n`` rises. An
+       event is taken from the ninth rising edge of ``clk`` after ``rst_n``
+       rises, and events at the eight edges before it are ignored. A word
+       offered before ``in_ready`` rises waits.
    * - ``axi_rst_n`` low
      - AXI ready and valid outputs fall at once and no AXI transfer is taken.
-       Two to four AXI cycles later every AXI register returns to its reset
-       value on a clock edge, so every channel is disabled. The core treats
+       At the second to fourth rising edge of ``axi_clk`` after ``axi_rst_n``
+       falls, every AXI register returns to its reset value, so every channel
+       is disabled. The core treats
        this as a disable of every enabled channel (see below). The ingress
        goes on taking words and drops them, so ``in_ready`` stays high.
    * - ``axi_rst_n`` rises
@@ -233,13 +234,16 @@ the accepted word's channel area is full, the word waits in the ingress
 register and ``in_ready`` is low until the area has room. A word waiting so
 blocks every channel behind it. Words for a disabled channel are accepted,
 dropped and counted in ``DROP_COUNT``, so a disabled channel never stops the
-port.
+port. A word that waits in the ingress register when its channel is disabled
+is dropped and counted.
 
 The pool holds 128 payload bits per cycle at the ingress while every channel
 that is sent to stays enabled, at most 5 words are sent in a row for one
 channel, and the traffic is spread over both sides so that neither side
-receives more than 64 bits per cycle over any 1,000 cycles. The 5-word bound is the
-space that remains above 11 staged words, the most that a channel can hold
+receives more than 64 bits per cycle over any 1,000 cycles, and no channel
+receives more than 32 words in any 1,000 cycles. The channel bound follows
+from a channel being folded by one slice at a time, at 24 bits a cycle.
+The 5-word bound is the space that remains above 11 staged words, the most that a channel can hold
 without being eligible for a slice. A longer run is still accepted, at a
 lower rate.
 
@@ -272,9 +276,10 @@ cycles without a grant, so that short visits are put off. Among the
 candidates, the pool serves first the channels whose area holds 14 or more
 words, then the eligible ones, then the rest. Within each group, valid deadlines come before
 channels without one, earlier deadlines first by the signed distance from
-``NOW``, then fuller areas (in steps of 4 words), then the lowest channel
-number. The 14-word group keeps a nearly full area from stopping the ingress
-for every channel. An event for a disabled channel is ignored. Events may come every cycle, and
+``NOW``, then fuller areas, in groups of 13 to 16, 9 to 12, 5 to 8 and 1 to 4 staged
+words, then the lowest channel number. The 14-word group keeps a nearly full area from stopping the ingress
+for every channel. An event for a disabled channel is ignored and does not move the newest
+event time. Events may come every cycle, and
 several for one channel in a row.
 
 Egress
@@ -353,7 +358,9 @@ write (address and data both present) and a read are pending in the same
 cycle, the write is done first, so the read returns the value just written.
 A write to ``ENABLE`` or ``SIDE`` takes effect in the core no earlier than
 the cycle in which the write response is offered and no later than the third
-core cycle after it.
+core cycle after it. A word taken before the cycle in which the write
+response is first offered is handled under the old setting, and a word taken
+from the third core cycle after it under the new one.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +385,8 @@ core cycle after it.
      - ``URGENCY``
      - RW
      - 1024
-     - [19:0] urgency margin in ticks
+     - [19:0] urgency margin in ticks; 2^19 or more makes every valid
+       deadline urgent
    * - 0x00C
      - ``NOW``
      - RW
@@ -430,8 +438,9 @@ core cycle after it.
      - 0
      - [19:0] deadline offset of channel c in ticks
 
-The four counters are core registers. ``DROP_COUNT`` is cleared by a write of
-any value. ``NOW`` is a core register that AXI reads and loads. ``URGENCY``,
+Bits that the table does not name read 0, and writes to them are ignored.
+The four counters are core registers. ``DROP_COUNT`` is cleared by any write
+to its address, whatever its data and strobes. ``NOW`` is a core register that AXI reads and loads. ``URGENCY``,
 ``ENABLE``, ``SIDE`` and ``OFFSET`` are AXI registers. Software changes a channel's ``SIDE`` bit only while the channel
 is disabled.
 

@@ -202,6 +202,11 @@ What it leaves out
 - The east and west split. Both slices are on one side, which is the only
   case in which a channel can move between slices.
 - The delay between an AXI write of ``ENABLE`` and its effect in the core.
+- Abort words of codewords that sent nothing. The model queues an abort word
+  only for a codeword that has put a word into the egress queue, and counts
+  one that closes nothing as an error, while the RTL queues one at every
+  DISCARD and every ABORT of a running visit and the mapper ignores it when
+  the channel has no open codeword.
 - ``st_free_slots``. The spine counts slots from the events.
 - The 16 words of a migration, which travel as one message.
 - Codeword identity. ``GENERATIONS`` is 1, so the mapper checks the order of
@@ -228,13 +233,6 @@ What it leaves out
 Decisions the interface left open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- An abort word is queued only when the codeword has put at least one word
-  into the egress queue. The ABORT and DISCARD rows say that an abort word is
-  queued, while the ingress section says that a codeword that has already
-  sent words is closed by one. An abort word for a codeword that sent nothing
-  would close nothing at the mapper, and the model counts that as an error.
-  The slice can tell from the chunks folded and the egress byte count in the
-  context.
 - An ABORT naming a channel other than the running visit's leaves the visit
   alone, as the slice section of the specification states, and an ABORT that
   arrives after ``EV_DONE`` finds no visit and only answers. Such an ABORT

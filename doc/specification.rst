@@ -469,7 +469,8 @@ The arbiter ranks the candidates for a slice by these keys, in this order:
    with a staged word
 #. a valid deadline ahead of none
 #. the deadline key, the 20-bit distance from ``NOW``
-#. the fuller area, in steps of 4 words
+#. the fuller area, in groups of 13 to 16, 9 to 12, 5 to 8 and 1 to 4
+   staged words
 #. the lower channel number
 
 The 14-word tier and the fuller-area key put a nearly full area ahead of an
@@ -504,7 +505,8 @@ a slice.
   channels a cycle, so a stale deadline is cleared, and an urgency flag
   follows a change of ``NOW`` or ``URGENCY``, within 20 cycles (4 ticks).
   Urgency is a test against two registered bounds, ``NOW - 2^19`` and
-  ``NOW + URGENCY``.
+  ``NOW + URGENCY``, and an ``URGENCY`` of 2^19 or more makes every valid
+  deadline urgent.
 - ``NOW`` is a core register. It restarts at 0 after a core reset and is
   loaded with 0 by an AXI reset.
 - A load of ``NOW`` drops every deadline.
@@ -534,7 +536,8 @@ list above.
 
 A START binds its channel to the slice that starts it, since the channel will
 park there. To keep the contexts of a side spread, a START goes only to a
-slice that holds at most one context more than every other slice of its side.
+slice that holds at most one context more than every other slice of its side,
+counting in each slice the context that its running visit will park.
 
 Commands leave only when the slice clock is running. The enable of each root
 gate (``slice_clk_en``) is a flop in dispatch and is registered once more
@@ -680,15 +683,14 @@ Migration
 ~~~~~~~~~
 
 The migrator moves one parked context at a time to an idle slice of the same
-side. An idle slice pulls a context when its side holds parked contexts
-elsewhere and either of these holds:
-
-- the slice has had no grant for 63 cycles
-- a slice of its side has fewer than 2 free slots
-
-It sends MIGRATE_IN to the target and MIGRATE_OUT to the source, and forwards
-the 16 context words from ``mig_`` to ``pl_``, where each word arrives 3 cycles
-after it left the source. A context is migrated only when no slice owes a
+side. An idle slice pulls a parked context of its side from another slice
+when it has had no grant for 63 cycles and the context's channel qualifies
+(12 staged words, the words that complete its codeword, or an urgent
+deadline and a staged word) while the slice that holds it is busy, or when
+the slice that holds it has fewer than 2 free slots. The migrator sends
+MIGRATE_IN to the target and MIGRATE_OUT to the source, and forwards the 16
+context words from ``mig_`` to ``pl_``, where each word arrives 3 cycles after
+it left the source. A context is migrated only when no slice owes a
 drain pulse for its channel. The ownership model showed why: without the rule
 an abort word from the target overtook a word of the same codeword still
 queued in the source (model-checking notes, finding 2). A migrated codeword
@@ -700,9 +702,9 @@ Disable and resets
 
 A channel that is disabled, by its ``ENABLE`` bit or by an AXI reset, loses its
 staged words, its deadline and its codeword. A running visit is ended with
-ABORT and a parked context with DISCARD. If the codeword had already sent
-words, the slice sends an abort word (first and last both high), which tells
-the mapper to drop it. The payload store holds a disabled channel's area
+ABORT and a parked context with DISCARD. The slice sends an abort word
+(first and last both high), which tells the mapper to drop the codeword, or
+which the mapper ignores when none of its words has left. The payload store holds a disabled channel's area
 empty, and the first word taken after the channel is enabled again is word 0
 of its area and starts a new codeword at bit 127.
 
@@ -712,8 +714,9 @@ returns every register to its reset value and so disables every channel,
 while the ingress keeps taking and dropping words.
 What each reset does at the ports is listed in the interface document.
 Registers read across the two domains are cleared by a reset request
-synchronized into their own domain, so they change only on a clock edge,
-while the ports of the reset domain go quiet at once.
+synchronized into their own domain, so they change only on a clock edge.
+``in_ready`` and the AXI ready and valid outputs go low at once, and the
+egress outputs at the second rising edge of ``clk`` after ``rst_n`` falls.
 
 A slice clears its context register by shifting zeros through it, 512 bits a
 cycle, so ``rst_n`` must stay low for at least 4 cycles, which the interface
