@@ -226,8 +226,15 @@ $(CELL_REPORT): $(wildcard $(TARGET_ODB)) FORCE
 checks-hold: $(CELL_REPORT)
 	$(CHECKS_PYTHON) tests/targets/hold_share.py $< --max-percent $(HOLD_MAX_PERCENT)
 
+# A cell report at 12% of hold cells, and a register chain whose hold cells
+# pass 10% only with the ECO's eco_hold_N counted beside repair_timing's
+HOLD_ECO_REPORT = $(CHECKS_BUILD)/bad/hold_share_eco.txt
+
 checks-hold-bad:
 	$(call expect_failure,$(CHECKS_PYTHON) tests/targets/hold_share.py tests/cases/targets/hold_share_bad.txt --max-percent $(HOLD_MAX_PERCENT),hold,HOLD SHARE FAIL)
+	$(call expect_failure,(TARGET_ODB= TARGET_NETLIST=tests/cases/targets/hold_share_eco.v TARGET_TOP=hold_share_eco \
+	  TARGET_REPORT=$(HOLD_ECO_REPORT) timeout $(CHECKS_TIMEOUT) openroad -no_init -exit tests/targets/cell_report.tcl && \
+	  $(CHECKS_PYTHON) tests/targets/hold_share.py $(HOLD_ECO_REPORT) --max-percent $(HOLD_MAX_PERCENT)),hold_eco,HOLD SHARE FAIL: hold buffer share 12.73%)
 
 checks-slvt: $(CELL_REPORT)
 	$(CHECKS_PYTHON) tests/targets/slvt_share.py $< --max-percent $(SLVT_MAX_PERCENT)
