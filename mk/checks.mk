@@ -338,10 +338,10 @@ checks-targets-example: $(CHECKS_GCD)/6_final.odb
 # FLAT TIMING
 # Both levels in one OpenSTA session per mode and corner: the pool's netlist
 # with the slice's netlist linked under each of its eight instances, each
-# level's SPEF, setup judged at SS and hold at FF. The final files are read
-# when both levels have them. Otherwise the newest placed or routed database
-# of each level is written out with estimated parasitics, and the result says
-# so; FLAT_REQUIRE_FINAL=1 makes that a failure.
+# level's SPEF, setup judged at SS and hold at both corners. The final files
+# are read when both levels have them. Otherwise the newest placed or routed
+# database of each level is written out with estimated parasitics, and the
+# result says so; FLAT_REQUIRE_FINAL=1 makes that a failure.
 .PHONY: checks-flat-timing checks-flat-clock checks-flat-timing-bad checks-flat-clock-bad
 FLAT_BUILD   = $(CHECKS_BUILD)/flat
 FLAT_POOL    = build/flow/cwa_pool
@@ -435,10 +435,25 @@ endif
 FLAT_BAD = FLAT_NETLISTS=tests/cases/timing/boundary_hold.v FLAT_TOP=boundary_pool FLAT_BLOCK=boundary_slice \
   FLAT_BLOCK_COUNT=2 FLAT_SDC=tests/cases/timing/boundary_hold.sdc
 
+# A slice clocked through RVT delay cells, fed by a spine path of SLVT delay
+# cells: hold across the boundary is met at FF and fails at SS alone.
+FLAT_BAD_SS = FLAT_NETLISTS=tests/cases/timing/boundary_hold_ss.v FLAT_TOP=ss_hold_pool FLAT_BLOCK=ss_hold_slice \
+  FLAT_BLOCK_COUNT=2 FLAT_SDC=tests/cases/timing/boundary_hold_ss.sdc
+
+# Written sessions at SS that pass but lack the hold row, the hold judgement
+# or the boundary table's hold rows
+FLAT_BAD_SESSIONS = tests/cases/timing/sessions
+
 checks-flat-timing-bad:
 	@mkdir -p $(FLAT_BUILD)/bad
 	$(call expect_failure,($(call flat_session,func_FF,$(FLAT_BUILD)/bad/func_FF,$(FLAT_BAD)) && \
 	  $(call flat_judge,$(FLAT_BUILD)/bad/func_FF --blocks 2 --no-parasitics)),flat_timing,FLAT TIMING miss: func hold at FF across the block boundary)
+	$(call expect_failure,($(call flat_session,func_SS,$(FLAT_BUILD)/bad/hold_ss_SS,$(FLAT_BAD_SS)) && \
+	  $(call flat_session,func_FF,$(FLAT_BUILD)/bad/hold_ss_FF,$(FLAT_BAD_SS)) && \
+	  $(call flat_judge,$(FLAT_BUILD)/bad/hold_ss_SS $(FLAT_BUILD)/bad/hold_ss_FF --blocks 2 --no-parasitics)),flat_timing_hold_ss,FLAT TIMING miss: func hold at SS across the block boundary)
+	$(call expect_failure,$(call flat_judge,$(FLAT_BAD_SESSIONS)/hold_row_missing --blocks 2 --no-parasitics),flat_timing_hold_row,FLAT TIMING FAIL: .*no hold row)
+	$(call expect_failure,$(call flat_judge,$(FLAT_BAD_SESSIONS)/hold_not_judged --blocks 2 --no-parasitics),flat_timing_hold_judged,FLAT TIMING FAIL: .*judged setup at SS)
+	$(call expect_failure,$(call flat_judge,$(FLAT_BAD_SESSIONS)/boundary_hold_missing --blocks 2 --no-parasitics),flat_timing_boundary_rows,FLAT TIMING FAIL: .*hold rows for 0 blocks)
 
 checks-flat-clock-bad:
 	@mkdir -p $(FLAT_BUILD)/bad

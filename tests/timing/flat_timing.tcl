@@ -163,21 +163,23 @@ sta::set_gated_clk_checks_enabled 1
 step constraints
 
 # SLACK
-# Setup is judged at SS and hold at FF. Both are written at every corner.
+# Setup is judged at SS and hold at every corner. Both are written at every
+# corner.
 set to_ps [expr {[sta::unit_scale time] / 1e-12}]
-set judged [expr {$corner eq "FF" ? "min" : "max"}]
+set check_of {max setup min hold}
+set judged [expr {$corner eq "SS" ? {max min} : {min}}]
 # The summary is renamed into place last, so that a session that stops
 # early leaves none.
 file delete $out/summary.txt
 set summary [open $out/summary.part w]
+puts $summary "# session $mode $corner"
 puts $summary "# mode corner check wns_ps tns_ps failing_endpoints judged"
 foreach side {max min} {
-  set check [expr {$side eq "max" ? "setup" : "hold"}]
   set wns [expr {[sta::worst_slack_cmd $side] * 1e12}]
   set tns [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
   set failing [sta::endpoint_violation_count $side]
-  set line [format "%s %s %s %.1f %.1f %d %s" $mode $corner $check $wns $tns $failing \
-    [expr {$side eq $judged ? "yes" : "no"}]]
+  set line [format "%s %s %s %.1f %.1f %d %s" $mode $corner [dict get $check_of $side] $wns $tns $failing \
+    [expr {$side in $judged ? "yes" : "no"}]]
   puts $summary $line
   puts "FLAT SLACK $line"
 }
@@ -187,17 +189,20 @@ puts $summary "# blocks [llength $blocks] $block_master"
 step slack
 
 # WORST PATHS
-report_checks -path_delay $judged -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $out/paths.txt
-report_checks -path_delay $judged -group_path_count 200 -format end -digits 1 > $out/endpoints.txt
+foreach side $judged {
+  set check [dict get $check_of $side]
+  report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $out/paths_$check.txt
+  report_checks -path_delay $side -group_path_count 200 -format end -digits 1 > $out/endpoints_$check.txt
+}
 
 step paths
 
 # BLOCK BOUNDARY
-# The worst path into and out of each slice. A path across an input reaches
-# a first cell inside the slice, and one across an output a first cell
-# outside it, so the worst slack at those pins is the worst across the
-# boundary, without tracing each port.
+# The worst setup and hold path into and out of each slice. A path across an
+# input reaches a first cell inside the slice, and one across an output a
+# first cell outside it, so the worst slack at those pins is the worst
+# across the boundary, without tracing each port.
 proc port_of {name pin} {
   return [string range [get_full_name $pin] [string length $name/] end]
 }
@@ -221,43 +226,46 @@ proc first_cells {name pin direction} {
   return $found
 }
 
-set check_name [expr {$judged eq "max" ? "setup" : "hold"}]
 set boundary [open $out/boundary.txt w]
 puts $boundary "# instance direction check slack_ps startpoint endpoint"
 file delete $out/boundary_paths.txt
 foreach name $block_names {
   foreach direction {input output} {
-    set worst ""
+    set loads {}
     foreach pin [get_pins -of_objects [get_cells [escaped $name]] -filter "direction == $direction"] {
-      if {[port_of $name $pin] eq "clk"} {
-        continue
+      if {[port_of $name $pin] ne "clk"} {
+        lappend loads {*}[first_cells $name $pin $direction]
       }
-      foreach load [first_cells $name $pin $direction] {
-        set slack [get_property $load slack_$judged]
+    }
+    set side_name [expr {$direction eq "input" ? "in" : "out"}]
+    foreach side {max min} {
+      set check [dict get $check_of $side]
+      set worst ""
+      foreach load $loads {
+        set slack [get_property $load slack_$side]
         if {$slack ne "INF" && ($worst eq "" || $slack < [lindex $worst 0])} {
           set worst [list $slack $load]
         }
       }
+      if {$worst eq ""} {
+        puts $boundary "$name $side_name $check none - -"
+        continue
+      }
+      lassign $worst slack load
+      sta::redirect_string_begin
+      report_checks -through $load -path_delay $side -format full_clock_expanded -digits 1
+      set text [sta::redirect_string_end]
+      set paths [open $out/boundary_paths.txt a]
+      puts $paths $text
+      close $paths
+      set from -
+      set to -
+      regexp {Startpoint: (\S+)} $text -> from
+      regexp {Endpoint: (\S+)} $text -> to
+      set line [format "%s %s %s %.1f %s %s" $name $side_name $check $slack $from $to]
+      puts $boundary $line
+      puts "FLAT BOUNDARY $line"
     }
-    set side [expr {$direction eq "input" ? "in" : "out"}]
-    if {$worst eq ""} {
-      puts $boundary "$name $side $check_name none - -"
-      continue
-    }
-    lassign $worst slack load
-    sta::redirect_string_begin
-    report_checks -through $load -path_delay $judged -format full_clock_expanded -digits 1
-    set text [sta::redirect_string_end]
-    set paths [open $out/boundary_paths.txt a]
-    puts $paths $text
-    close $paths
-    set from -
-    set to -
-    regexp {Startpoint: (\S+)} $text -> from
-    regexp {Endpoint: (\S+)} $text -> to
-    set line [format "%s %s %s %.1f %s %s" $name $side $check_name $slack $from $to]
-    puts $boundary $line
-    puts "FLAT BOUNDARY $line"
   }
 }
 close $boundary
@@ -265,9 +273,10 @@ close $boundary
 step boundary
 
 # PORTS
-# The worst output of all, and the worst egress output with its paths
-proc worst_to {ports} {
-  set ends [find_timing_paths -to $ports -path_delay $::judged -group_path_count 1 -sort_by_slack]
+# The worst output of all, and the worst egress output with its paths, for
+# each judged check
+proc worst_to {ports side} {
+  set ends [find_timing_paths -to $ports -path_delay $side -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     return ""
   }
@@ -275,17 +284,20 @@ proc worst_to {ports} {
   return [format "%.1f %s" [expr {[get_property $end slack] * $::to_ps}] [get_full_name [get_property $end endpoint]]]
 }
 
-set worst [worst_to [all_outputs]]
-if {$worst ne ""} {
-  puts $summary "# worst_output $worst"
-}
 set egress [get_ports -quiet -filter "direction == output" [setting FLAT_EGRESS {eg*}]]
-if {[llength $egress]} {
-  report_checks -path_delay $judged -to $egress -group_path_count 10 -format full_clock_expanded -digits 1 \
-    > $out/egress.txt
-  set worst [worst_to $egress]
+foreach side $judged {
+  set check [dict get $check_of $side]
+  set worst [worst_to [all_outputs] $side]
   if {$worst ne ""} {
-    puts $summary "# worst_egress $worst"
+    puts $summary "# worst_output $check $worst"
+  }
+  if {[llength $egress]} {
+    report_checks -path_delay $side -to $egress -group_path_count 10 -format full_clock_expanded -digits 1 \
+      > $out/egress_$check.txt
+    set worst [worst_to $egress $side]
+    if {$worst ne ""} {
+      puts $summary "# worst_egress $check $worst"
+    }
   }
 }
 close $summary
