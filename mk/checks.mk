@@ -226,8 +226,15 @@ $(CELL_REPORT): $(wildcard $(TARGET_ODB)) FORCE
 checks-hold: $(CELL_REPORT)
 	$(CHECKS_PYTHON) tests/targets/hold_share.py $< --max-percent $(HOLD_MAX_PERCENT)
 
+# A cell report at 12% of hold cells, and a register chain whose hold cells
+# pass 10% only with the ECO's eco_hold_N counted beside repair_timing's
+HOLD_ECO_REPORT = $(CHECKS_BUILD)/bad/hold_share_eco.txt
+
 checks-hold-bad:
 	$(call expect_failure,$(CHECKS_PYTHON) tests/targets/hold_share.py tests/cases/targets/hold_share_bad.txt --max-percent $(HOLD_MAX_PERCENT),hold,HOLD SHARE FAIL)
+	$(call expect_failure,(TARGET_ODB= TARGET_NETLIST=tests/cases/targets/hold_share_eco.v TARGET_TOP=hold_share_eco \
+	  TARGET_REPORT=$(HOLD_ECO_REPORT) timeout $(CHECKS_TIMEOUT) openroad -no_init -exit tests/targets/cell_report.tcl && \
+	  $(CHECKS_PYTHON) tests/targets/hold_share.py $(HOLD_ECO_REPORT) --max-percent $(HOLD_MAX_PERCENT)),hold_eco,HOLD SHARE FAIL: hold buffer share 12.73%)
 
 checks-slvt: $(CELL_REPORT)
 	$(CHECKS_PYTHON) tests/targets/slvt_share.py $< --max-percent $(SLVT_MAX_PERCENT)
@@ -331,10 +338,10 @@ checks-targets-example: $(CHECKS_GCD)/6_final.odb
 # FLAT TIMING
 # Both levels in one OpenSTA session per mode and corner: the pool's netlist
 # with the slice's netlist linked under each of its eight instances, each
-# level's SPEF, setup judged at SS and hold at FF. The final files are read
-# when both levels have them. Otherwise the newest placed or routed database
-# of each level is written out with estimated parasitics, and the result says
-# so; FLAT_REQUIRE_FINAL=1 makes that a failure.
+# level's SPEF, setup judged at SS and hold at both corners. The final files
+# are read when both levels have them. Otherwise the newest placed or routed
+# database of each level is written out with estimated parasitics, and the
+# result says so; FLAT_REQUIRE_FINAL=1 makes that a failure.
 .PHONY: checks-flat-timing checks-flat-clock checks-flat-timing-bad checks-flat-clock-bad
 FLAT_BUILD   = $(CHECKS_BUILD)/flat
 FLAT_POOL    = build/flow/cwa_pool
@@ -428,10 +435,25 @@ endif
 FLAT_BAD = FLAT_NETLISTS=tests/cases/timing/boundary_hold.v FLAT_TOP=boundary_pool FLAT_BLOCK=boundary_slice \
   FLAT_BLOCK_COUNT=2 FLAT_SDC=tests/cases/timing/boundary_hold.sdc
 
+# A slice clocked through RVT delay cells, fed by a spine path of SLVT delay
+# cells: hold across the boundary is met at FF and fails at SS alone.
+FLAT_BAD_SS = FLAT_NETLISTS=tests/cases/timing/boundary_hold_ss.v FLAT_TOP=ss_hold_pool FLAT_BLOCK=ss_hold_slice \
+  FLAT_BLOCK_COUNT=2 FLAT_SDC=tests/cases/timing/boundary_hold_ss.sdc
+
+# Written sessions at SS that pass but lack the hold row, the hold judgement
+# or the boundary table's hold rows
+FLAT_BAD_SESSIONS = tests/cases/timing/sessions
+
 checks-flat-timing-bad:
 	@mkdir -p $(FLAT_BUILD)/bad
 	$(call expect_failure,($(call flat_session,func_FF,$(FLAT_BUILD)/bad/func_FF,$(FLAT_BAD)) && \
 	  $(call flat_judge,$(FLAT_BUILD)/bad/func_FF --blocks 2 --no-parasitics)),flat_timing,FLAT TIMING miss: func hold at FF across the block boundary)
+	$(call expect_failure,($(call flat_session,func_SS,$(FLAT_BUILD)/bad/hold_ss_SS,$(FLAT_BAD_SS)) && \
+	  $(call flat_session,func_FF,$(FLAT_BUILD)/bad/hold_ss_FF,$(FLAT_BAD_SS)) && \
+	  $(call flat_judge,$(FLAT_BUILD)/bad/hold_ss_SS $(FLAT_BUILD)/bad/hold_ss_FF --blocks 2 --no-parasitics)),flat_timing_hold_ss,FLAT TIMING miss: func hold at SS across the block boundary)
+	$(call expect_failure,$(call flat_judge,$(FLAT_BAD_SESSIONS)/hold_row_missing --blocks 2 --no-parasitics),flat_timing_hold_row,FLAT TIMING FAIL: .*no hold row)
+	$(call expect_failure,$(call flat_judge,$(FLAT_BAD_SESSIONS)/hold_not_judged --blocks 2 --no-parasitics),flat_timing_hold_judged,FLAT TIMING FAIL: .*judged setup at SS)
+	$(call expect_failure,$(call flat_judge,$(FLAT_BAD_SESSIONS)/boundary_hold_missing --blocks 2 --no-parasitics),flat_timing_boundary_rows,FLAT TIMING FAIL: .*hold rows for 0 blocks)
 
 checks-flat-clock-bad:
 	@mkdir -p $(FLAT_BUILD)/bad
