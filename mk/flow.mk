@@ -3,6 +3,10 @@ FLOW_BUILD   := $(FLOW_ROOT)/build/flow
 FLOW_THREADS := 6
 FLOW_TIMEOUT := 3600
 
+# Every pool stage runs on ten threads, the detailed route's count, so that a
+# rebuild by any target repeats the run.
+$(FLOW_BUILD)/cwa_pool/%: FLOW_THREADS := 10
+
 # The platform's list is replaced, not extended, on the command line. DFFHQx4
 # has no scan twin, so flops map to DFFHQN and the scan stage swaps them.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

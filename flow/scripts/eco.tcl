@@ -102,7 +102,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # through them keeps eco_hold_guard of hold slack: the sixth slice
     # run's worst setup path from rst_n ran through a 106 ps RVT hold
     # buffer, and every other cell on it was SLVT already.
-    if {[regexp {^hold} $name] || [regexp {^(DFF|SDF)} $master_name]} {
+    if {[regexp {^(eco_)?hold} $name] || [regexp {^(DFF|SDF)} $master_name]} {
       if {!$eco_hold_view} continue
       set room [hold_room [get_cells $name]]
       if {$room < $eco_hold_guard} {
@@ -161,7 +161,7 @@ for {set round 1} {$round <= 2} {incr round} {
       # Clock cells keep their flavour, as for setup. A flop goes to SLVT
       # only where every path from it keeps eco_hold_guard of hold slack
       # (the seventh slice run: an LVT SDFHx1 drove 23.9 fF at 309 ps).
-      if {[regexp {^(clkbuf|delaybuf|hold)} $name] || [regexp {^(ICG|DHL|DLL)} $master_name]} continue
+      if {[regexp {^(clkbuf|delaybuf|hold|eco_hold)} $name] || [regexp {^(ICG|DHL|DLL)} $master_name]} continue
       set faster [faster_master $master_name]
       if {$faster ne "" && [regexp {^(DFF|SDF)} $master_name] && !$eco_hold_view} {
         set faster ""

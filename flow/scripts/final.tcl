@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^(eco_)?hold} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }

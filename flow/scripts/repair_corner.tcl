@@ -84,7 +84,7 @@ report_corner_slacks $build/reports/${to}_${repair}_after.txt
 set count 0
 set area 0.0
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^(eco_)?hold} [$inst getName]]} {
     incr count
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
