@@ -333,6 +333,8 @@ module cwa_pool_tb;
   int            first_out    [CHANNELS];     // cycle of its first egress word since the mark
   int            last_out     [CHANNELS];     // cycle of its latest egress word since the mark
   int            port_of      [CHANNELS];     // port of the channel's last egress word
+  logic [127:0]  opening      [CHANNELS];     // first 128 bits of its latest codeword since the mark
+  int            opening_words [CHANNELS];
 
   // INGRESS TRAFFIC
   int            urgent_plan  [$];            // channels offered first, -1 for an idle cycle
@@ -349,6 +351,9 @@ module cwa_pool_tb;
   bit            in_taken;
   bit            in_planned;                  // the word offered came from urgent_plan
   int            in_waiting;                  // cycles the offered word has waited
+  int            watch_channel;               // its accepted words are kept with their cycles
+  logic [127:0]  watch_data   [$];
+  int unsigned   watch_cycle  [$];
   longint        window_words;
   bit            window_open;
   longint        window_payload_bits;         // payload bits of the window that left on egress
@@ -393,6 +398,8 @@ module cwa_pool_tb;
   bit            last_edge_rready;
   logic [33:0]   last_edge_r;
   int unsigned   last_b_cycle;
+  int unsigned   b_offered_cycle;             // first edge that saw the latest write response
+  bit            bvalid_before;
   int            ready_delay;                 // AXI cycles of B and R back-pressure
 
   // INITIAL VALUES
@@ -445,6 +452,8 @@ module cwa_pool_tb;
       first_out[c] = -1;
       last_out[c] = -1;
       port_of[c] = -1;
+      opening[c] = '0;
+      opening_words[c] = 0;
     end
     accepted_words = 0;
     drops_low = 0;
@@ -468,6 +477,7 @@ module cwa_pool_tb;
     in_taken = 1'b0;
     in_planned = 1'b0;
     in_waiting = 0;
+    watch_channel = -1;
     window_words = 0;
     window_open = 1'b0;
     window_payload_bits = 0;
@@ -504,6 +514,8 @@ module cwa_pool_tb;
     last_edge_rready = 1'b0;
     last_edge_r = '0;
     last_b_cycle = 0;
+    b_offered_cycle = 0;
+    bvalid_before = 1'b0;
     ready_delay = 0;
   end
 
@@ -554,6 +566,13 @@ module cwa_pool_tb;
       first_out[c] = int'(cycle);
     last_out[c] = int'(cycle);
     port_of[c] = port;
+    if (first && !last) begin
+      opening[c] = {data, 96'h0};
+      opening_words[c] = 1;
+    end else if (!first && opening_words[c] > 0 && opening_words[c] < 4) begin
+      opening[c][127 - 32 * opening_words[c] -: 32] = data;
+      opening_words[c] = opening_words[c] + 1;
+    end
     if (unchecked[c])
       return;
 
@@ -763,6 +782,10 @@ module cwa_pool_tb;
       accepted_words = accepted_words + 1;
       if (window_open)
         window_words = window_words + 1;
+      if (int'(in_channel) == watch_channel) begin
+        watch_data.push_back(in_data);
+        watch_cycle.push_back(cycle);
+      end
       case (channel_mode[in_channel])
         CH_ON: stream[in_channel].push_back(in_data);
         CH_OFF: begin
@@ -844,6 +867,9 @@ module cwa_pool_tb;
       end
     end
     axi_outputs_before = axi_outputs;
+    if (s_axi_bvalid && !bvalid_before)
+      b_offered_cycle = cycle;
+    bvalid_before = s_axi_bvalid;
     axi_edge_before = edge_now;
     axi_high <= axi_clk_sync || !axi_high;
 
@@ -1276,6 +1302,7 @@ module cwa_pool_tb;
       words_out[c] = 0;
       first_out[c] = -1;
       last_out[c] = -1;
+      opening_words[c] = 0;
     end
   endtask
 
@@ -2733,6 +2760,188 @@ module cwa_pool_tb;
     expect_clocks_stop("discard");
   endtask
 
+  // WORDS AROUND AN ENABLE
+  // The watched channel's accepted words are matched against the opening 128
+  // bits of its codeword, which are its first payload word at offset 0.
+  function automatic int watch_index(input logic [127:0] data);
+    foreach (watch_data[i])
+      if (watch_data[i] === data)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int watch_after(input int unsigned edge_cycle);
+    foreach (watch_cycle[i])
+      if (watch_cycle[i] >= edge_cycle)
+        return i;
+    return -1;
+  endfunction
+
+  // ENABLE WHILE A WORD IS HELD
+  // Every east slice is held on its egress by a visit, so channel A's area
+  // fills and its 17th word waits in the ingress register. The word for X
+  // taken in the next cycle waits behind it, and X's ENABLE is written while
+  // both wait. In the first trial X is disabled when its word is taken, in the
+  // second it is enabled, then disabled and enabled again. Either way the
+  // word belongs to no stream that starts after the write response, so X's
+  // first codeword must begin with the first word taken after it.
+  localparam int HELD_A = 20;
+  localparam int HELD_X = 22;
+
+  task automatic test_held_enable();
+    int          blockers [4] = '{24, 26, 28, 30};
+    int          gap;
+    int          waited;
+    int          first;
+    int          expected;
+    int unsigned enabled_cycle;
+    logic [63:0] mask;
+    string       what;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial == 0)
+        what = $sformatf("held enable, channel %0d enabled while its word waited", HELD_X);
+      else
+        what = $sformatf("held enable, channel %0d disabled and enabled again while its word waited", HELD_X);
+      if (trial > 0)
+        restart();
+      watchdog_cycles = cycle + 8000;
+      start_up();
+      mask = '0;
+      foreach (blockers[i])
+        mask[blockers[i]] = 1'b1;
+      mask[HELD_A] = 1'b1;
+      mask[HELD_X] = trial == 1;
+      set_enables(mask);
+      clear_drops();
+
+      // every east slice held on its egress by a visit
+      for (int k = 0; k < 4; k++)
+        credit_mode[k] = 1;
+      foreach (blockers[b])
+        offer_words(blockers[b], 16);
+      wait_plan_empty(400);
+      wait_slices(8'h0F, 8'h0F, "setup of held enable");
+      wait_first_words(blockers, "setup of held enable");
+
+      // A fills its area, and X's word waits behind A's 17th
+      watch_data.delete();
+      watch_cycle.delete();
+      watch_channel = HELD_X;
+      offer_words(HELD_A, 17);
+      offer_words(HELD_X, 1);
+      wait_plan_empty(100);
+      wait_cycles(2);
+      if (watch_data.size() != 1 || in_ready) begin
+        fail($sformatf("setup of %s: %0d words of channel %0d taken, in_ready %b, expected 1 word and in_ready low",
+                       what, watch_data.size(), HELD_X, in_ready));
+        watch_channel = -1;
+        return;
+      end
+      wait_cycles(80);
+
+      if (trial == 0) begin
+        mask[HELD_X] = 1'b1;
+        set_enables(mask);
+      end else begin
+        toggle_channel(HELD_X, gap);
+        drops_high = drops_high + 1;
+      end
+      enabled_cycle = b_offered_cycle;
+      if (in_ready)
+        fail($sformatf("setup of %s: in_ready rose before the enable, so the word no longer waited", what));
+
+      // credits back, and a codeword of X
+      offer_words(HELD_X, 112);
+      for (int k = 0; k < 4; k++)
+        credit_mode[k] = 0;
+      waited = 0;
+      while (stream_next[HELD_X] == 0 && waited < 4000) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      watch_channel = -1;
+      first = opening_words[HELD_X] == 4 ? watch_index(opening[HELD_X]) : -2;
+      expected = watch_after(enabled_cycle);
+      if (first == -2)
+        fail($sformatf("%s: channel %0d sent no codeword after its enable", what, HELD_X));
+      else if (first < 0)
+        fail($sformatf("%s: channel %0d's first codeword begins with %h, which is no word taken for it", what,
+                       HELD_X, opening[HELD_X]));
+      else if (first != expected)
+        fail($sformatf("%s: channel %0d's first codeword begins with the word taken at cycle %0d, %0d cycles before the write response was offered at %0d; expected the word taken at cycle %0d, the first after it",
+                       what, HELD_X, watch_cycle[first], int'(enabled_cycle) - int'(watch_cycle[first]),
+                       enabled_cycle, watch_cycle[expected]));
+      else
+        $display("%s: first codeword of channel %0d begins with the word taken at cycle %0d, response at %0d",
+                 what, HELD_X, watch_cycle[first], enabled_cycle);
+      drain(400, 6000);
+      check_drops(what);
+    end
+    check_counters("held enable");
+    expect_clocks_stop("held enable");
+  endtask
+
+  // ENABLE ACROSS A STREAM
+  // One word a cycle for a disabled channel while its ENABLE bit is written.
+  // The codeword that follows must begin with a word taken no earlier than
+  // the cycle in which the write response is offered, and DROP_COUNT must
+  // count every word before that one.
+  localparam int EDGE_CHANNEL = 11;
+
+  task automatic test_enable_edge();
+    logic [31:0] drops;
+    logic [1:0]  response;
+    int          first;
+    int          waited;
+
+    watchdog_cycles = cycle + 6000;
+    start_up();
+    clear_drops();
+
+    // The channel stays off in the bench's model, so the drops are judged
+    // here and its egress only counted.
+    unchecked[EDGE_CHANNEL] = 1'b1;
+    watch_data.delete();
+    watch_cycle.delete();
+    watch_channel = EDGE_CHANNEL;
+    offer_words(EDGE_CHANNEL, 32);
+    wait_cycles(6);
+    axi_write(ADDR_ENABLE_LO, 32'h1 << EDGE_CHANNEL, 4'hF, response);
+    wait_plan_empty(400);
+    wait_cycles(8);
+    watch_channel = -1;
+    read_ok(ADDR_DROP, drops);
+
+    waited = 0;
+    while (opening_words[EDGE_CHANNEL] < 4 && waited < 2000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    first = watch_index(opening[EDGE_CHANNEL]);
+    if (opening_words[EDGE_CHANNEL] < 4)
+      fail($sformatf("enable across a stream: channel %0d sent no codeword after its enable", EDGE_CHANNEL));
+    else if (first < 0)
+      fail($sformatf("enable across a stream: channel %0d's codeword begins with %h, which is no word taken for it",
+                     EDGE_CHANNEL, opening[EDGE_CHANNEL]));
+    else if (watch_cycle[first] < b_offered_cycle)
+      fail($sformatf("enable across a stream: channel %0d's codeword begins with the word taken at cycle %0d, before s_axi_bvalid rose at %0d; expected a word taken at %0d or later, and the earlier ones dropped",
+                     EDGE_CHANNEL, watch_cycle[first], b_offered_cycle, b_offered_cycle));
+    else
+      $display("enable across a stream: codeword begins with the word taken at cycle %0d, s_axi_bvalid rose at %0d",
+               watch_cycle[first], b_offered_cycle);
+    if (first >= 0 && int'(drops) != first)
+      fail($sformatf("enable across a stream: DROP_COUNT %0d, expected %0d, the words taken before the one that begins the codeword",
+                     drops, first));
+
+    enable_mask[EDGE_CHANNEL] = 1'b1;
+    channel_mode[EDGE_CHANNEL] = CH_ON;
+    drain(400, 4000);
+    clear_drops();
+    check_counters("enable across a stream");
+    expect_clocks_stop("enable across a stream");
+  endtask
+
   // MIGRATION INTO A GIVEN SLICE
   // On each side every slice but the last is held on its egress by a visit,
   // so a channel parked in a held slice can go on only in the last slice.
@@ -2920,6 +3129,121 @@ module cwa_pool_tb;
     drain(400, 6000);
     check_counters("moved codeword");
     expect_clocks_stop("moved codeword");
+  endtask
+
+  // STARTS SPREAD OVER A SIDE
+  // Three east slices are held on their egress by visits and hold no parked
+  // context, and two channels start in the fourth slice and park there. Six
+  // more channels then wait with 4 words each, below the threshold, so only
+  // the fourth slice can take them. Whether or not a running visit counts as
+  // a context of its slice, the fourth may start at most one of them.
+  localparam int SPREAD_WINDOW = 800;      // cycles the six channels wait with the slices held
+
+  task automatic test_start_spread();
+    int          blockers [3] = '{32, 34, 36};
+    int          parked [2] = '{38, 40};
+    int          waiting [6] = '{42, 44, 46, 48, 50, 52};
+    int          free_slice;
+    int          waited;
+    int          parks;
+    int          started;
+    string       names;
+    logic [63:0] mask;
+    bit          used [4];
+
+    watchdog_cycles = cycle + 12000;
+    start_up();
+    mask = '0;
+    foreach (blockers[i])
+      mask[blockers[i]] = 1'b1;
+    foreach (parked[i])
+      mask[parked[i]] = 1'b1;
+    foreach (waiting[i])
+      mask[waiting[i]] = 1'b1;
+    set_enables(mask);
+
+    // three east slices held on their egress by visits
+    for (int k = 0; k < 4; k++)
+      credit_mode[k] = 1;
+    foreach (blockers[i])
+      offer_words(blockers[i], 16);
+    wait_plan_empty(400);
+    waited = 0;
+    while ((words_out[blockers[0]] == 0 || words_out[blockers[1]] == 0 || words_out[blockers[2]] == 0) &&
+           waited < 1000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    for (int k = 0; k < 4; k++)
+      used[k] = 1'b0;
+    foreach (blockers[i])
+      if (port_of[blockers[i]] >= 0 && port_of[blockers[i]] < 4)
+        used[port_of[blockers[i]]] = 1'b1;
+    free_slice = -1;
+    for (int k = 0; k < 4; k++)
+      if (!used[k])
+        free_slice = k;
+    if (waited >= 1000 || free_slice < 0) begin
+      fail("setup of start spread: the blockers did not take three east slices");
+      return;
+    end
+    credit_mode[free_slice] = 0;
+
+    // two codewords begun in the free slice, each parked there
+    foreach (parked[i]) begin
+      offer_words(parked[i], 12);
+      waited = 0;
+      while (words_out[parked[i]] < 48 && waited < 1500) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      wait_cycles(60);
+    end
+    read_parks(parks);
+    if (port_of[parked[0]] != free_slice || port_of[parked[1]] != free_slice || parks != 2) begin
+      fail($sformatf("setup of start spread: channels %0d and %0d on ports %0d and %0d, PARK_COUNT %0d; expected both on port %0d and 2 parks",
+                     parked[0], parked[1], port_of[parked[0]], port_of[parked[1]], parks, free_slice));
+      return;
+    end
+
+    // six short channels, which only the free slice can start
+    mark_egress();
+    foreach (waiting[i])
+      offer_words(waiting[i], 4);
+    wait_plan_empty(200);
+    wait_cycles(SPREAD_WINDOW);
+    read_parks(parks);
+    started = 0;
+    names = "";
+    foreach (waiting[i])
+      if (words_out[waiting[i]] > 0) begin
+        started = started + 1;
+        names = {names, $sformatf(" %0d", waiting[i])};
+      end
+    if (started > 1)
+      fail($sformatf("start spread: slice %0d, holding 2 parked contexts while each other east slice held none, started %0d more channels (%s) in %0d cycles; expected at most 1",
+                     free_slice, started, names.substr(1, names.len() - 1), SPREAD_WINDOW));
+    if (parks > 3)
+      fail($sformatf("start spread: PARK_COUNT %0d with three east slices held, expected at most 3", parks));
+    $display("start spread: slice %0d started %0d of the six channels, PARK_COUNT %0d", free_slice, started, parks);
+
+    // every channel started once the held slices are free
+    for (int k = 0; k < 4; k++)
+      credit_mode[k] = 0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited = waited + 1;
+      started = 0;
+      foreach (waiting[i])
+        if (words_out[waiting[i]] > 0)
+          started = started + 1;
+    end while (started < 6 && waited < 3000);
+    if (started < 6)
+      fail($sformatf("start spread: %0d of the six channels started after the slices were freed, expected 6", started));
+    drain(400, 6000);
+    check_counters("start spread");
+    expect_clocks_stop("start spread");
   endtask
 
   // HANDOVER
@@ -3791,6 +4115,10 @@ module cwa_pool_tb;
         test_aborts();
         restart();
         test_discard();
+        restart();
+        test_held_enable();
+        restart();
+        test_enable_edge();
       end
       "deadlines": begin
         test_deadlines();
@@ -3805,6 +4133,8 @@ module cwa_pool_tb;
         test_migrate();
         restart();
         test_moved_codeword();
+        restart();
+        test_start_spread();
       end
       "axi":        test_axi();
       "handover":   test_handover();
