@@ -1429,6 +1429,22 @@ RTL changes after the freeze
   cycle, and the four-state run on the resynthesized spine with the slice's
   final netlist takes 120 words, sends 176 and reads STATUS 0x00000001, with
   only the slices' ``scan_out`` unknown.
+- The ingress judges a word's channel enable in the cycle in which the word
+  is taken. Each buffer entry keeps a flag, set at the write from the enable
+  of ``in_channel`` and cleared in any cycle in which the entry's channel is
+  disabled while it waits, and the head is dropped unless the flag and the
+  present enable are both set. The enable was looked up when the entry
+  reached the read slot, so a word held behind a full area, or taken in the
+  core cycle before an ``ENABLE`` write reached the core, joined the
+  channel's next stream (the reason: the ``disable`` run's parts ``held
+  enable`` and ``enable across a stream``, which failed on the RTL before).
+- The START balance counts a slice's running visit until its ``EV_PARKED``,
+  and a context that PARK_RESTORE parks until its own ``EV_PARKED``. The
+  context being parked was counted nowhere from PARK to ``EV_PARKED``, the
+  window in which the slice asks for its next grant, so four STARTs could go
+  to one slice while the others of its side held one context each (the
+  reason: the ``credits`` run's part ``start spread``). The spine
+  synthesizes to 74,381 cells, and the pool bench passes.
 
 Verification
 ------------
@@ -1449,11 +1465,14 @@ word-by-word order over all channels, and at least one codeword from every
 channel), ``idle``, ``core_reset``, ``axi_reset``, ``disable`` (then every
 slice aborting a running visit, and each encoding whole codewords after it,
 then a discard in an idle slice whose last visit was aborted in its tail and
-whose pick was given back), ``deadlines`` (then the order in which channels
+whose pick was given back, then a word for a disabled channel held behind a
+full area while the channel is enabled, or disabled and enabled again, and
+one word a cycle for a channel across the write of its enable), ``deadlines`` (then the order in which channels
 of known deadline ranks are served), ``credits`` (then a channel parked in a
-slice held on its egress going on in another slice after migration, and a
+slice held on its egress going on in another slice after migration, a
 codeword begun in one slice and finished in another, its parity checked
-against the reference encoder), ``axi`` and ``handover`` (a
+against the reference encoder, and new codewords of a side offered while
+three of its slices are held and the fourth holds two parked contexts), ``axi`` and ``handover`` (a
 PARK_RESTORE undisturbed, then with a disable of the picked channel, an AXI reset and a migration request each swept
 across the pick window).
 

@@ -259,7 +259,8 @@ module cwa_dispatch
   // BALANCE OF NEW CODEWORDS
   // A new codeword binds its channel to the slice that starts it, so a START
   // goes only to a slice holding at most one context more than any other slice
-  // of its side. The flag is a cycle old; a PARK on its way already counts.
+  // of its side. The flag is a cycle old. A context on its way to its slot counts
+  // as held until its EV_PARKED, when the slot count takes it over.
   logic [SLICES-1:0] slot_ok_d;
 
   always_comb begin

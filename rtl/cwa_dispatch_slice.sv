@@ -859,7 +859,7 @@ module cwa_dispatch_slice
   assign reported_slot_free = free_slots > {4'd0, will_park};
   assign slot_ok     = start_slot_free && reported_slot_free;
   assign slots_short = slot_count >= 5'd15;
-  assign bound       = slot_count + 5'(visit_active && !visit_parking);
+  assign bound       = slot_count + 5'(visit_active) + 5'(handover);
   assign occupied    = visit_active || next_valid || command_pending;
   assign want        = core_ready && !reserve && !next_valid && !release_valid
                        && (!visit_active

@@ -34,6 +34,7 @@ module cwa_ingress
   logic [1:0][CHANNELS-1:0] entry_select;     // one-hot entry_channel
   logic [1:0][127:0]        entry_data;
   logic [1:0]               entry_enabled;
+  logic [1:0]               entry_taken_on;   // channel enabled since the word was taken
   logic [1:0]               entry_full;
   logic [1:0]               entry_last_write;
   logic [CHANNELS-1:0]      in_select;
@@ -41,6 +42,7 @@ module cwa_ingress
   logic                     head_valid;
   logic [5:0]               head_channel;
   logic                     head_enabled;
+  logic                     in_enabled;
   logic                     head_full;
   logic                     drop;
   logic                     pop;
@@ -73,6 +75,20 @@ module cwa_ingress
     end
   end
 
+  // A word's enable is judged in the cycle it is taken. The flag drops in any cycle in
+  // which the channel is disabled while the word waits, so a disable and a new enable
+  // during the wait still drop it.
+  assign in_enabled = |(in_select & ch_enable);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (ready_q && write_slot == 1'(i))
+        entry_taken_on[i] <= in_enabled;
+      else if (!entry_enabled[i])
+        entry_taken_on[i] <= 1'b0;
+    end
+  end
+
   // HEAD OF THE BUFFER
   // The store counts a write one cycle after it is issued, so a channel at 15 words
   // whose last write is still in flight is already full.
@@ -91,7 +107,7 @@ module cwa_ingress
 
   assign head_valid   = occupancy != 2'd0;
   assign head_channel = entry_channel[read_slot];
-  assign head_enabled = entry_enabled[read_slot];
+  assign head_enabled = entry_enabled[read_slot] & entry_taken_on[read_slot];
   assign head_full    = entry_full[read_slot];
 
   assign drop     = head_valid & ~head_enabled;
