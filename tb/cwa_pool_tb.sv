@@ -337,14 +337,8 @@ module cwa_pool_tb;
   // INGRESS TRAFFIC
   int            urgent_plan  [$];            // channels offered first, -1 for an idle cycle
   int            plan         [$];
-  int            traffic_mode;                // 0 none, 1 round robin, 2 runs of 1 to 5 words
+  int            traffic_mode;                // 0 none, 1 round robin, 2 the workload's pattern
   int            rr_list      [$];
-  int            east_list    [$];
-  int            west_list    [$];
-  int            east_order   [$];
-  int            west_order   [$];
-  int            run_lengths  [6] = '{5, 3, 1, 4, 2, 5};
-  int            run_index;
   int            offer_percent;
   bit            in_taken;
   bit            in_planned;                  // the word offered came from urgent_plan
@@ -463,7 +457,6 @@ module cwa_pool_tb;
     end
     credit_in_reset = 1'b0;
     traffic_mode = 0;
-    run_index = 0;
     offer_percent = 100;
     in_taken = 1'b0;
     in_planned = 1'b0;
@@ -855,21 +848,8 @@ module cwa_pool_tb;
   end
 
   // FALLING EDGE: DRIVE
-  function automatic void shuffle(input int list [$], output int order [$]);
-    int j;
-    int swap;
-    order = list;
-    for (int i = order.size() - 1; i > 0; i--) begin
-      j = random_below(i + 1);
-      swap = order[i];
-      order[i] = order[j];
-      order[j] = swap;
-    end
-  endfunction
-
   function automatic int pick_channel();
     int c;
-    int length;
     if (urgent_plan.size() > 0) begin
       c = urgent_plan[0];
       if (c < 0) begin
@@ -883,32 +863,14 @@ module cwa_pool_tb;
     end
     if (traffic_mode == 0)
       return -1;
+    if (traffic_mode == 2)
+      return workload_channel();
     if (random_below(100) >= offer_percent)
       return -1;
     for (int tries = 0; tries < 256; tries++) begin
-      if (plan.size() == 0) begin
-        if (traffic_mode == 1) begin
-          foreach (rr_list[i])
-            plan.push_back(rr_list[i]);
-        end else begin
-          // The side pattern repeats every 40 words, so that every 1,000 words
-          // hold 500 for each side. Each side takes its channels in a new
-          // random order every round, so that no channel gets runs faster
-          // than one slice can fold them.
-          length = run_lengths[run_index % 6];
-          run_index = run_index + 1;
-          if (east_order.size() == 0)
-            shuffle(east_list, east_order);
-          if (west_order.size() == 0)
-            shuffle(west_list, west_order);
-          c = east_order.pop_front();
-          for (int i = 0; i < length; i++)
-            plan.push_back(c);
-          c = west_order.pop_front();
-          for (int i = 0; i < length; i++)
-            plan.push_back(c);
-        end
-      end
+      if (plan.size() == 0)
+        foreach (rr_list[i])
+          plan.push_back(rr_list[i]);
       c = plan.pop_front();
       if (channel_mode[c] != CH_CHANGING)
         return c;
@@ -1450,94 +1412,277 @@ module cwa_pool_tb;
     return cost;
   endfunction
 
+  // TRAFFIC RULE
+  // At most 5 words in a row for one channel, and in any 1,000 cycles at most
+  // 500 words for each side and 32 for each channel. The workload's generator
+  // skips a channel that a word would take past a bound, and every word
+  // accepted while the rule is on is checked against them. A word judged when
+  // it is offered keeps the rule however long it waits, because only older
+  // words leave the count meanwhile.
+  localparam int RULE_CYCLES        = 1000;
+  localparam int RULE_RUN_WORDS     = 5;
+  localparam int RULE_SIDE_WORDS    = 500;
+  localparam int RULE_CHANNEL_WORDS = 32;
+
+  bit rule_on;
+  int rule_cycle      [$];                    // words accepted in the last 1,000 cycles
+  int rule_channel    [$];
+  int rule_words      [CHANNELS];
+  int rule_side_words [2];
+  int rule_last;                              // channel of the latest word
+  int rule_run;                               // its words in a row
+
+  function automatic void rule_clear();
+    rule_cycle.delete();
+    rule_channel.delete();
+    for (int c = 0; c < CHANNELS; c++)
+      rule_words[c] = 0;
+    rule_side_words[0] = 0;
+    rule_side_words[1] = 0;
+    rule_last = -1;
+    rule_run = 0;
+  endfunction
+
+  function automatic void rule_forget(input int now);
+    int c;
+    while (rule_cycle.size() > 0 && rule_cycle[0] + RULE_CYCLES <= now) begin
+      void'(rule_cycle.pop_front());
+      c = rule_channel.pop_front();
+      rule_words[c] = rule_words[c] - 1;
+      rule_side_words[channel_side[c]] = rule_side_words[channel_side[c]] - 1;
+    end
+  endfunction
+
+  function automatic bit rule_allows(input int c);
+    rule_forget(int'(cycle));
+    return (c != rule_last || rule_run < RULE_RUN_WORDS) && rule_words[c] < RULE_CHANNEL_WORDS
+           && rule_side_words[channel_side[c]] < RULE_SIDE_WORDS;
+  endfunction
+
+  function automatic void rule_accept(input int c);
+    rule_forget(int'(cycle));
+    rule_cycle.push_back(int'(cycle));
+    rule_channel.push_back(c);
+    rule_words[c] = rule_words[c] + 1;
+    rule_side_words[channel_side[c]] = rule_side_words[channel_side[c]] + 1;
+    if (c == rule_last) begin
+      rule_run = rule_run + 1;
+    end else begin
+      rule_last = c;
+      rule_run = 1;
+    end
+    if (rule_run > RULE_RUN_WORDS)
+      fail($sformatf("traffic rule: %0d words in a row for channel %0d", rule_run, c));
+    if (rule_words[c] > RULE_CHANNEL_WORDS)
+      fail($sformatf("traffic rule: %0d words for channel %0d in %0d cycles", rule_words[c], c, RULE_CYCLES));
+    if (rule_side_words[channel_side[c]] > RULE_SIDE_WORDS)
+      fail($sformatf("traffic rule: %0d words for the %s side in %0d cycles", rule_side_words[channel_side[c]],
+                     channel_side[c] ? "west" : "east", RULE_CYCLES));
+  endfunction
+
   // WORKLOAD
-  // All 64 channels at one word a cycle: a word-by-word round robin, then runs
-  // of 1 to 5 words with the sides taking turns.
+  // All 64 channels, 32 a side, under each traffic pattern in turn. Every
+  // pattern starts from a reset, with a seed of its own, and is measured over
+  // a window after a warm-up. The lowest rate is the run's figure.
+  localparam int EVENT_PERIOD   = 7;
+  localparam int EVENT_AHEAD    = 3000;      // ticks; up to 1,024 is urgent at the reset URGENCY
+
+  typedef struct {
+    string name;
+    bit    random_order;                      // else each channel in turn
+    int    shortest;                          // run length in words
+    int    longest;
+    bit    events;
+  } pattern_t;
+
+  pattern_t pattern;
+  bit       pattern_events;
+  int       run_channel;
+  int       run_left;
+  int       skipped;                          // channels passed over for the rule
+  int       low_cycles;                       // in_ready low in a row
+  int       longest_low;
+  int       stalled_cycles;                   // a word offered and not taken
+
+  initial begin
+    pattern = '{"none", 1'b0, 1, 1, 1'b0};
+    pattern_events = 1'b0;
+    run_channel = -1;
+    run_left = 0;
+    skipped = 0;
+    low_cycles = 0;
+    longest_low = 0;
+    stalled_cycles = 0;
+    rule_on = 1'b0;
+    rule_clear();
+  end
+
+  function automatic int random_other(input int last);
+    int c;
+    if (last < 0)
+      return random_below(CHANNELS);
+    c = random_below(CHANNELS - 1);
+    return c >= last ? c + 1 : c;
+  endfunction
+
+  // The next word of the pattern, or -1 when the rule allows none.
+  function automatic int workload_channel();
+    int c;
+    if (run_left > 0 && rule_allows(run_channel)) begin
+      run_left = run_left - 1;
+      return run_channel;
+    end
+    c = run_channel;
+    for (int tries = 0; tries < CHANNELS; tries++) begin
+      if (pattern.random_order)
+        c = random_other(run_channel);
+      else
+        c = (c + 1) % CHANNELS;
+      if (rule_allows(c)) begin
+        run_channel = c;
+        run_left = pattern.shortest + random_below(pattern.longest - pattern.shortest + 1) - 1;
+        return c;
+      end
+      skipped = skipped + 1;
+    end
+    run_left = 0;
+    return -1;
+  endfunction
+
+  // events for random channels, deadlines 0 to EVENT_AHEAD ticks ahead
+  always @(negedge clk)
+    if (pattern_events && cycle % EVENT_PERIOD == 0)
+      event_plan.push_back({1'b1, 6'(random_below(CHANNELS)), 20'(now_estimate() + random_below(EVENT_AHEAD + 1))});
+
+  always @(posedge clk) begin
+    if (rule_on && rst_n && in_valid && in_ready)
+      rule_accept(int'(in_channel));
+    if (window_open) begin
+      low_cycles = in_ready ? 0 : low_cycles + 1;
+      if (low_cycles > longest_low)
+        longest_low = low_cycles;
+      if (in_valid && !in_ready)
+        stalled_cycles = stalled_cycles + 1;
+    end
+  end
+
   task automatic test_workload();
-    int          warm_up;
-    int          window;
-    real         figure;
-    longint      round_robin_words;
-    longint      round_robin_bits;
-    int          round_robin_codewords;
-    int          round_robin_clocked;
-    int          round_robin_samples;
-    int          visits [3];
+    pattern_t    patterns [];
+    real         rate [];
+    int          low [];
+    int          stalls [];
+    int          skips [];
+    real         cost [];
+    real         words [];
+    int          lowest;
+    int          visits [2];
     int unsigned start;
     logic [31:0] value;
     int          now;
+    int          warm_up;
+    int          window;
 
-    watchdog_cycles = 30000;
-    warm_up = 2500;
-    window = 10000;
-    start_up();
-    set_sides(64'hAAAA_AAAA_AAAA_AAAA);
-    set_enables('1);
-    read_now(now);
-    channel_list(event_list, 0, 63, 1);
-    event_ahead = 3000;
-    event_period = 4;
-    event_background = 1'b1;
-    channel_list(rr_list, 0, 63, 1);
-    channel_list(east_list, 0, 62, 2);
-    channel_list(west_list, 1, 63, 2);
-    traffic_mode = 1;
+    if ($value$plusargs("warm_up=%d", warm_up) == 0)
+      warm_up = 4000;
+    if ($value$plusargs("window=%d", window) == 0)
+      window = 12000;
 
-    // The visit counters are read just after each edge of the window, which
-    // can move one visit across the edge.
-    wait_cycles(warm_up);
-    start = cycle;
-    slice_samples = 0;
-    slice_clocked = 0;
-    window_words = 0;
-    window_payload_bits = 0;
-    window_codewords = 0;
-    window_open = 1'b1;
-    read_visits(visits[0]);
-    sample_slices(start + window / 2);
-    round_robin_words = window_words;
-    round_robin_bits = window_payload_bits;
-    round_robin_codewords = window_codewords;
-    round_robin_clocked = slice_clocked;
-    round_robin_samples = slice_samples;
-    traffic_mode = 2;
-    read_visits(visits[1]);
-    sample_slices(start + window);
-    window_open = 1'b0;
-    read_visits(visits[2]);
-    $display("workload: %0.2f bits a cycle in round robin, %0.2f in runs",
-             real'(round_robin_words) * 256.0 / real'(window),
-             real'(window_words - round_robin_words) * 256.0 / real'(window));
-    figure = real'(window_words) * 128.0 / real'(window);
+    // The power scripts trace the first window alone, so the plain round
+    // robin gives the activity for power.
+    patterns = '{
+      '{"one word to each channel in turn", 1'b0, 1, 1, 1'b0},
+      '{"runs of 5 to each channel in turn", 1'b0, 5, 5, 1'b0},
+      '{"runs of 1 to 5 to each channel in turn", 1'b0, 1, 5, 1'b0},
+      '{"runs of 5 on random channels", 1'b1, 5, 5, 1'b0},
+      '{"runs of 1 to 5 on random channels", 1'b1, 1, 5, 1'b0},
+      '{"one word to each channel in turn, with events", 1'b0, 1, 1, 1'b1},
+      '{"runs of 5 to each channel in turn, with events", 1'b0, 5, 5, 1'b1},
+      '{"runs of 1 to 5 to each channel in turn, with events", 1'b0, 1, 5, 1'b1},
+      '{"runs of 5 on random channels, with events", 1'b1, 5, 5, 1'b1},
+      '{"runs of 1 to 5 on random channels, with events", 1'b1, 1, 5, 1'b1}
+    };
+    rate = new[patterns.size()];
+    low = new[patterns.size()];
+    stalls = new[patterns.size()];
+    skips = new[patterns.size()];
+    cost = new[patterns.size()];
+    words = new[patterns.size()];
+    watchdog_cycles = patterns.size() * (warm_up + window + 8000);
+    lowest = 0;
+
+    foreach (patterns[p]) begin
+      pattern = patterns[p];
+      if (p > 0)
+        restart();
+      start_up();
+      set_sides(64'hAAAA_AAAA_AAAA_AAAA);
+      set_enables('1);
+      read_now(now);
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(p + 1)};
+      void'(random64());
+      run_channel = -1;
+      run_left = 0;
+      rule_clear();
+      rule_on = 1'b1;
+      pattern_events = pattern.events;
+      traffic_mode = 2;
+      wait_cycles(warm_up);
+
+      // window; the visit counters are read just after each of its edges,
+      // which can move one visit across an edge
+      start = cycle;
+      slice_samples = 0;
+      slice_clocked = 0;
+      window_words = 0;
+      window_payload_bits = 0;
+      window_codewords = 0;
+      low_cycles = 0;
+      longest_low = 0;
+      stalled_cycles = 0;
+      skipped = 0;
+      window_open = 1'b1;
+      read_visits(visits[0]);
+      sample_slices(start + window);
+      window_open = 1'b0;
+      read_visits(visits[1]);
+      rate[p] = real'(window_words) * 128.0 / real'(window);
+      low[p] = longest_low;
+      stalls[p] = stalled_cycles;
+      skips[p] = skipped;
+      cost[p] = visit_cost(pattern.name, window, slice_clocked, slice_samples, window_payload_bits,
+                           window_codewords, visits[1] - visits[0]);
+      words[p] = real'(window_payload_bits) / 128.0 / real'(visits[1] - visits[0]);
+      if (rate[p] < rate[lowest])
+        lowest = p;
+
+      // stop and check
+      traffic_mode = 0;
+      pattern_events = 1'b0;
+      while (in_valid)
+        @(negedge clk);
+      rule_on = 1'b0;
+      drain(400, 6000);
+      check_counters(pattern.name);
+      read_ok(ADDR_PARKS, value);
+      $display("workload, %s: %0d parks, %0d codewords", pattern.name, value, completed_since_reset);
+      if (value == 0)
+        fail($sformatf("workload, %s: no park although every channel trickles", pattern.name));
+      if (completed_since_reset < 64)
+        fail($sformatf("workload, %s: only %0d codewords completed", pattern.name, completed_since_reset));
+      for (int c = 0; c < CHANNELS; c++)
+        if (stream_next[c] == 0)
+          fail($sformatf("workload, %s: channel %0d finished no codeword", pattern.name, c));
+      expect_clocks_stop(pattern.name);
+    end
+
+    foreach (patterns[p])
+      $display("workload: %6.2f bits a cycle, in_ready low up to %0d cycles, %0d stalled cycles, %0d channels skipped, %0.2f cycles and %0.2f words a visit, %s",
+               rate[p], low[p], stalls[p], skips[p], cost[p], words[p], patterns[p].name);
+    $display("workload: lowest rate under %s", patterns[lowest].name);
     // The 128-bit limit is sign-off's goal on this figure, not a bench failure.
-    $display("FIGURE ingress_bits_per_cycle %0.2f", figure);
-
-    // visit cost
-    void'(visit_cost("round robin", window / 2, round_robin_clocked, round_robin_samples, round_robin_bits,
-                     round_robin_codewords, visits[1] - visits[0]));
-    void'(visit_cost("runs", window / 2, slice_clocked - round_robin_clocked, slice_samples - round_robin_samples,
-                     window_payload_bits - round_robin_bits, window_codewords - round_robin_codewords,
-                     visits[2] - visits[1]));
-    figure = visit_cost("window", window, slice_clocked, slice_samples, window_payload_bits, window_codewords,
-                        visits[2] - visits[0]);
-    $display("FIGURE visit_cost_cycles %0.2f", figure);
-    $display("FIGURE visit_words %0.2f", real'(window_payload_bits) / 128.0 / real'(visits[2] - visits[0]));
-
-    traffic_mode = 0;
-    event_background = 1'b0;
-    drain(400, 6000);
-    check_counters("workload");
-    read_ok(ADDR_PARKS, value);
-    $display("workload: %0d parks, %0d codewords", value, completed_since_reset);
-    if (value == 0)
-      fail("no park in a run where every channel trickles");
-    if (completed_since_reset < 64)
-      fail($sformatf("only %0d codewords completed in the workload", completed_since_reset));
-    // Every channel was sent about 190 words, enough for one codeword.
-    for (int c = 0; c < CHANNELS; c++)
-      if (stream_next[c] == 0)
-        fail($sformatf("workload: channel %0d finished no codeword", c));
-    expect_clocks_stop("workload");
+    $display("FIGURE ingress_bits_per_cycle %0.2f", rate[lowest]);
+    $display("FIGURE visit_cost_cycles %0.2f", cost[lowest]);
+    $display("FIGURE visit_words %0.2f", words[lowest]);
   endtask
 
   // SCAN SHIFT
