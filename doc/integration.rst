@@ -219,7 +219,9 @@ Neighbour rules
   neither side gets more than 64 bits a cycle over any 1,000 cycles, and no
   channel gets more than 32 words in any 1,000 cycles. The side limit
   follows from four slices per side, the channel limit from one slice
-  folding a channel at a time.
+  folding a channel at a time. Under the rule ``in_ready`` can stay low for
+  hundreds of cycles at a time (457 in the pool bench), so the MAC must
+  buffer 512 cycles of traffic.
 - Each egress port starts with 16 credits, and a mapper must never return
   more credits than words it has received since reset. A slice sends up to
   0.77 words a cycle, so each credit should come back within about 20 cycles
@@ -368,8 +370,8 @@ stands on the pending list (signoff/pending) with its figure:
    * - IR drop
      - VDD 6.08%, VSS 4.38%, against 2%
    * - ingress rate
-     - 122.24 payload bits a cycle against 128 in the pool bench's workload
-       run
+     - 108.39 payload bits a cycle against 128 in the pool bench's workload
+       run, the lowest of its ten traffic patterns under the traffic rule
    * - die area
      - pool 151,850.4 um2 against 149,615, after the RTL grew
 

@@ -343,8 +343,10 @@ available and no other work in the slice.
      - cycles of one slice per codeword, fed without gaps
      - 675 cycles
    * - ingress rate
-     - payload bits accepted per cycle over a sustained window, under the
-       traffic rule of the ingress section
+     - payload bits accepted per cycle over any 12,000 cycles, under the
+       traffic rule of the ingress section. ``in_ready`` can stay low for
+       hundreds of cycles at a time under the rule (457 in the pool bench),
+       so the MAC must buffer 512 cycles of traffic
      - 128 bits
 
 AXI4-Lite registers

@@ -395,12 +395,14 @@ of its own, which the bench does not count. In the workload run the slice
 clocks are on in 99.9% of the samples, which suggests that such idle
 stretches are rare there.
 
-None of them reaches 128. In the attempt 2 run every stalled cycle of the
-ingress lies in the first 1,330 cycles after the traffic turns from round
-robin to runs, and most of them (341 of 450) wait for a channel whose area is
-full while its context is parked in a slice that runs another visit. The
-steady state after that transition keeps up, so what is left is the way
-parked channels that fill at once are spread over the slices of a side.
+None of them reaches 128. The table's figures come from the workload run
+as it was then, whose round-robin half fell in a stretch that this traffic
+does not sustain. The workload run now measures ten patterns that keep the
+traffic rule, 12,000 cycles each, and the lowest, runs of 1 to 5 words on
+random channels with timing events, gives 108.39 bits a cycle at 17.19
+cycles and 5.52 words a visit (Verification). Most stalled cycles wait for a
+channel whose area is full while its context is parked in a slice that runs
+another visit.
 
 The two payload credits of a slice must cover the credit round trip. A slice
 folds a 128-bit word in 5.3 cycles, so two words last about 10.7 cycles. The
@@ -408,8 +410,9 @@ round trip from ``st_pl_credit`` through the spine registers, dispatch and the
 store's 3-cycle read back to ``pl_`` takes about 8 cycles. It fits only if a
 credit comes back when a word starts to fold, so the slice returns it when the
 word moves into the bit pool that feeds the chunks, not when its last chunk is
-folded. The workload run reaches 128.00 bits a cycle under word-by-word round
-robin, so the credit loop does not limit the rate.
+folded. Word-by-word round robin reaches 128.00 bits a cycle from an idle
+start until the first codewords complete, so the credit loop does not limit
+the rate. Sustained, it gives 120.22.
 
 The park and restore figure of the interface document excludes the folding
 of held payload by its definition. Dispatch sends PARK or PARK_RESTORE only
@@ -676,8 +679,8 @@ after one word of another channel, one more before its grant and first read
 land, about 20 cycles after it reached 12 words. That word waits in the
 ingress register and stops every channel for up to about 15 cycles. The same
 stall arises without the wait when every slice of the side is busy. The
-traffic rule promises the rate over a sustained window and not the absence
-of stalls, and the workload run measures that rate with the wait in place.
+traffic rule promises the rate over 12,000 cycles and not the absence of
+stalls, and the workload run measures that rate with the wait in place.
 
 Migration
 ~~~~~~~~~
@@ -1191,7 +1194,8 @@ Idle standard-cell power is measured over the spine and all eight slices
 the slice's netlist under each slice instance, in Verilator on zero-delay cell
 models made from the kit's Liberty. It writes SAIF for every cell pin over two
 windows: the idle run's, from its figure ``idle_start_ns`` to ``idle_end_ns``
-(about 4,000 cycles), and the workload run's 10,000-cycle throughput window.
+(about 4,000 cycles), and the workload run's first window, 12,000 cycles of
+word-by-word round robin after 4,000 of warm-up.
 OpenSTA reads each onto the flat netlist with both levels' SPEF at the typical
 corner, and sums the power of the standard cells in the spine and in each
 slice. SRAMs are reported apart. The ratio of the two sums must not exceed 15%,
@@ -1460,9 +1464,10 @@ Slice bench runs: ``basic`` (two packed codewords back to back), ``parks``
 ``reset``, ``latency``, ``events`` and ``park_restore`` (contexts written by
 PARK_RESTORE against those of a plain PARK, and handovers at every residue).
 
-Pool bench runs: ``workload`` (all 64 channels at full rate, including
-word-by-word order over all channels, and at least one codeword from every
-channel), ``idle``, ``core_reset``, ``axi_reset``, ``disable`` (then every
+Pool bench runs: ``workload`` (all 64 channels under ten traffic patterns,
+each from a reset, with and without timing events, and at least one
+codeword from every channel in each; the bench keeps the traffic rule and
+fails on a word that breaks it), ``idle``, ``core_reset``, ``axi_reset``, ``disable`` (then every
 slice aborting a running visit, and each encoding whole codewords after it,
 then a discard in an idle slice whose last visit was aborted in its tail and
 whose pick was given back, then a word for a disabled channel held behind a
@@ -1504,13 +1509,15 @@ ingress figure and does not fail on it: sign-off's goal holds it to 128.
    * - ``ingress_bits_per_cycle``
      - pool, ``workload``
      - at least 128
-     - 122.24, open, with the visit handover (128.00 under round robin and
-       116.48 under runs of 1 to 5 words). It was 120.36 before the handover
-       and 121.83 before the read-request register
+     - 108.39, open: the lowest of ten traffic patterns that keep the
+       traffic rule, each from a reset and over 12,000 cycles after 4,000
+       of warm-up (runs of 1 to 5 words on random channels with an event
+       every 7 cycles). Without events the patterns give 119.29 to 123.85,
+       with events 108.39 to 119.95
    * - ``visit_cost_cycles``, ``visit_words``
      - pool, ``workload``
      - none, the budget allows 2.0 cycles a word
-     - 16.16 cycles and 6.61 words a visit
+     - 17.19 cycles and 5.52 words a visit, under the same pattern
 
 Sign-off's function checks of the slice measure 99.7% line and 99.4% branch
 coverage. The slice bench catches 27 of the 30 mutants over all modules and 18
@@ -1537,10 +1544,10 @@ design reviews has a test or run, listed in the design review table.
 Open items
 ----------
 
-- The ingress rate misses 128 bits a cycle under short runs. After the
-  visit handover the stalls lie in the transition from round robin to runs,
-  where full channels wait for the busy slices that hold their contexts
-  (Budgets).
+- The ingress rate misses 128 bits a cycle under every traffic pattern of
+  the workload run: 108.39 under runs of 1 to 5 words on random channels
+  with timing events, the lowest, and 119.29 to 123.85 without events. Full
+  channels wait for the busy slices that hold their contexts (Budgets).
 - The spine is twice the locked plan (Size).
 - The sign-off state of each level is kept in the README and in the pending
   list of the sign-off configuration.

@@ -1608,6 +1608,7 @@ module cwa_pool_tb;
     int          now;
     int          warm_up;
     int          window;
+    int          count;
 
     if ($value$plusargs("warm_up=%d", warm_up) == 0)
       warm_up = 4000;
@@ -1628,6 +1629,10 @@ module cwa_pool_tb;
       '{"runs of 5 on random channels, with events", 1'b1, 5, 5, 1'b1},
       '{"runs of 1 to 5 on random channels, with events", 1'b1, 1, 5, 1'b1}
     };
+
+    // power runs take the first patterns alone
+    if ($value$plusargs("patterns=%d", count) && count > 0 && count < patterns.size())
+      patterns = new[count](patterns);
     rate = new[patterns.size()];
     low = new[patterns.size()];
     stalls = new[patterns.size()];
@@ -1668,9 +1673,13 @@ module cwa_pool_tb;
       stalled_cycles = 0;
       skipped = 0;
       window_open = 1'b1;
+      if (p == 0)
+        $display("FIGURE workload_start_ns %0.1f", $realtime);
       read_visits(visits[0]);
       sample_slices(start + window);
       window_open = 1'b0;
+      if (p == 0)
+        $display("FIGURE workload_end_ns %0.1f", $realtime);
       read_visits(visits[1]);
       rate[p] = real'(window_words) * 128.0 / real'(window);
       low[p] = longest_low;

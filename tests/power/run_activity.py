@@ -64,7 +64,7 @@ def main():
     window(args, "idle", output)
 
     # WORKLOAD
-    output = simulate(args, "workload", ["+test=workload", "+power_throughput_window",
+    output = simulate(args, "workload", ["+test=workload", "+patterns=1", "+power_throughput_window",
                                          f"+power_saif={args.build / 'workload'}"])
     window(args, "workload", output)
 
