@@ -1,9 +1,9 @@
 name,figure,value
 cwa_pool,bench_idle_end_ns,4039.7
 cwa_pool,bench_idle_start_ns,133.8
-cwa_pool,bench_ingress_bits_per_cycle,122.24
-cwa_pool,bench_visit_cost_cycles,16.16
-cwa_pool,bench_visit_words,6.61
+cwa_pool,bench_ingress_bits_per_cycle,108.39
+cwa_pool,bench_visit_cost_cycles,17.19
+cwa_pool,bench_visit_words,5.52
 cwa_pool,cell_area_um2,12386.1
 cwa_pool,core_area_um2,149504
 cwa_pool,die_area_um2,151849
@@ -20,15 +20,15 @@ cwa_pool,wire_length_um,989778
 cwa_slice,bench_codeword_period_cycles,668
 cwa_slice,bench_park_restore_cycles,13
 cwa_slice,bench_tail_latency_cycles,82
-cwa_slice,cell_area_um2,4863.74
+cwa_slice,cell_area_um2,4862.6
 cwa_slice,core_area_um2,13619
 cwa_slice,die_area_um2,13989.8
 cwa_slice,excepted_endpoints,0
 cwa_slice,exceptions,4
-cwa_slice,hold_slack_ns,0.001735
+cwa_slice,hold_slack_ns,0.004288
 cwa_slice,period_ns,0.976562
-cwa_slice,power_mw,30.205
-cwa_slice,setup_slack_ns,0.031015
+cwa_slice,power_mw,30.19
+cwa_slice,setup_slack_ns,0.023772
 cwa_slice,synth_cells,27832
 cwa_slice,timed_endpoints,24726
-cwa_slice,wire_length_um,316771
+cwa_slice,wire_length_um,317235
