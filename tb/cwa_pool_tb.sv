@@ -2566,6 +2566,88 @@ module cwa_pool_tb;
     check_counters("tail pick");
   endtask
 
+  // OWN DEADLINE
+  // An event sets the deadline of its own channel and of no other. Channel 54
+  // gets the earliest deadline and two other channels later ones, and 54 and
+  // 50 then wait at 12 words while a single east slice is free. The slice
+  // must take 54 a whole visit ahead of 50, which would win a tie by its
+  // lower number.
+  localparam int OWN_FIRST  = 54;
+  localparam int OWN_SECOND = 50;
+  localparam int OWN_LAST   = 9;          // enabled, no payload, the last event
+
+  task automatic test_own_deadline();
+    int          blockers [4] = '{32, 33, 34, 35};
+    int          ranked [2] = '{OWN_FIRST, OWN_SECOND};
+    int          free_port;
+    int          waited;
+    int          now;
+    bit          all_out;
+    logic [63:0] mask;
+
+    watchdog_cycles = cycle + 12000;
+    start_up();
+    mask = '0;
+    foreach (blockers[i])
+      mask[blockers[i]] = 1'b1;
+    foreach (ranked[i])
+      mask[ranked[i]] = 1'b1;
+    mask[OWN_LAST] = 1'b1;
+    set_enables(mask);
+
+    // the east slices stall on their egress with the blockers
+    for (int k = 0; k < 4; k++)
+      credit_mode[k] = 1;
+    for (int i = 0; i < 16; i++)
+      foreach (blockers[b])
+        offer_words(blockers[b], 1);
+    wait_plan_empty(400);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited = waited + 1;
+      all_out = 1'b1;
+      foreach (blockers[b])
+        if (words_out[blockers[b]] == 0)
+          all_out = 1'b0;
+    end while (!all_out && waited < 1000);
+    free_port = port_of[blockers[0]];
+    if (!all_out || free_port < 0 || free_port > 3) begin
+      fail("setup of own deadline: the blockers did not take the east slices");
+      free_port = 0;
+    end
+
+    // the earliest deadline first, then later ones for other channels
+    read_now(now);
+    send_event(OWN_FIRST, now + 100);
+    send_event(OWN_SECOND, now + 300);
+    send_event(OWN_LAST, now + 5000);
+    wait_cycles(12);
+    mark_egress();
+    offer_words(OWN_SECOND, 12);
+    offer_words(OWN_FIRST, 12);
+    wait_plan_empty(400);
+    wait_cycles(50);
+    foreach (ranked[r])
+      if (words_out[ranked[r]] != 0)
+        fail($sformatf("setup: channel %0d served while every east slice was busy", ranked[r]));
+
+    // one slice freed
+    credit_mode[free_port] = 0;
+    check_rank_order(ranked, 2, "own deadline");
+    wait_cycles(300);
+    foreach (ranked[r]) begin
+      expect_served(ranked[r], 48, "own deadline");
+      if (port_of[ranked[r]] != free_port)
+        fail($sformatf("own deadline: channel %0d on port %0d, the free slice is %0d", ranked[r],
+                       port_of[ranked[r]], free_port));
+    end
+    expect_served(OWN_LAST, 0, "own deadline");
+    drain(400, 6000);
+    check_counters("own deadline");
+    expect_clocks_stop("own deadline");
+  endtask
+
   // ABORTS
   // Every slice has a visit under way when its channel is disabled. Each slice
   // then encodes at least one whole codeword from a fresh start.
@@ -4126,6 +4208,8 @@ module cwa_pool_tb;
         test_ranks();
         restart();
         test_tail_pick();
+        restart();
+        test_own_deadline();
       end
       "credits": begin
         test_credits();
