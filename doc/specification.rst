@@ -1473,7 +1473,9 @@ then a discard in an idle slice whose last visit was aborted in its tail and
 whose pick was given back, then a word for a disabled channel held behind a
 full area while the channel is enabled, or disabled and enabled again, and
 one word a cycle for a channel across the write of its enable), ``deadlines`` (then the order in which channels
-of known deadline ranks are served), ``credits`` (then a channel parked in a
+of known deadline ranks are served, the tail pick, and a single free slice
+that must serve a channel whose earliest deadline was followed by events for
+other channels a visit ahead of a channel with a later deadline), ``credits`` (then a channel parked in a
 slice held on its egress going on in another slice after migration, a
 codeword begun in one slice and finished in another, its parity checked
 against the reference encoder, and new codewords of a side offered while
