@@ -1521,10 +1521,10 @@ ingress figure and does not fail on it: sign-off's goal holds it to 128.
      - none, the budget allows 2.0 cycles a word
      - 17.19 cycles and 5.52 words a visit, under the same pattern
 
-Sign-off's function checks of the slice measure 99.7% line and 99.4% branch
-coverage. The slice bench catches 27 of the 30 mutants over all modules and 18
-of the 20 in control logic. The pool's mutant check waits for its bench to
-pass.
+Sign-off's function checks of the slice measure 99.6% line and 99.4% branch
+coverage, and the slice bench catches 29 of the 30 mutants over all modules
+and all 20 in control logic (tenth slice run). The pool bench catches 28 of
+30 and 19 of 20 in control logic; the survivors are listed in the README.
 
 The workload run also gives the activity for power, and the idle run gives
 the idle power.

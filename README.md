@@ -14,7 +14,7 @@ the eight slices).
 
 ![routed slice](runs/slice_routed.png)
 
-The routed slice (ninth run, 215.9 x 64.8 um, signed off): SRAM 0 stands
+The routed slice (tenth run, 215.9 x 64.8 um, signed off): SRAM 0 stands
 against the inner edge with the spine-side pins in the strip above it, and
 SRAM 1 near the outer edge, both with their pins toward the parity logic
 between them.
@@ -26,94 +26,63 @@ on each side, the west ones mirrored, around the 104.5 um spine with its
 payload banks and channel table, and each slice's port registers in a
 column beside it.
 
-**The slice is signed off; the pool is not.** The slice's ninth run gives
-SIGNOFF PASS (setup +31.0 ps at SS, hold +1.7 ps at FF, die 13,989.8 um2
-under the goal of 14,001; runs/slice_ninth_run.rst, at commit 7f4f4bd with
-the die-area pending row taken out in a34c701). The pool's best routed
-database is its twelfth run after its ECO of threshold swaps
-(runs/pool_twelfth_run.rst), and the pool's figures below are that run's
-unless a row names another. Its sign-off, started at commit 0260bf0,
-passes 24 checks, routing, DRC, LVS, gatesim and mutants among them, and
-is open on three: slack (setup -45.2 ps at SS on the AXI channel enables
-into the core; hold -58.6 ps at FF in function, -33.0 ps in shift), static
-IR drop (VDD 6.08%, VSS 4.38% against 2%) and the goals (ingress rate
-108.39 against 128 bits a cycle, die area 151,850.4 against 149,615 um2).
+**The slice is signed off; the pool is not.** The slice's tenth run, built
+from the committed files, gives SIGNOFF PASS (setup +23.8 ps at SS, hold
++4.3 ps at FF, die 13,989.8 um2; runs/slice_tenth_run.rst).
+
+The pool's RTL now judges a word's channel enable in the cycle in which
+the word is taken and counts a context on its way to park in the START
+balance (specification, RTL changes after the freeze). No routed pool
+database carries this RTL. Its sixteenth run, from synthesis at commit
+6bc1450 with views of the tenth slice run's routed database, POOL16_STATE
+(runs/pool_sixteenth_run.rst).
+
+The pool's last sign-off is the twelfth run's, on RTL from before the
+four-state fixes and the two changes above (runs/pool_twelfth_run.rst).
+It passed 24 checks, routing, DRC, LVS, gatesim and mutants among them, and
+was open on slack (setup -45.2 ps at SS on the AXI channel enables into the
+core; hold -58.6 ps at FF in function, -33.0 ps in shift), static IR drop
+(VDD 6.08%, VSS 4.38% against 2%) and the goals (ingress rate, die area).
+The pool's table figures below are that run's unless a row names another.
 Every miss stands in signoff/pending with its figure and cause. Release
 1.0 is not declared (runs/release_1_0.rst).
 
-The AXI registers' clock passes the divider's weak cells and slows from FF
-to SS about twice as much as the core's trunks, so the AXI registers stand
-some 90 ps before the core's at FF and 65 ps after them at SS: hold repair
-at FF put delay cells on the channel enables' nets, which cost the long
-paths into the core their setup at SS. The global route's rule now takes
-out the hold cells that cost setup at SS (flow/scripts/hold_setup.tcl)
-and then puts delay cells at each pin that misses hold, where setup at SS
-has room for them, before any wire is drawn (eco_hold.tcl and
-eco_apply.tcl on the global route's estimates).
+Open pool work, each in signoff/pending:
 
-The thirteenth pool run, on the twelfth run's placement, makes the AXI
-divider's flop, inverter and mux SLVT and carries these delay cells
-(runs/pool_thirteenth_run.rst): at its global route setup stands at +0.6 ps
-at SS and hold at +4.0 ps at FF, against -46.8 ps and the twelfth run's
-hold misses, by the global route's estimates. Its detailed route, started
-at commit daf4ad0 beside other jobs, stopped at the rule's four-hour
-time-out in its twelfth iteration (96 violations), so it has no routed
-figures. The fourteenth pool run (runs/pool_fourteenth_run.rst) carries
-the same changes with the denser grid below and the RTL fixes that the
-four-state run on the gate netlists found, from synthesis. Its clock tree
-came out far slower than the thirteenth run's (AXI registers 132 ps behind
-the spine's mean at SS instead of 50 ps ahead, setup -336.0 ps before the
-tree's repair, -295.4 ps after it), and it was stopped there. The causes
-were placement ones (runs/pool_fourteenth_run.rst): the tree builder
-moved the AXI clock mux 136 um up the spine, and the placer spread AXI
-registers over the spine, since its free area is about 86% full at global
-placement.
-
-The fifteenth pool run (runs/pool_fifteenth_run.rst), from synthesis at
-commit 1ca9cf8, pulls each flop farther than 50 um from its nets back
-after global placement, holds the mux through the tree builder, gives the
-AXI divider a tap buffer of its own, balances the AXI tree's leaves, and
-loads the engines' grant copy without a reset: its placement now ends at
-+0.12 ps at SS (fourteenth run -81.5 ps), the slice pins stand at 254.5
-to 264.4 ps after the tree, the AXI skew at 31.9 ps, and after the tree's
-repairs setup is -7.3 ps at SS and hold +4.5 ps at FF. Its global route
-has no overflow on the denser grid, and ends, with the hold ECO's 230
-delay cells, at -22.1 ps setup at SS (21 endpoints) and -19.5 ps hold at
-FF (40 endpoints) by the global route's estimates (thirteenth run: +0.6
-and +4.0 ps). It has not been routed in detail. One of those fixes is a fault of the design:
-after a reset of both domains the AXI registers took one step at the first
-AXI edge, since the AXI reset synchronizer's last flop kept its value while
-the AXI clock was stopped.
-
-A grid study on the twelfth run's final files (runs/pool_grid_study.rst)
-found the static drop spread over the whole pool and set by the M8 straps'
-pitch; a denser grid, now in flow/cwa_pool.tcl for the next build, brings
-it to 2.08% on VDD and 2.14% on VSS on the same placement and power. The
-clock targets that the flat run misses (slice flops up to 628.3 ps against
-595) need the trunk and slice tree of the clock plan, which no build has
-yet.
+- setup into the core from the AXI channel enables, whose clock passes the
+  divider and slows from FF to SS about twice as much as the core's trunks;
+  the global route's rule takes out the hold cells that cost setup at SS
+  (flow/scripts/hold_setup.tcl) and puts delay cells at the pins that miss
+  hold where setup has room (eco_hold.tcl and eco_apply.tcl)
+- static IR drop, set by the M8 straps' pitch; the denser grid in
+  flow/cwa_pool.tcl brings it to 2.08% on VDD and 2.14% on VSS on the
+  twelfth run's placement and power (runs/pool_grid_study.rst)
+- the flat clock targets (slice flops up to 628.3 ps against 595), which
+  need fewer trunk repeaters on the upper layers (runs/pool_fifteenth_run.rst)
+- the ingress rate, 108.39 against 128 bits a cycle, after three attempts
+- the die area, 152,030.6 against 149,615 um2, after the RTL grew
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +31.0 ps (ninth run, sign-off); pool -45.2 ps in mode func, 145 of 28,189 endpoints, TNS -1.86 ns (twelfth run after its ECO, sign-off; -83.6 ps in the tenth run), the AXI channel enables into the core; flat across both levels -45.2 ps func (150 endpoints), -23.6 ps across the slice boundary on 2 of 16 sides (twelfth pool run, ninth slice run) | signoff runs of both levels, make checks-flat-timing |
-| hold at FF with OCV | slack >= 0 | slice +1.7 ps (ninth run, sign-off); pool (twelfth run after its ECO, sign-off): func -58.6 ps at FF (18 endpoints, channel enables into core scan inputs) and -22.6 ps at SS (2), shift -33.0 ps at FF (8); flat -58.6 ps func (60), -38.4 ps shift (87), -1.9 ps across the slice boundary; the delay cells at the missing pins are not yet applied | signoff runs of both levels, make checks-flat-timing |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +23.8 ps (tenth run, sign-off); pool -45.2 ps in mode func, 145 of 28,189 endpoints, TNS -1.86 ns (twelfth run after its ECO, sign-off; -83.6 ps in the tenth run), the AXI channel enables into the core; flat across both levels -45.2 ps func (150 endpoints), -23.6 ps across the slice boundary on 2 of 16 sides (twelfth pool run, ninth slice run) | signoff runs of both levels, make checks-flat-timing |
+| hold at FF and SS with OCV | slack >= 0 | slice +4.3 ps at FF and +38.8 ps at SS (tenth run, sign-off); pool (twelfth run after its ECO, sign-off): func -58.6 ps at FF (18 endpoints, channel enables into core scan inputs) and -22.6 ps at SS (2), shift -33.0 ps at FF (8); flat at FF -58.6 ps func (60), -38.4 ps shift (87), -1.9 ps across the slice boundary, not yet judged at SS (the flat check judges hold at SS and FF now, and has not run since) | signoff runs of both levels, make checks-flat-timing (setup at SS, hold at SS and FF, over the whole design and at each slice boundary) |
 | insertion delay | 595 ps (clk), 714 ps (axi_clk) | flat across both levels on the twelfth pool run after its ECO and the ninth slice run: slice flops 548.4 to 628.3 ps, over the limit, slice clock pins 314.3 to 338.5 ps; spine flops up to 602.9 ps; axi_clk up to 509.8 ps (doc/clock_plan.rst) | make checks-flat-clock, make clock-table |
 | skew | 80 ps in a level, 100 ps across | same flat run: each slice 55.9 ps, spine 519.4 ps as the check counts it with the divider flop at 83.5 ps, across the levels 544.8 ps, axi_clk 32.5 ps; port registers within 53.3 ps of their mean at 6 of 430 against 48.8 ps (tenth run's sign-off) | make checks-flat-clock, signoff clocks check |
-| hold buffers | under 10% of cell area | slice 1.67% (798 cells, 81.4 um2, ninth run); pool 2.18% (2,644 cells, 269.7 um2 of 12,386.1 um2, twelfth run after its ECO) | make checks-hold on each level's final.odb, counting repair_timing's `holdN` cells and the ECO's `eco_hold_N` delay cells (the figures here are from the earlier count, which left the `eco_hold_N` cells out) |
+| hold buffers | under 10% of cell area | slice 1.68% (799 cells, 81.5 um2, tenth run); pool 2.18% (2,644 cells, 269.7 um2 of 12,386.1 um2, twelfth run after its ECO) | make checks-hold on each level's final.odb, counting repair_timing's `holdN` cells and the ECO's `eco_hold_N` delay cells (the figures here are from the earlier count, which left the `eco_hold_N` cells out) |
 | idle power | at most 15% of the sustained run's | 9.40% over the spine and all eight slices (20.25 mW against 215.38 mW at TT; spine 59.58%, each slice about 0.76%), on the twelfth pool run after its ECO and the ninth slice run, each slice with its own activity from the pool bench's idle and workload windows | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
-| SLVT share | at most 25% of cells | slice 12.52% (ninth run), pool 10.86% (twelfth run after its ECO) | make checks-slvt on each level's final.odb |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.76 mV, ninth run); pool VDD 6.08% (42.5 mV at the channel table's register file) and VSS 4.38%, fed at the bumps (twelfth run; 9.60% and 5.69% in the tenth) | signoff runs of both levels |
+| SLVT share | at most 25% of cells | slice 12.49% (tenth run), pool 10.86% (twelfth run after its ECO) | make checks-slvt on each level's final.odb |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.78 mV, tenth run); pool VDD 6.08% (42.5 mV at the channel table's register file) and VSS 4.38%, fed at the bumps (twelfth run; 9.60% and 5.69% in the tenth) | signoff runs of both levels |
 | ingress rate | at least 128 bits a cycle | 108.39 bits a cycle, the lowest of ten traffic patterns under the interface's traffic rule, each over 12,000 cycles after 4,000 of warm-up (runs of 1 to 5 words on random channels with timing events; 123.85 at best); a visit costs 17.19 cycles and carries 5.52 words there (`visit_cost_cycles`, `visit_words`); in_ready stays low for up to 457 cycles | pool bench, run `workload`; signoff/pending |
 | tail latency | at most 100 cycles | 82 cycles | signoff bench check, slice |
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
-| coverage | 90% of lines and branches | slice 99.7% lines, 99.4% branches; pool 99.0% lines, 98.5% branches (`signoff --only coverage` at 89fa43e with the payload store's change and the bench's new parts; 98.8% and 98.0% before); both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
-| mutants | 26 of 30, 14 of 20 in control | slice passes; pool 27 of 30 (90%) and 19 of 20 in control (95%) at e3c9043 (`signoff --only mutants`); 28 of 30 and 17 of 20 at b9991e0 before the `deadlines` run's new parts. Those parts catch the control survivors 93 (a dispatch engine's early-pick bound; only at one hold point of the egress, 405 words, so a change of the slice's egress latency can make it pass the mutant) and 107 (the deadline tracker's newest-time compare), but since they were added mutant 13 (the deadline tracker's third-deadline channel compare stuck at 1), which the `deadlines` run caught before, survives: the run's course changed, and 13 needs a test of its own. Other survivors: 3 (the slice's tail phase) and 9 (a slice port's clock-request flop without its reset), for which reasoning, not a proof, finds no input at the pool's ports that changes an output (runs/pool_eleventh_run.rst), and control 98 (a dispatch engine's visit-count flag at an early pick), which changes the outputs only when words for the running channel arrive in one cycle before its park and has no better test yet. The `core_reset` run's test-mode part catches 24 (the core reset synchronizer's test-mode bypass held off) | signoff mutant check of both levels |
-| slice size | about 23,000 cells | 28,009 cells after synthesis (27,859 before the visit handover), 4,844.9 um2 of cells routed (eighth run) | make slice-synth, signoff run of the slice |
-| spine size | about 60,000 cells (planned), 120,000 at most | 74,954 synthesized cells on the RTL after the path changes (ninth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
-| slice utilization | 54% at floorplan | die 215.892 x 64.8 um, 13,989.8 um2 against the die-area goal of 14,001 (ninth run, sign-off goals check passes); the eighth run's 14,003.8 um2 missed it | make checks-utilization |
+| coverage | 90% of lines and branches | slice 99.6% lines, 99.4% branches (tenth run's sign-off); pool 99.05% lines, 98.65% branches (CI on a clean clone at e7c1809); both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
+| mutants | 26 of 30, 14 of 20 in control | slice 96.7%, control 100% (tenth run's sign-off); pool 28 of 30 (93.3%) and 19 of 20 in control (95%) at f3d1d9e (`signoff --only mutants`). The `deadlines` run's own-deadline part catches 13 (the deadline tracker's third-deadline channel compare stuck at 1) by 77 cycles of egress order. Survivors: 3 (the slice's tail phase) and 9 (a slice port's clock-request flop without its reset), for which reasoning, not a proof, finds no input at the pool's ports that changes an output (runs/pool_eleventh_run.rst), and control 98 (a dispatch engine's visit-count flag at an early pick), which changes the cap of a visit only when the pick lands in the one cycle in which the registered count reads 0 while the visit's last read is in flight, with a word of the running channel staged before the park; a west-side handover swept over word counts, arrival times and scan phases did not land the pick in that cycle, so 98 has no test | signoff mutant check of both levels |
+| slice size | about 23,000 cells | 27,834 cells after synthesis, 4,862.6 um2 of cells routed (tenth run) | make slice-synth, signoff run of the slice |
+| spine size | about 60,000 cells (planned), 120,000 at most | 74,381 synthesized cells on the present RTL (sixteenth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
+| slice utilization | 54% at floorplan | die 215.892 x 64.8 um, 13,989.8 um2 against the die-area goal of 14,001 (tenth run, sign-off goals check passes); utilization 53.82% of the scan netlist | make checks-utilization |
 | spine utilization | 56% at floorplan | 56.15% of the scan netlist on the 105.462 um spine (die 544.212 x 279.72 um, 152,227.0 um2 against the die-area goal of 149,615), tenth pool run | make checks-utilization |
 
 The SRAM views are typical-only abstracts, so every timing and power figure
@@ -121,142 +90,71 @@ that involves an SRAM is an estimate.
 
 ### Slice sign-off
 
-`signoff run signoff/cwa_slice.toml -j 6` on the ninth run, built from the
-committed files by `make slice-route` and `make slice-eco-signoff`
-(runs/slice_ninth_run.rst; the slice's rows of runs/signoff.csv are this
-run's, copied from its report.json):
+`signoff run signoff/cwa_slice.toml -j 6` on the tenth run, built from the
+committed files by `make slice-route` and `make slice-eco-signoff` at
+commit e7c1809 (runs/slice_tenth_run.rst; the slice's rows of
+runs/signoff.csv are this run's, from its report.json):
 
     SIGNOFF PASS cwa_slice: 29 passed; not applicable: frozen, antenna,
       rebuilt, levels, faults
-    figures: setup_slack_ns=0.031015 hold_slack_ns=0.001735 die_area_um2=13990
-      cell_area_um2=4863.7 power_mw=30.205
+    figures: setup_slack_ns=0.023772 hold_slack_ns=0.004288 die_area_um2=13990
+      cell_area_um2=4862.6 power_mw=30.19
 
 Every check passes, bench, equiv, rtl, gatesim, mutants, lvs, drc, ir,
-slack, electrical and clocks among them. The eighth run was SIGNOFF OPEN on
-its die-area goal alone (14,003.8 um2). The sixth routed run, on the RTL
-before the visit handover, was signed off (SIGNOFF PASS, setup +14.5 ps,
-hold +11.3 ps, runs/slice_sixth_run.rst).
+slack, electrical and clocks among them. Our own checks on its final
+database: hold buffers 1.68% of cell area (799 cells, `eco_hold_N`
+included), SLVT 12.49% of cells, utilization 53.82% at floorplan.
 
 ### Pool sign-off
 
 `signoff run signoff/cwa_pool.toml -j 8` on the twelfth pool run after its
 ECO, with the ninth slice run's abstract, views and GDS, started at commit
-0260bf0 (runs/pool_twelfth_run.rst; signoff/pending changed while it ran):
+0260bf0 (runs/pool_twelfth_run.rst):
 
     SIGNOFF FAIL cwa_pool (not signed off): 24 passed; failed: clocks,
       electrical, record; open: ir, slack, goals
     figures: setup_slack_ns=-0.045171 hold_slack_ns=-0.058569
       cell_area_um2=12386 power_mw=300.19 ir_drop_pct=6.08 drc_violations=0
 
-Passed: lock, placement, size, design, structure, grid, crossings, equiv,
-bench, parasitics, corners, coverage, power, lvs, macros, gatesim (18 of
-18), routing, rtl, exceptions, constrained, sdc, mutants, drc and levels.
 clocks and electrical failed only because nothing failed under their
-pending rows any more (port skew 40.3 ps against 48.8, no slew or
-capacitance miss), so both rows are removed; record failed because
-runs/signoff.csv held the tenth run's figures, and its pool rows are now
-this run's, from its report.json. With these, the verdict on these files
-would be SIGNOFF OPEN, on slack (setup -45.2 ps at SS, 145 endpoints;
-func hold -58.6 ps and shift hold -33.0 ps at FF), ir (VDD 6.08%, VSS
-4.38%) and the goals (ingress rate, die area); sign-off was not run again
-to show it.
-
-Our own checks on the twelfth run's final files with the ninth slice run's:
-scan shift (ten chains, 59,244 flops), hold-buffer and SLVT shares,
+pending rows any more, which were then removed, and record because
+runs/signoff.csv held an older run's figures. Our own checks on the same
+files: scan shift (ten chains, 59,244 flops), hold-buffer and SLVT shares,
 utilization and idle power (9.40%) pass; flat timing and the flat clock
 targets fail as the table gives; the four-state run passes on the slice's
-netlist and fails on the pool's (runs/pool_twelfth_run.rst). The tenth
-run's sign-off follows.
-
-`signoff run signoff/cwa_pool.toml -j 6 --record` at commit c03d256 on the
-tenth pool run after its ECO of threshold swaps, with the eighth slice
-run's abstract, views and GDS (runs/pool_tenth_run.rst, figures in
-runs/signoff.csv):
-
-    SIGNOFF FAIL cwa_pool (not signed off): 23 passed; failed: levels;
-      open: ir, slack, clocks, electrical, goals
-    figures: setup_slack_ns=-0.083635 hold_slack_ns=-0.084533 cell_area_um2=12246
-      power_mw=298.69
-
-Passed: lock, placement, size, grid, structure, design, crossings, equiv,
-parasitics, corners, bench, coverage, power, lvs, macros, gatesim (18 of
-18), routing, rtl, exceptions, constrained, sdc, mutants (26 of 30) and
-drc. levels failed because it read the slice's release run, which had been
-written under build/signoff; with that folder moved, `signoff run
-signoff/cwa_pool.toml --only levels` reads the slice's own OPEN report and
-is open on it. slack, electrical, clocks, ir and the goals are open on
-their pending rows, with the figures of the table, so that the pool's
-verdict on these files is SIGNOFF OPEN once levels reads the right report.
-
-The pool's first sign-off of the same routed wires, before the ECO, failed
-routing on 220 markers that the router had not reported; none of them
-showed again in a window of 1.5 um around it (`make
-checks-routing-markers`), and the second sign-off's routing check passes.
-
-Our own checks on the same final files (`make checks-signoff` in parts):
-scan shift passes at both levels (slice 5,800 flops; pool 10 chains and
-59,228 flops with the slices' netlists), hold-buffer and SLVT shares and
-utilization pass; flat timing and the flat clock targets fail as the table
-gives; idle standard-cell power is 9.45% of the workload's over the spine
-and all eight slices and passes (`make checks-idle-power`).
+netlist and failed on the pool's, which led to the reset fixes in the RTL.
+On the resynthesized spine it fails only on the slices' `scan_out`, the
+output of an unreset flop at the end of each slice chain.
 
 ### Status
 
 RTL freeze is declared (doc/specification.rst, RTL freeze): later RTL
-changes need a reason from a report, a review finding or a failing test.
-Thirteen changes have been made since, each with its reason in the
-specification. Four of them shorten the spine's decision paths with
-one-hot copies and late selects and keep every port's behaviour in every
-cycle (the pool bench's logs and figures are identical), one stops the
-slice's input check in test mode, and the last clears the AXI reset
-synchronizer's clean copy while the AXI clock is stopped and resets the
-dispatch engines' one-hot copies, found by the four-state run on the
-pool's gate netlists (no routed build carries it yet); the pool's
-synthesis also leaves the registers that a late decision loads without
-clock gates (doc/clock_plan.rst). The function-mode SDC of the pool holds
-no setup check on `scan_in`, with its reason.
-
-The congestion of the ninth run came from the payload registers of six
-slices, which the placer drew beside the upper payload banks, 100 to 200 um
-from their slices, and from a scan stitch at placement that zigzagged
-across the east bank column (runs/pool_tenth_run.rst). The pool's flow now
-places the port registers beside their slices before global placement,
-cuts the scan bands across the right coordinate, and holds the channel
-between the bank columns to 45% density. The stitch and placement scripts
-changed after the eighth slice run, which was built with the earlier ones
-and was not built again.
+changes need a reason from a report, a review finding or a failing test,
+and each is listed with its reason in the specification. The
+function-mode SDC of the pool holds no setup check on `scan_in`, with its
+reason.
 
 The pool's ECO loads the slow corner alone (`FLOW_ECO_CORNERS = slow`) and
 keeps every wire (`FLOW_ECO_NO_ROUTE = 1`): at the pool's size a routed
-repair routes the whole block again, and its first try stopped on a pin cut
-off by a new buffer. Its threshold swaps take TNS at SS from -12.7 to
--1.0 ns; the worst path is SLVT already. The delay cells for hold
+repair routes the whole block again. The delay cells for hold
 (`flow/scripts/eco_hold.tcl`) therefore go in at the end of the global
 route, on its estimates, before any wire is drawn; `make pool-eco-hold`
-still runs them on a routed database as a trial outside the rule.
+runs them on a routed database as a trial outside the rule.
 
 Not run in this state: a `make signoff` from a clean checkout (a full
-rebuild of both levels takes longer than a session); the delay cells for
-hold on the twelfth pool run (`make pool-eco-hold`, whose routed round
-routes the whole pool again); the thirteenth pool run past its detailed
-route, the fourteenth pool run past its clock tree's setup repair, and the
-fifteenth pool run past its global route (its detailed route needs the
-machine to itself for about four hours). On the
-twelfth pool run and the ninth slice run, scan shift and idle power pass,
-and the four-state run passes on the slice's final netlist and fails on the
-pool's (every slice output and the `STATUS` register unknown after reset;
-runs/pool_twelfth_run.rst). With the RTL fixes it found, the run on the
-resynthesized spine fails only on the slices' `scan_out`, the output of an
-unreset flop at the end of each slice chain. `signoff run --release` passes at the slice
-(ninth run) and was last run at the pool on its tenth run
-(runs/release_1_0.rst).
+rebuild of both levels takes longer than a session); the pool's sign-off,
+flat timing, scan shift, four-state and idle-power runs on a layout of the
+present RTL; the pool past the global route of its sixteenth run.
+`signoff run --release` passes at the slice (ninth run) and was last run
+at the pool on its tenth run (runs/release_1_0.rst).
 
 Known weaknesses of the benches: the pool bench judges the visit handover
 at the pool's ports alone, so it places the pick window from the egress of an
 undisturbed trial instead of seeing it, it does not check the order of
 commands and events at a slice or its free slots, and it has not produced a
 cap that reaches past the end of a codeword (Design review of the Izmir-CWA
-plan, Review of the visit handover, items 19, 22 and 24).
+plan, Review of the visit handover, items 19, 22 and 24). Control mutant
+98 survives every run (see the mutants row).
 
 ## What is needed
 
