@@ -136,6 +136,15 @@ proc balance_spine_tree {report_file prefix estimate} {
   while {[$block findInst clk_delay_[expr {$stages + 1}]] ne "NULL"} {
     incr stages
   }
+  set nodes [list [list clk_spine_root/A [latency clk_spine_root/A]]]
+  for {set index 0} {$index <= $stages} {incr index} {
+    set name [expr {$index == 0 ? "clk_spine_root" : "clk_delay_$index"}]
+    lappend nodes [list $name/Y [latency $name/Y]]
+  }
+  set tap_buffer [$block findInst clk_axi_tap]
+  if {$tap_buffer ne "NULL"} {
+    set tap_latency [latency clk_axi_tap/A]
+  }
   set removed 0
   if {$stages > 0} {
     set last [$block findInst clk_delay_$stages]
@@ -201,6 +210,47 @@ proc balance_spine_tree {report_file prefix estimate} {
     }
     set spine_mean [expr {$spine_mean + $added * $step}]
   }
+  # AXI tap
+  # The line's stages move the spine's mean but not the AXI registers',
+  # whose tap lies upstream: two stages trimmed at global route left them
+  # 9 ps after the spine's mean instead of axi_lead ahead (sixteenth run),
+  # and the channel enables' paths into the core lost about 60 ps. The tap
+  # buffer's input moves to the node of the line that brings the AXI mean
+  # nearest axi_lead ahead of the spine's, both judged from the latencies
+  # read before the line changed: an estimate on the old routes reads the
+  # moved loads without their new wire.
+  if {$tap_buffer ne "NULL" && $removed + $added > 0} {
+    for {set index 1} {$index <= $added} {incr index} {
+      lassign [lindex $nodes end] pin_name value
+      lappend nodes [list clk_delay_[expr {$stages - $added + $index}]/Y [expr {$value + $step}]]
+    }
+    if {$removed > 0} {
+      set nodes [lrange $nodes 0 end-$removed]
+    }
+    set axi_mean [mean $axi_values]
+    set target [expr {$spine_mean - $::axi_lead}]
+    set best ""
+    set best_error 1e9
+    foreach node $nodes {
+      lassign $node pin_name value
+      set expected [expr {$axi_mean + $value - $tap_latency}]
+      if {abs($expected - $target) < $best_error} {
+        set best_error [expr {abs($expected - $target)}]
+        set best [list $pin_name $expected]
+      }
+    }
+    lassign $best pin_name expected
+    set tap_pin [$tap_buffer findITerm A]
+    lassign [split $pin_name /] inst_name term_name
+    set db_net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    if {$db_net ne [$tap_pin getNet]} {
+      $tap_pin disconnect
+      $tap_pin connect $db_net
+    }
+    puts $file [format "AXI tap: AXI flops %.1f ps, spine expected %.1f ps, tap on the net of %s, AXI expected %.1f ps against %.1f ps at SS" \
+      $axi_mean $spine_mean $pin_name $expected $target]
+  }
+
   # The leaves are judged on the line as it now stands.
   set shift 0.0
   if {$removed + $added > 0} {
