@@ -379,6 +379,7 @@ Flat timing across both levels on the same final files reads setup -45.2 ps
 in func at SS, hold -58.6 ps in func and -38.4 ps in shift at FF, and a
 ``clk`` insertion of 628.3 ps against 595 ps at a flop of slice 4.
 
-A later pool build (fifteenth run, not yet routed in detail) has a die of
-543.510 x 279.720 um (152,030.6 um2); its pins keep their sides, and the
-figures above stay those of the routed twelfth run until it is routed.
+The pool's build on the present RTL (sixteenth run, not yet routed in
+detail) has a die of 542.970 x 279.720 um (151,879.6 um2); its pins keep
+their sides, and the figures above stay those of the routed twelfth run
+until a build of the present RTL is routed.

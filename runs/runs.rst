@@ -339,6 +339,15 @@ Runs
      - 0 (global route)
      - not run
      - die 543.510 x 279.720 um
+   * - pool, sixteenth run (spine enable and balance fixes, AXI tap moved with the root line)
+     - pool
+     - global route with the hold ECO's cells, run again with the tap fix; detailed route started
+     - -25.1 (global route; -86.2 with the tap left upstream; +0.55 at placement, -13.1 after the tree)
+     - -470
+     - -13.4 at FF after its repair (global route), 159 delay cells then
+     - 0 (global route)
+     - not run
+     - die 542.970 x 279.720 um
    * - slice, tenth run (rebuilt on a new machine, signed off)
      - slice
      - sign-off: SIGNOFF PASS, 29 passed
@@ -351,5 +360,5 @@ Runs
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``, ``pool_grid_study.rst``, ``pool_fourteenth_run.rst``, ``pool_fifteenth_run.rst``, ``slice_tenth_run.rst``, ``release_1_0.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``, ``pool_grid_study.rst``, ``pool_fourteenth_run.rst``, ``pool_fifteenth_run.rst``, ``slice_tenth_run.rst``, ``pool_sixteenth_run.rst``, ``release_1_0.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.

@@ -34,8 +34,15 @@ The pool's RTL now judges a word's channel enable in the cycle in which
 the word is taken and counts a context on its way to park in the START
 balance (specification, RTL changes after the freeze). No routed pool
 database carries this RTL. Its sixteenth run, from synthesis at commit
-6bc1450 with views of the tenth slice run's routed database, POOL16_STATE
-(runs/pool_sixteenth_run.rst).
+6bc1450 with views of the tenth slice run's routed database, reached its
+global route with no overflow (runs/pool_sixteenth_run.rst). There the
+balance trimmed two root-line stages below the AXI registers' tap, which
+left them behind the spine's mean and the channel enables' paths into the
+core at -86.2 ps setup at SS. The balance now moves the tap with the line
+(flow/scripts/cwa_pool/clock_balance.tcl), and the global route run again
+with it ends at -25.1 ps setup at SS (TNS -0.47 ns) by the estimates,
+before 159 delay cells for hold. Its detailed route had not ended when
+this state was written.
 
 The pool's last sign-off is the twelfth run's, on RTL from before the
 four-state fixes and the two changes above (runs/pool_twelfth_run.rst).
@@ -60,7 +67,7 @@ Open pool work, each in signoff/pending:
 - the flat clock targets (slice flops up to 628.3 ps against 595), which
   need fewer trunk repeaters on the upper layers (runs/pool_fifteenth_run.rst)
 - the ingress rate, 108.39 against 128 bits a cycle, after three attempts
-- the die area, 152,030.6 against 149,615 um2, after the RTL grew
+- the die area, 151,879.6 against 149,615 um2 (sixteenth run), after the RTL grew
 
 ## Targets and results
 
