@@ -182,7 +182,7 @@ tests need pytest.
 | `make slice-place`, `make pool-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make slice-cts`, `make slice-groute`, `make slice-route`, `make slice-eco`, `make slice-gds` | the slice's clock tree, global route, detailed route (about 35 minutes on 8 threads), the ECO in three rounds (threshold swaps for setup, slew and hold, buffers on nets over their capacitance or slew limit, delay cells at hold endpoints, every net routed again from its guides where one changed), and extraction and GDS |
 | `make slice-abstract SLICE_ABSTRACT_SOURCE=final` | the slice's LEF and its Liberty views, one corner a session |
-| `make pool-cts`, `make pool-groute`, `make pool-route`, `make pool-gds` | the pool's clock trunks and trees with the spine's balance, global route with the balance again, detailed route (2 h 35 min on six threads in the tenth run, now on ten) and GDS |
+| `make pool-cts`, `make pool-groute`, `make pool-route`, `make pool-gds` | the pool's clock trunks and trees with the spine's balance, global route with the balance again (which moves the AXI tap with the root line), detailed route and GDS, every stage on ten threads (the detailed route took 2 h 35 min on six in the tenth run) |
 | `make pool-final` | the pool's ECO on its routed database (two rounds of threshold swaps at the slow corner, every wire kept) and its final stage; `make pool-eco-hold` is a trial of delay cells for the hold misses, outside the rule |
 | `make clock-table CLOCK_TABLE_RUN='...'`, `make port-budgets PORT_BUDGETS_RUN='...'` | the measured clock table of the clock plan (doc/clock_measured.inc) and the slice port budgets (doc/port_budgets.rst), from the flat timing run |
 | `make checks-routing-markers` | checks each place that the pool's sign-off routing check marked again in a window of 1.5 um (a diagnosis, outside checks-signoff) |
@@ -190,18 +190,10 @@ tests need pytest.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` of both levels, the pool's idle-power run (`signoff/cwa_pool_idle.toml`) and our own checks (hours); it fails while the pool misses its targets. The pool's third build went from detailed route straight to its final stage (`FLOW_FINAL_SOURCE=route`), without the ECO |
 
 `build/` is scratch and never committed; CI starts with it empty. Its last
-run on a clean clone (`.ci/run`, empty HOME) passed in 955 s at commit
-e3c9043, beside the pool's mutant run; in 1,188 s at commit 20b09ee,
-beside two timing probes of the pool's global route; in 919 s at
-b9991e0 beside the pool's placement and clock tree; in 1,089 s at commit
-ab0fca9, at low priority beside the pool's clock tree and mutant run; in
-1,017 s at commit 809508e beside the pool's detailed route (pool coverage
-99.0% of lines and 98.5% of branches on the RTL with the reset fixes);
-before that in 1,050 s at commit 550eb2d; with `SIGNOFF_CORES=4` in 1,155 s at commit 4c7d9eb beside the
-pool's ECO; in 969 s at commit
-72365e5 on an otherwise idle machine; before that, in 1,031 s at commit
-da62624, with the pool's clock-tree repair and the slice's ECO sharing the
-machine (422 s at 6abcbdb beside a single sign-off run).
+run on a clean clone (`.ci/run`, empty HOME) passed in 543 s at commit
+72fc132, at low priority beside the pool's detailed route, and in 356 s
+at e7c1809 on a machine with the pool's global route alone beside it.
+Earlier runs, with more beside them, took up to 1,188 s.
 
 ## Hand-off
 
