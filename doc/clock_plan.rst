@@ -42,7 +42,10 @@ function.
 **At global route.** With the global route's parasitics, stages of the
 spine's root line come out while its latest flop stands within 30 ps of the
 insertion limit, leaves more than 25 ps ahead of the spine's mean get a delay
-buffer, and leaves more than 40 ps behind it move up one buffer.
+buffer, and leaves more than 40 ps behind it move up one buffer. When
+stages come out or go in, the AXI tap moves with them, to the node of the
+line that keeps the AXI registers about 50 ps ahead of the spine's mean,
+judged from the latencies read before the change.
 
 **Targets at SS from the ``clk`` port.** Every ``clk`` flop at most 595 ps,
 ``axi_clk`` flops at most 714 ps; skew at most 80 ps within the spine and
