@@ -4,12 +4,22 @@ Release 1.0 runs
 ``signoff run --release`` applies the release bars: nothing may be open, so
 every item that stands in signoff/pending fails. It was run at both levels
 on the final files that the README's figures come from. Release 1.0 is not
-declared: the slice passes its bars (ninth slice run), the pool does not,
+declared: the slice passes its bars (tenth slice run), the pool does not,
 and no ``make signoff`` from a clean checkout has run on these files (a
 full rebuild of both levels takes longer than a session).
 
 Slice
 -----
+
+``signoff run signoff/cwa_slice.toml --release -j 4`` on the tenth slice
+run's final database and GDS, at commit 212fdcc (the run was built at
+commit e7c1809 with the same slice sources):
+
+    SIGNOFF PASS cwa_slice: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+Every check passes under the release bars, record among them. The ninth
+slice run's release run follows.
 
 ``signoff run signoff/cwa_slice.toml --release -j 3 --out
 build/release/cwa_slice`` on the ninth slice run's final database and GDS,

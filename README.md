@@ -152,7 +152,7 @@ Not run in this state: a `make signoff` from a clean checkout (a full
 rebuild of both levels takes longer than a session); the pool's sign-off,
 flat timing, scan shift, four-state and idle-power runs on a layout of the
 present RTL; the pool past the global route of its sixteenth run.
-`signoff run --release` passes at the slice (ninth run) and was last run
+`signoff run --release` passes at the slice (tenth run) and was last run
 at the pool on its tenth run (runs/release_1_0.rst).
 
 Known weaknesses of the benches: the pool bench judges the visit handover
