@@ -12,7 +12,7 @@ Slice
 -----
 
 ``signoff run signoff/cwa_slice.toml --release -j 4`` on the tenth slice
-run's final database and GDS, at commit 212fdcc (the run was built at
+run's final database and GDS, at commit 70004d7 (the run was built at
 commit e7c1809 with the same slice sources):
 
     SIGNOFF PASS cwa_slice: 29 passed; not applicable: frozen, antenna,
