@@ -142,6 +142,22 @@ clock), close to the mean, so what is left is the depth of the logic from
 the enables through the grant into every channel's counter, not skew.
 Slice clock pins after the removal: 256.3 to 277.4 ps.
 
-The detailed route started at 00:59 UTC from this database (the rule's ten
-threads, alone on the machine), and the first database's global-route
-files were kept apart. Its figures follow when it ends.
+Detailed route
+--------------
+
+The detailed route started at 00:59 UTC from this database on the rule's
+ten threads, with the first database's global-route files kept apart, and
+beside it only a CI run at low priority and the slice's release run. Its
+first ten iterations, to 02:31 UTC at 34 GB of memory:
+
+.. code-block:: text
+
+   violations  67752 25265 24192 7822 5051 3554 3238 2934 2643 2267
+
+The report after the fifth iteration holds 1,551 end-of-line keep-out, 917
+short, 382 metal spacing, 380 end-of-line spacing and 239 cut spacing
+markers, and most of them lie in a band of the spine at y = 70 to 90 um,
+x = 240 to 310 um, below the lower ends of the payload bank columns, where
+the spine's logic stands densest. The route had not ended when this record
+was written; it stops at the rule's four-hour time-out at 04:59 UTC if it
+does not end before.
