@@ -158,6 +158,10 @@ The report after the fifth iteration holds 1,551 end-of-line keep-out, 917
 short, 382 metal spacing, 380 end-of-line spacing and 239 cut spacing
 markers, and most of them lie in a band of the spine at y = 70 to 90 um,
 x = 240 to 310 um, below the lower ends of the payload bank columns, where
-the spine's logic stands densest. The route had not ended when this record
+the spine's logic stands densest. A probe of the global route's database
+(cell area in 10 um bins of the spine) reads 65% to 97% in the band below
+the bank columns (y = 0 to 80 um) and 30% to 45% between them, against the
+56% of the spine's outline, so the placer packs the logic under the banks
+and the wires crowd where it meets the banks' pins. The route had not ended when this record
 was written; it stops at the rule's four-hour time-out at 04:59 UTC if it
 does not end before.
