@@ -68,6 +68,9 @@ Open pool work, each in signoff/pending:
   need fewer trunk repeaters on the upper layers (runs/pool_fifteenth_run.rst)
 - the ingress rate, 108.39 against 128 bits a cycle, after three attempts
 - the die area, 151,879.6 against 149,615 um2 (sixteenth run), after the RTL grew
+- the sixteenth run's detailed route, whose markers lie below the payload
+  bank columns, where the placer packs the spine's logic at up to 97%
+  (runs/pool_sixteenth_run.rst)
 
 ## Targets and results
 
