@@ -162,6 +162,13 @@ the spine's logic stands densest. A probe of the global route's database
 (cell area in 10 um bins of the spine) reads 65% to 97% in the band below
 the bank columns (y = 0 to 80 um) and 30% to 45% between them, against the
 56% of the spine's outline, so the placer packs the logic under the banks
-and the wires crowd where it meets the banks' pins. The route had not ended when this record
-was written; it stops at the rule's four-hour time-out at 04:59 UTC if it
-does not end before.
+and the wires crowd where it meets the banks' pins. Later iterations, to 03:56 UTC, went on at about 15 minutes each:
+
+.. code-block:: text
+
+   violations  1520 1277 1105 1041 734 711
+
+The route had not ended when this record was written, at 711 violations
+after sixteen iterations, and the session's end stops it before the rule's
+four-hour time-out at 04:59 UTC. It has no routed database, and the ECO,
+final stage, GDS and sign-off of the present RTL have not run.

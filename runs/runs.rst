@@ -341,7 +341,7 @@ Runs
      - die 543.510 x 279.720 um
    * - pool, sixteenth run (spine enable and balance fixes, AXI tap moved with the root line)
      - pool
-     - global route with the hold ECO's cells, run again with the tap fix; detailed route started
+     - global route with the hold ECO's cells, run again with the tap fix; detailed route at 711 violations after sixteen iterations, not finished
      - -25.1 (global route; -86.2 with the tap left upstream; +0.55 at placement, -13.1 after the tree)
      - -470
      - -13.4 at FF after its repair (global route), 159 delay cells then

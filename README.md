@@ -41,8 +41,9 @@ left them behind the spine's mean and the channel enables' paths into the
 core at -86.2 ps setup at SS. The balance now moves the tap with the line
 (flow/scripts/cwa_pool/clock_balance.tcl), and the global route run again
 with it ends at -25.1 ps setup at SS (TNS -0.47 ns) by the estimates,
-before 159 delay cells for hold. Its detailed route had not ended when
-this state was written.
+before 159 delay cells for hold. Its detailed route stood at 711
+violations after sixteen iterations (about 3 hours) when this state was
+written, so no routed database of the present RTL exists.
 
 The pool's last sign-off is the twelfth run's, on RTL from before the
 four-state fixes and the two changes above (runs/pool_twelfth_run.rst).
