@@ -540,7 +540,8 @@ list above.
 A START binds its channel to the slice that starts it, since the channel will
 park there. To keep the contexts of a side spread, a START goes only to a
 slice that holds at most one context more than every other slice of its side,
-counting in each slice the context that its running visit will park.
+counting as held in each slice its running visit, until the visit ends, and a
+context on its way to its slot.
 
 Commands leave only when the slice clock is running. The enable of each root
 gate (``slice_clk_en``) is a flop in dispatch and is registered once more
@@ -872,8 +873,9 @@ AXI registers
 - An unaligned or unmapped address answers ``SLVERR``.
 - A write to a read-only register answers ``OKAY`` and changes nothing.
   ``DROP_COUNT`` is the exception, since a write clears it.
-- A write to ``ENABLE`` or ``SIDE`` reaches the core in the cycle in which
-  ``s_axi_bvalid`` rises.
+- A write to ``ENABLE`` or ``SIDE`` reaches the core one core cycle after
+  ``s_axi_bvalid`` rises. The core reads both from a copy that it takes on
+  ``clk`` in every cycle.
 - While both resets are low, ``axi_clk`` is held low. It starts 2 core cycles
   after the first of the two resets rises.
 
@@ -1143,10 +1145,10 @@ sign-off).
 Other constraints on the targets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- About 1,450 register bits (``ENABLE``, ``SIDE``, ``OFFSET``, ``URGENCY``,
-  ``NOW``) cross from ``axi_clk`` to ``clk`` in one core cycle. The AXI tree is
-  balanced to the spine's flops, to avoid adding hold delay to every one of
-  them.
+- About 1,450 register bits (``ENABLE`` and ``SIDE`` into their core copy,
+  ``OFFSET``, ``URGENCY``, ``NOW``) cross from ``axi_clk`` to ``clk`` in one
+  core cycle. The AXI tree is balanced to the spine's flops, to avoid adding
+  hold delay to every one of them.
 - The spine-side register of each slice port is kept at the insertion of the
   slice's port register. At FF with 5% OCV on about 170 ps of clock path that
   the two do not share, the hold margin is only the clock-to-output of about
@@ -1449,6 +1451,13 @@ RTL changes after the freeze
   to one slice while the others of its side held one context each (the
   reason: the ``credits`` run's part ``start spread``). The spine
   synthesizes to 74,381 cells, and the pool bench passes.
+- The core reads ``ENABLE`` and ``SIDE`` from a copy on ``clk``, one core
+  cycle after the AXI registers, inside the window that the interface gives
+  a write to either. From the AXI registers, whose clock passes the
+  divider, the channel enables ran through the arbiter's pick into every
+  channel's drain counter, 978 ps of logic from the AXI register's clock
+  pin in the sixteenth pool run's global route (-25.1 ps at SS). The pool
+  bench passes with the copy, at the same rate figures.
 
 Verification
 ------------

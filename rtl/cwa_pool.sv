@@ -121,8 +121,8 @@ module cwa_pool
   );
 
   // AXI REGISTERS
-  logic [CHANNELS-1:0]    ch_enable;
-  logic [CHANNELS-1:0]    ch_side;
+  logic [CHANNELS-1:0]    reg_enable;
+  logic [CHANNELS-1:0]    reg_side;
   logic [CHANNELS*20-1:0] ch_offset;
   logic [19:0]            urgency;
   logic                   now_load;
@@ -159,8 +159,8 @@ module cwa_pool
     .s_axi_rready        (s_axi_rready),
     .s_axi_rdata         (s_axi_rdata),
     .s_axi_rresp         (s_axi_rresp),
-    .ch_enable           (ch_enable),
-    .ch_side             (ch_side),
+    .ch_enable           (reg_enable),
+    .ch_side             (reg_side),
     .ch_offset           (ch_offset),
     .urgency             (urgency),
     .now_load            (now_load),
@@ -175,6 +175,21 @@ module cwa_pool
     .count_park          (count_park),
     .count_migrate       (count_migrate)
   );
+
+  // CORE COPY OF ENABLE AND SIDE
+  // The core reads both registers from a copy taken on the core clock, one
+  // core cycle after the AXI register. The channel enables reach every
+  // channel's scheduling flags through the arbiter's pick, and the copy
+  // starts those paths at a core flop beside the spine's logic, not at an
+  // AXI register behind the clock divider. The copy has no reset: it follows
+  // the AXI registers in every cycle, through either reset.
+  logic [CHANNELS-1:0]    ch_enable;
+  logic [CHANNELS-1:0]    ch_side;
+
+  always_ff @(posedge clk) begin
+    ch_enable <= reg_enable;
+    ch_side   <= reg_side;
+  end
 
   // INGRESS AND PAYLOAD STORE
   logic [CHANNELS*5-1:0] staged_words;
