@@ -124,8 +124,19 @@ set bank_gap_y 20.0                 ;# between the two banks of a column
 # (ninth pool run), so the strips take more and the channel less.
 set strip_density 55                ;# percent
 # The channel between the bank columns carries every bank's pins: general
-# logic there is held to this density (100: no limit).
+# logic there is held to this density (100: no limit). The limit reaches this
+# far below the banks, over the channel's mouth, where the sixteenth run's
+# detailed route crowded (y = 70 to 90 um) and the wires from the logic
+# below turn up into the channel.
 set channel_density 45             ;# percent
+set channel_mouth 10.8              ;# um
+# The top of the band below the banks, where that crowding lay, can be held
+# to a density as well (100: no limit). At 50%, with the strips at 60%, the
+# placement repair ended at -39.9 ps at SS, and at +0.7 ps without either
+# change in a trial on four threads: the spine's logic spread away from the
+# arbiter.
+set neck_height 16.2                ;# um
+set neck_density 100                ;# percent
 set regfile_master fakeregfile_64x64
 # The register file's 208 signal pins stand 96 nm apart on its west edge. Cells
 # are kept this far from that edge, so that the router can leave the read

@@ -140,13 +140,30 @@ puts [format "strips beside the banks: %.2f and %.2f um wide, %.2f um tall, dens
 
 # The channel between the bank columns holds the banks' pin logic, with
 # every bank's 267 pins on its two sides: its cell density is held lower.
+set channel_west [expr {round(($west_x + $bank_width) * $dbu)}]
+set channel_east [expr {round($east_x * $dbu)}]
+set channel_south [expr {[tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]] - round($channel_mouth * $dbu)}]
 if {$channel_density < 100} {
-  set channel_south [expr {[tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]]}]
-  set channel [odb::dbBlockage_create $block [expr {round(($west_x + $bank_width) * $dbu)}] $channel_south \
-    [expr {round($east_x * $dbu)}] $strip_north]
+  set channel [odb::dbBlockage_create $block $channel_west $channel_south $channel_east $strip_north]
   $channel setSoft
   $channel setMaxDensity $channel_density
-  puts [format "channel between the banks: %.2f um wide, density %d %%" [expr {$east_x - $west_x - $bank_width}] $channel_density]
+  puts [format "channel between the banks: %.2f um wide, from %.2f um, density %d %%" \
+    [expr {$east_x - $west_x - $bank_width}] [microns $channel_south] $channel_density]
+}
+
+# NECK BELOW THE BANKS
+# Three boxes that leave out the channel's mouth, since the placer adds up
+# overlapping limits.
+if {$neck_density < 100} {
+  set neck_south [expr {$strip_south - round($neck_height * $dbu)}]
+  foreach {x0 x1 y1} [list [expr {round($spine_west * $dbu)}] $channel_west $strip_south \
+                          $channel_west $channel_east $channel_south \
+                          $channel_east [expr {round($spine_east * $dbu)}] $strip_south] {
+    set neck [odb::dbBlockage_create $block $x0 $neck_south $x1 $y1]
+    $neck setSoft
+    $neck setMaxDensity $neck_density
+  }
+  puts [format "neck below the banks: from %.2f to %.2f um, density %d %%" [microns $neck_south] [microns $strip_south] $neck_density]
 }
 
 foreach {x0 x1} [list 0 [expr {round($x_west * $dbu)}] [expr {round(($x_east + $slice_width) * $dbu)}] [expr {round($die_width * $dbu)}]] {
