@@ -220,8 +220,9 @@ Neighbour rules
   channel gets more than 32 words in any 1,000 cycles. The side limit
   follows from four slices per side, the channel limit from one slice
   folding a channel at a time. Under the rule ``in_ready`` can stay low for
-  hundreds of cycles at a time (457 in the pool bench), so the MAC must
-  buffer 512 cycles of traffic.
+  hundreds of cycles at a time (575 in the pool bench, with credits
+  returned 20 cycles after their words), so the MAC must buffer 1,024
+  cycles of traffic.
 - Each egress port starts with 16 credits, and a mapper must never return
   more credits than words it has received since reset. A slice sends up to
   0.77 words a cycle, so each credit should come back within about 20 cycles
@@ -370,8 +371,10 @@ stands on the pending list (signoff/pending) with its figure:
    * - IR drop
      - VDD 6.08%, VSS 4.38%, against 2%
    * - ingress rate
-     - 108.39 payload bits a cycle against 128 in the pool bench's workload
-       run, the lowest of its ten traffic patterns under the traffic rule
+     - 101.80 payload bits a cycle against 128 in the pool bench's workload
+       run on the present RTL, the lowest 12,000-cycle window of its sixteen
+       traffic patterns under the traffic rule, with credits returned 1 to
+       20 cycles after their words
    * - die area
      - pool 151,850.4 um2 against 149,615, after the RTL grew
 

@@ -345,8 +345,9 @@ available and no other work in the slice.
    * - ingress rate
      - payload bits accepted per cycle over any 12,000 cycles, under the
        traffic rule of the ingress section. ``in_ready`` can stay low for
-       hundreds of cycles at a time under the rule (457 in the pool bench),
-       so the MAC must buffer 512 cycles of traffic
+       hundreds of cycles at a time under the rule (575 in the pool bench,
+       with credits returned 20 cycles after their words), so the MAC must
+       buffer 1,024 cycles of traffic
      - 128 bits
 
 AXI4-Lite registers

@@ -397,12 +397,15 @@ stretches are rare there.
 
 None of them reaches 128. The table's figures come from the workload run
 as it was then, whose round-robin half fell in a stretch that this traffic
-does not sustain. The workload run now measures ten patterns that keep the
-traffic rule, 12,000 cycles each, and the lowest, runs of 1 to 5 words on
-random channels with timing events, gives 108.39 bits a cycle at 17.19
-cycles and 5.52 words a visit (Verification). Most stalled cycles wait for a
-channel whose area is full while its context is parked in a slice that runs
-another visit.
+does not sustain. The workload run now takes the lowest rate over every
+12,000-cycle window of sixteen patterns that keep the traffic rule, three
+seeds each, with credits returned 1 to 20 cycles after their words. The
+lowest, 101.80 bits a cycle, comes under runs of 1 to 5 words on random
+channels of alternate sides with timing events and OFFSETs, every credit
+returned 20 cycles after its word (Verification), at 18.39 cycles and 5.33
+words a visit over all patterns. Most stalled cycles wait for a channel whose
+area is full while its context is parked in a slice that runs another
+visit.
 
 The two payload credits of a slice must cover the credit round trip. A slice
 folds a 128-bit word in 5.3 cycles, so two words last about 10.7 cycles. The
@@ -1473,10 +1476,12 @@ Slice bench runs: ``basic`` (two packed codewords back to back), ``parks``
 ``reset``, ``latency``, ``events`` and ``park_restore`` (contexts written by
 PARK_RESTORE against those of a plain PARK, and handovers at every residue).
 
-Pool bench runs: ``workload`` (all 64 channels under ten traffic patterns,
-each from a reset, with and without timing events, and at least one
+Pool bench runs: ``workload`` (all 64 channels under sixteen traffic
+patterns, each from a reset with 4,000 cycles of warm-up and then 20,000
+cycles under each of three seeds, with and without timing events and
+OFFSETs, credits returned 1 to 20 cycles after their words, and at least one
 codeword from every channel in each; the bench keeps the traffic rule and
-fails on a word that breaks it), ``idle``, ``core_reset``, ``axi_reset``, ``disable`` (then every
+fails on a word that breaks it; ``+seeds=N`` runs more seeds), ``idle``, ``core_reset``, ``axi_reset``, ``disable`` (then every
 slice aborting a running visit, and each encoding whole codewords after it,
 then a discard in an idle slice whose last visit was aborted in its tail and
 whose pick was given back, then a word for a disabled channel held behind a
@@ -1520,15 +1525,17 @@ ingress figure and does not fail on it: sign-off's goal holds it to 128.
    * - ``ingress_bits_per_cycle``
      - pool, ``workload``
      - at least 128
-     - 108.39, open: the lowest of ten traffic patterns that keep the
-       traffic rule, each from a reset and over 12,000 cycles after 4,000
-       of warm-up (runs of 1 to 5 words on random channels with an event
-       every 7 cycles). Without events the patterns give 119.29 to 123.85,
-       with events 108.39 to 119.95
+     - 101.80, open: the lowest over every 12,000-cycle window of sixteen
+       patterns that keep the traffic rule, three seeds each (runs of 1 to 5
+       words on random channels of alternate sides, an event every 7 cycles
+       up to 3,000 ticks ahead, OFFSETs up to 4,095, every credit returned
+       20 cycles after its word). Without events the patterns give 115.19
+       to 123.85, with events 101.80 to 113.03. Eight seeds give 100.30
    * - ``visit_cost_cycles``, ``visit_words``
      - pool, ``workload``
      - none, the budget allows 2.0 cycles a word
-     - 17.19 cycles and 5.52 words a visit, under the same pattern
+     - 18.39 cycles and 5.33 words a visit, over every pattern's measured
+       cycles
 
 Sign-off's function checks of the slice measure 99.6% line and 99.4% branch
 coverage, and the slice bench catches 29 of the 30 mutants over all modules
@@ -1556,9 +1563,11 @@ Open items
 ----------
 
 - The ingress rate misses 128 bits a cycle under every traffic pattern of
-  the workload run: 108.39 under runs of 1 to 5 words on random channels
-  with timing events, the lowest, and 119.29 to 123.85 without events. Full
-  channels wait for the busy slices that hold their contexts (Budgets).
+  the workload run: 101.80 at the lowest 12,000-cycle window, under runs of
+  1 to 5 words on random channels of alternate sides with timing events and
+  credits returned 20 cycles after their words, and 115.19 to 123.85 without
+  events. Full channels wait for the busy slices that hold their contexts
+  (Budgets).
 - The spine is twice the locked plan (Size).
 - The sign-off state of each level is kept in the README and in the pending
   list of the sign-off configuration.

@@ -1,9 +1,9 @@
 name,figure,value
 cwa_pool,bench_idle_end_ns,4039.7
 cwa_pool,bench_idle_start_ns,133.8
-cwa_pool,bench_ingress_bits_per_cycle,108.39
-cwa_pool,bench_visit_cost_cycles,17.19
-cwa_pool,bench_visit_words,5.52
+cwa_pool,bench_ingress_bits_per_cycle,101.8
+cwa_pool,bench_visit_cost_cycles,18.39
+cwa_pool,bench_visit_words,5.33
 cwa_pool,cell_area_um2,12386.1
 cwa_pool,core_area_um2,149504
 cwa_pool,die_area_um2,151849

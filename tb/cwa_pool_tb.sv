@@ -92,6 +92,7 @@ module cwa_pool_tb;
   localparam int CHANNELS       = 64;
   localparam int PORTS          = 8;
   localparam int MAPPER_CREDITS = 16;
+  localparam int CREDIT_SLOTS   = 32;      // above the longest credit delay of a pattern
   localparam int TAIL_FIRST     = 444;     // first egress word holding parity bits
   localparam int LAST_WORD      = 506;
 
@@ -326,7 +327,8 @@ module cwa_pool_tb;
   int            port_words   [PORTS];
   int            port_credits [PORTS];
   int            credit_owed  [PORTS];
-  int            credit_mode  [PORTS];        // 0 prompt, 1 withheld, 2 random
+  int            credit_mode  [PORTS];        // 0 prompt, 1 withheld, 2 random, 3 after the pattern's delay
+  int            credit_due   [PORTS][CREDIT_SLOTS];  // cycle in which a scheduled credit goes back
   bit            credit_in_reset;             // pulse every credit while rst_n is low
   int            words_out    [CHANNELS];     // egress words per channel since the last mark
   int            aborts_of    [CHANNELS];
@@ -349,9 +351,10 @@ module cwa_pool_tb;
   logic [127:0]  watch_data   [$];
   int unsigned   watch_cycle  [$];
   longint        window_words;
-  bit            window_open;
-  longint        window_payload_bits;         // payload bits of the window that left on egress
-  int            window_codewords;
+  bit            window_open;                 // first window after the warm-up
+  bit            measuring;                   // every measured cycle of a pattern
+  longint        measured_payload_bits;       // payload bits of the measured cycles that left on egress
+  int            measured_codewords;
 
   // TIMING EVENTS
   logic [26:0]   event_plan   [$];            // {valid, channel, time}
@@ -463,6 +466,8 @@ module cwa_pool_tb;
       port_credits[k] = 0;
       credit_owed[k] = 0;
       credit_mode[k] = 0;
+      for (int i = 0; i < CREDIT_SLOTS; i++)
+        credit_due[k][i] = -1;
     end
     credit_in_reset = 1'b0;
     traffic_mode = 0;
@@ -473,8 +478,9 @@ module cwa_pool_tb;
     watch_channel = -1;
     window_words = 0;
     window_open = 1'b0;
-    window_payload_bits = 0;
-    window_codewords = 0;
+    measuring = 1'b0;
+    measured_payload_bits = 0;
+    measured_codewords = 0;
     event_background = 1'b0;
     event_period = 4;
     event_index = 0;
@@ -668,10 +674,10 @@ module cwa_pool_tb;
       end
       expected = open_tail[c][open_word[c] - TAIL_FIRST];
     end
-    if (window_open && open_word[c] < TAIL_FIRST)
-      window_payload_bits = window_payload_bits + 32;
-    else if (window_open && open_word[c] == TAIL_FIRST)
-      window_payload_bits = window_payload_bits + PAYLOAD_BITS - 32 * TAIL_FIRST;
+    if (measuring && open_word[c] < TAIL_FIRST)
+      measured_payload_bits = measured_payload_bits + 32;
+    else if (measuring && open_word[c] == TAIL_FIRST)
+      measured_payload_bits = measured_payload_bits + PAYLOAD_BITS - 32 * TAIL_FIRST;
     if (data !== expected) begin
       if (open_errors[c] == 0)
         fail($sformatf("channel %0d codeword %0d word %0d on port %0d: got %h, expected %h",
@@ -690,8 +696,8 @@ module cwa_pool_tb;
         stream_next[c] = stream_next[c] + 1;
       completed_since_reset = completed_since_reset + 1;
       completed_total = completed_total + 1;
-      if (window_open)
-        window_codewords = window_codewords + 1;
+      if (measuring)
+        measured_codewords = measured_codewords + 1;
     end else begin
       open_word[c] = open_word[c] + 1;
     end
@@ -809,6 +815,8 @@ module cwa_pool_tb;
         end else begin
           port_words[k] = port_words[k] + 1;
           credit_owed[k] = credit_owed[k] + 1;
+          if (credit_mode[k] == 3)
+            credit_schedule(k);
           if (port_words[k] > MAPPER_CREDITS + port_credits[k] - (eg_credit[k] ? 1 : 0))
             fail($sformatf("egress port %0d sent word %0d with only %0d credits returned",
                            k, port_words[k], port_credits[k]));
@@ -937,7 +945,8 @@ module cwa_pool_tb;
     for (int k = 0; k < PORTS; k++) begin
       eg_credit[k] = !rst_n && credit_in_reset;
       if (rst_n && credit_owed[k] > 0) begin
-        if (credit_mode[k] == 0 || (credit_mode[k] == 2 && random_below(4) == 0)) begin
+        if (credit_mode[k] == 0 || (credit_mode[k] == 2 && random_below(4) == 0)
+            || (credit_mode[k] == 3 && credit_due[k][cycle % CREDIT_SLOTS] == int'(cycle))) begin
           eg_credit[k] = 1'b1;
           credit_owed[k] = credit_owed[k] - 1;
         end
@@ -1509,30 +1518,43 @@ module cwa_pool_tb;
 
   // WORKLOAD
   // All 64 channels, 32 a side, under each traffic pattern in turn. Every
-  // pattern starts from a reset, with a seed of its own, and is measured over
-  // a window after a warm-up. The lowest rate is the run's figure.
+  // pattern starts from a reset and warms up, and then runs 20,000 measured
+  // cycles under each of its seeds in turn, with the generators reseeded
+  // where a seed begins. The rate of a pattern is the lowest over every
+  // 12,000-cycle window inside its measured cycles, whatever its start, and
+  // the lowest over all patterns is the run's figure.
   localparam int EVENT_PERIOD   = 7;
   localparam int EVENT_AHEAD    = 3000;      // ticks; up to 1,024 is urgent at the reset URGENCY
+  localparam int OFFSET_LIMIT   = 4095;
 
   typedef struct {
     string name;
     bit    random_order;                      // else each channel in turn
+    bit    alternate;                         // a random run goes to the side that the last did not
     int    shortest;                          // run length in words
     int    longest;
     bit    events;
+    int    nearest;                           // event time ahead of NOW, ticks
+    int    farthest;
+    int    offset_limit;                      // each OFFSET drawn from 0 to this
+    int    credit_first;                      // cycles from an egress word to its credit
+    int    credit_last;
   } pattern_t;
 
-  pattern_t pattern;
-  bit       pattern_events;
-  int       run_channel;
-  int       run_left;
-  int       skipped;                          // channels passed over for the rule
-  int       low_cycles;                       // in_ready low in a row
-  int       longest_low;
-  int       stalled_cycles;                   // a word offered and not taken
+  pattern_t    pattern;
+  bit          pattern_events;
+  int          run_channel;
+  int          run_left;
+  int          skipped;                       // channels passed over for the rule
+  int          low_cycles;                    // in_ready low in a row
+  int          longest_low;
+  int          stalled_cycles;                // a word offered and not taken
+  logic [63:0] credit_random;                 // credit delays, apart from the traffic's generator
+  bit          taken_at [];                   // a word accepted, for each measured cycle
+  int          measured_cycle;
 
   initial begin
-    pattern = '{"none", 1'b0, 1, 1, 1'b0};
+    pattern = '{"none", 1'b0, 1'b0, 1, 1, 1'b0, 0, 0, 0, 1, 1};
     pattern_events = 1'b0;
     run_channel = -1;
     run_left = 0;
@@ -1540,9 +1562,47 @@ module cwa_pool_tb;
     low_cycles = 0;
     longest_low = 0;
     stalled_cycles = 0;
+    credit_random = 64'hC2B2_AE3D_27D4_EB4F;
+    measured_cycle = 0;
     rule_on = 1'b0;
     rule_clear();
   end
+
+  function automatic void reseed(input int number, input int unsigned seed_value);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed_value), 32'(number)};
+    void'(random64());
+    credit_random = 64'hC2B2_AE3D_27D4_EB4F ^ {32'(seed_value), 32'(number)};
+  endfunction
+
+  function automatic int credit_delay();
+    credit_random = credit_random ^ (credit_random << 13);
+    credit_random = credit_random ^ (credit_random >> 7);
+    credit_random = credit_random ^ (credit_random << 17);
+    return pattern.credit_first + int'(credit_random[40:8] % 33'(pattern.credit_last - pattern.credit_first + 1));
+  endfunction
+
+  // A port takes back one credit a cycle, so a delay whose cycle is already
+  // taken moves to the next free cycle of the pattern's range. One is always
+  // free, because a port sends at most one word a cycle.
+  function automatic void credit_schedule(input int k);
+    int now;
+    int due;
+    now = int'(cycle);
+    due = now + credit_delay();
+    for (int tries = 0; tries < CREDIT_SLOTS && credit_due[k][due % CREDIT_SLOTS] > now; tries++)
+      due = due < now + pattern.credit_last ? due + 1 : now + pattern.credit_first;
+    if (credit_due[k][due % CREDIT_SLOTS] > now)
+      fail($sformatf("bench: no free cycle for the credit of port %0d", k));
+    credit_due[k][due % CREDIT_SLOTS] = due;
+  endfunction
+
+  function automatic string credit_text(input pattern_t shape);
+    if (shape.credit_first != shape.credit_last)
+      return $sformatf("credits after %0d to %0d cycles", shape.credit_first, shape.credit_last);
+    if (shape.credit_first == 1)
+      return "credits after 1 cycle";
+    return $sformatf("credits after %0d cycles", shape.credit_first);
+  endfunction
 
   function automatic int random_other(input int last);
     int c;
@@ -1552,7 +1612,17 @@ module cwa_pool_tb;
     return c >= last ? c + 1 : c;
   endfunction
 
-  // The next word of the pattern, or -1 when the rule allows none.
+  function automatic int random_across(input int last);
+    int c;
+    do
+      c = random_below(CHANNELS);
+    while (channel_side[c] == channel_side[last]);
+    return c;
+  endfunction
+
+  // The next word of the pattern, or -1 when the rule allows none. A pattern
+  // that alternates sides takes either side once half its tries have
+  // failed, since the other side may have reached its bound.
   function automatic int workload_channel();
     int c;
     if (run_left > 0 && rule_allows(run_channel)) begin
@@ -1561,7 +1631,9 @@ module cwa_pool_tb;
     end
     c = run_channel;
     for (int tries = 0; tries < CHANNELS; tries++) begin
-      if (pattern.random_order)
+      if (pattern.random_order && pattern.alternate && run_channel >= 0 && tries < CHANNELS / 2)
+        c = random_across(run_channel);
+      else if (pattern.random_order)
         c = random_other(run_channel);
       else
         c = (c + 1) % CHANNELS;
@@ -1576,15 +1648,19 @@ module cwa_pool_tb;
     return -1;
   endfunction
 
-  // events for random channels, deadlines 0 to EVENT_AHEAD ticks ahead
+  // events for random channels, at times in the pattern's range ahead of NOW
   always @(negedge clk)
     if (pattern_events && cycle % EVENT_PERIOD == 0)
-      event_plan.push_back({1'b1, 6'(random_below(CHANNELS)), 20'(now_estimate() + random_below(EVENT_AHEAD + 1))});
+      event_plan.push_back({1'b1, 6'(random_below(CHANNELS)),
+                            20'(now_estimate() + pattern.nearest + random_below(pattern.farthest - pattern.nearest + 1))});
 
   always @(posedge clk) begin
     if (rule_on && rst_n && in_valid && in_ready)
       rule_accept(int'(in_channel));
-    if (window_open) begin
+    if (measuring) begin
+      if (measured_cycle < taken_at.size())
+        taken_at[measured_cycle] = rst_n && in_valid && in_ready;
+      measured_cycle = measured_cycle + 1;
       low_cycles = in_ready ? 0 : low_cycles + 1;
       if (low_cycles > longest_low)
         longest_low = low_cycles;
@@ -1593,14 +1669,44 @@ module cwa_pool_tb;
     end
   end
 
+  // The fewest words in any window of the given length inside the measured
+  // cycles, and the first window start that gives them. Each seed's own
+  // fewest counts only the windows that lie inside its own cycles.
+  function automatic void fewest_words(input int window, input int seed_cycles, output int fewest,
+                                       output int fewest_start, ref int seed_fewest []);
+    int count;
+    count = 0;
+    for (int i = 0; i < window; i++)
+      count = count + int'(taken_at[i]);
+    fewest = count;
+    fewest_start = 0;
+    foreach (seed_fewest[s])
+      seed_fewest[s] = window + 1;
+    for (int i = 0; i + window <= taken_at.size(); i++) begin
+      if (i > 0)
+        count = count + int'(taken_at[i + window - 1]) - int'(taken_at[i - 1]);
+      if (count < fewest) begin
+        fewest = count;
+        fewest_start = i;
+      end
+      if (i % seed_cycles + window <= seed_cycles && count < seed_fewest[i / seed_cycles])
+        seed_fewest[i / seed_cycles] = count;
+    end
+  endfunction
+
   task automatic test_workload();
     pattern_t    patterns [];
-    real         rate [];
+    int          chosen [$];
+    real         rate [];                     // lowest window of each pattern
+    real         first_rate [];               // its first window after the warm-up
+    int          lowest_start [];             // start of the lowest window, in measured cycles
+    int unsigned lowest_cycle [];             // the same in cycles of the run
     int          low [];
     int          stalls [];
     int          skips [];
     real         cost [];
     real         words [];
+    int          seed_fewest [];
     int          lowest;
     int          visits [2];
     int unsigned start;
@@ -1608,88 +1714,146 @@ module cwa_pool_tb;
     int          now;
     int          warm_up;
     int          window;
+    int          seed_cycles;
+    int          seeds;
     int          count;
+    int          fewest;
+    int          fewest_start;
+    int          p;
+    int          first_seed;
+    int          last_seed;
 
     if ($value$plusargs("warm_up=%d", warm_up) == 0)
       warm_up = 4000;
     if ($value$plusargs("window=%d", window) == 0)
       window = 12000;
+    if ($value$plusargs("seed_cycles=%d", seed_cycles) == 0)
+      seed_cycles = 20000;
+    if (seed_cycles < window)
+      seed_cycles = window;
 
     // The power scripts trace the first window alone, so the plain round
-    // robin gives the activity for power.
+    // robin gives the activity for power. The last six patterns add runs
+    // that change side every time, deadline offsets, far events and credits
+    // held back up to the 20 cycles that the mappers may take.
     patterns = '{
-      '{"one word to each channel in turn", 1'b0, 1, 1, 1'b0},
-      '{"runs of 5 to each channel in turn", 1'b0, 5, 5, 1'b0},
-      '{"runs of 1 to 5 to each channel in turn", 1'b0, 1, 5, 1'b0},
-      '{"runs of 5 on random channels", 1'b1, 5, 5, 1'b0},
-      '{"runs of 1 to 5 on random channels", 1'b1, 1, 5, 1'b0},
-      '{"one word to each channel in turn, with events", 1'b0, 1, 1, 1'b1},
-      '{"runs of 5 to each channel in turn, with events", 1'b0, 5, 5, 1'b1},
-      '{"runs of 1 to 5 to each channel in turn, with events", 1'b0, 1, 5, 1'b1},
-      '{"runs of 5 on random channels, with events", 1'b1, 5, 5, 1'b1},
-      '{"runs of 1 to 5 on random channels, with events", 1'b1, 1, 5, 1'b1}
+      '{"one word to each channel in turn", 1'b0, 1'b0, 1, 1, 1'b0, 0, 0, 0, 1, 1},
+      '{"runs of 5 to each channel in turn", 1'b0, 1'b0, 5, 5, 1'b0, 0, 0, 0, 1, 1},
+      '{"runs of 1 to 5 to each channel in turn", 1'b0, 1'b0, 1, 5, 1'b0, 0, 0, 0, 1, 1},
+      '{"runs of 5 on random channels", 1'b1, 1'b0, 5, 5, 1'b0, 0, 0, 0, 1, 1},
+      '{"runs of 1 to 5 on random channels", 1'b1, 1'b0, 1, 5, 1'b0, 0, 0, 0, 1, 1},
+      '{"one word to each channel in turn, with events", 1'b0, 1'b0, 1, 1, 1'b1, 0, EVENT_AHEAD, 0, 1, 1},
+      '{"runs of 5 to each channel in turn, with events", 1'b0, 1'b0, 5, 5, 1'b1, 0, EVENT_AHEAD, 0, 1, 1},
+      '{"runs of 1 to 5 to each channel in turn, with events", 1'b0, 1'b0, 1, 5, 1'b1, 0, EVENT_AHEAD, 0, 1, 1},
+      '{"runs of 5 on random channels, with events", 1'b1, 1'b0, 5, 5, 1'b1, 0, EVENT_AHEAD, 0, 1, 1},
+      '{"runs of 1 to 5 on random channels, with events", 1'b1, 1'b0, 1, 5, 1'b1, 0, EVENT_AHEAD, 0, 1, 1},
+      '{"runs of 1 to 5 on random channels of alternate sides, with events", 1'b1, 1'b1, 1, 5, 1'b1,
+        0, EVENT_AHEAD, 0, 1, 1},
+      '{"runs of 1 to 5 on random channels of alternate sides, with events", 1'b1, 1'b1, 1, 5, 1'b1,
+        0, EVENT_AHEAD, 0, 1, 4},
+      '{"runs of 1 to 5 on random channels of alternate sides, with events and offsets", 1'b1, 1'b1, 1, 5, 1'b1,
+        0, EVENT_AHEAD, OFFSET_LIMIT, 10, 20},
+      '{"runs of 1 to 5 to each channel in turn, with events and offsets", 1'b0, 1'b0, 1, 5, 1'b1,
+        0, EVENT_AHEAD, OFFSET_LIMIT, 10, 20},
+      '{"runs of 5 on random channels of alternate sides, with events 5,000 to 9,000 ticks ahead and offsets",
+        1'b1, 1'b1, 5, 5, 1'b1, 5000, 9000, OFFSET_LIMIT, 1, 4},
+      '{"runs of 1 to 5 on random channels of alternate sides, with events and offsets", 1'b1, 1'b1, 1, 5, 1'b1,
+        0, EVENT_AHEAD, OFFSET_LIMIT, 20, 20}
     };
 
-    // power runs take the first patterns alone
-    if ($value$plusargs("patterns=%d", count) && count > 0 && count < patterns.size())
-      patterns = new[count](patterns);
-    rate = new[patterns.size()];
-    low = new[patterns.size()];
-    stalls = new[patterns.size()];
-    skips = new[patterns.size()];
-    cost = new[patterns.size()];
-    words = new[patterns.size()];
-    watchdog_cycles = patterns.size() * (warm_up + window + 8000);
+    // Power runs take the first patterns alone, with one seed each, and a
+    // single pattern can be run again by its number.
+    if ($value$plusargs("patterns=%d", count) == 0 || count <= 0 || count > patterns.size())
+      count = patterns.size();
+    for (int i = 0; i < count; i++)
+      chosen.push_back(i);
+    if ($value$plusargs("pattern=%d", p) && p >= 1 && p <= patterns.size())
+      chosen = '{p - 1};
+    if ($value$plusargs("seeds=%d", seeds) == 0 || seeds <= 0)
+      seeds = $test$plusargs("patterns=") ? 1 : 3;
+    rate = new[chosen.size()];
+    first_rate = new[chosen.size()];
+    lowest_start = new[chosen.size()];
+    lowest_cycle = new[chosen.size()];
+    low = new[chosen.size()];
+    stalls = new[chosen.size()];
+    skips = new[chosen.size()];
+    cost = new[chosen.size()];
+    words = new[chosen.size()];
+    seed_fewest = new[seeds];
+    watchdog_cycles = chosen.size() * (warm_up + seeds * seed_cycles + 10000);
     lowest = 0;
 
-    foreach (patterns[p]) begin
+    foreach (chosen[i]) begin
+      p = chosen[i];
       pattern = patterns[p];
-      if (p > 0)
+      if (i > 0)
         restart();
       start_up();
       set_sides(64'hAAAA_AAAA_AAAA_AAAA);
       set_enables('1);
+      reseed(p + 1, seed);
+      for (int c = 0; c < CHANNELS && pattern.offset_limit > 0; c++)
+        set_offset(c, random_below(pattern.offset_limit + 1));
       read_now(now);
-      random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(p + 1)};
-      void'(random64());
       run_channel = -1;
       run_left = 0;
       rule_clear();
       rule_on = 1'b1;
       pattern_events = pattern.events;
+      for (int k = 0; k < PORTS; k++)
+        credit_mode[k] = 3;
       traffic_mode = 2;
       wait_cycles(warm_up);
 
-      // window; the visit counters are read just after each of its edges,
-      // which can move one visit across an edge
+      // measured cycles; the visit counters are read just after each of
+      // their edges, which can move one visit across an edge
       start = cycle;
+      taken_at = new[seeds * seed_cycles];
+      measured_cycle = 0;
       slice_samples = 0;
       slice_clocked = 0;
       window_words = 0;
-      window_payload_bits = 0;
-      window_codewords = 0;
+      measured_payload_bits = 0;
+      measured_codewords = 0;
       low_cycles = 0;
       longest_low = 0;
       stalled_cycles = 0;
       skipped = 0;
+      measuring = 1'b1;
       window_open = 1'b1;
-      if (p == 0)
+      if (i == 0)
         $display("FIGURE workload_start_ns %0.1f", $realtime);
       read_visits(visits[0]);
       sample_slices(start + window);
       window_open = 1'b0;
-      if (p == 0)
+      if (i == 0)
         $display("FIGURE workload_end_ns %0.1f", $realtime);
+      for (int s = 0; s < seeds; s++) begin
+        if (s > 0)
+          reseed(p + 1, seed + s);
+        sample_slices(start + (s + 1) * seed_cycles);
+      end
+      measuring = 1'b0;
       read_visits(visits[1]);
-      rate[p] = real'(window_words) * 128.0 / real'(window);
-      low[p] = longest_low;
-      stalls[p] = stalled_cycles;
-      skips[p] = skipped;
-      cost[p] = visit_cost(pattern.name, window, slice_clocked, slice_samples, window_payload_bits,
-                           window_codewords, visits[1] - visits[0]);
-      words[p] = real'(window_payload_bits) / 128.0 / real'(visits[1] - visits[0]);
-      if (rate[p] < rate[lowest])
-        lowest = p;
+
+      // every window, each start cycle
+      fewest_words(window, seed_cycles, fewest, fewest_start, seed_fewest);
+      rate[i] = real'(fewest) * 128.0 / real'(window);
+      first_rate[i] = real'(window_words) * 128.0 / real'(window);
+      lowest_start[i] = fewest_start;
+      lowest_cycle[i] = start + fewest_start;
+      for (int s = 0; s < seeds; s++)
+        $display("workload, pattern %0d, seed %0d: %6.2f bits a cycle in the lowest window inside the seed's own cycles",
+                 p + 1, seed + s, real'(seed_fewest[s]) * 128.0 / real'(window));
+      low[i] = longest_low;
+      stalls[i] = stalled_cycles;
+      skips[i] = skipped;
+      cost[i] = visit_cost(pattern.name, seeds * seed_cycles, slice_clocked, slice_samples, measured_payload_bits,
+                           measured_codewords, visits[1] - visits[0]);
+      words[i] = real'(measured_payload_bits) / 128.0 / real'(visits[1] - visits[0]);
+      if (rate[i] < rate[lowest])
+        lowest = i;
 
       // stop and check
       traffic_mode = 0;
@@ -1711,10 +1875,20 @@ module cwa_pool_tb;
       expect_clocks_stop(pattern.name);
     end
 
-    foreach (patterns[p])
-      $display("workload: %6.2f bits a cycle, in_ready low up to %0d cycles, %0d stalled cycles, %0d channels skipped, %0.2f cycles and %0.2f words a visit, %s",
-               rate[p], low[p], stalls[p], skips[p], cost[p], words[p], patterns[p].name);
-    $display("workload: lowest rate under %s", patterns[lowest].name);
+    // results
+    $display("workload: each pattern measured over %0d cycles after %0d of warm-up (seeds %0d to %0d, %0d cycles each), in %0d windows of %0d cycles",
+             seeds * seed_cycles, warm_up, seed, seed + seeds - 1, seed_cycles, seeds * seed_cycles - window + 1,
+             window);
+    foreach (chosen[i])
+      $display("workload: %6.2f bits a cycle from cycle %0d (%6.2f in the first window), in_ready low up to %0d cycles, %0d stalled cycles, %0d channels skipped, %0.2f cycles and %0.2f words a visit, %s, pattern %0d, %s",
+               rate[i], lowest_cycle[i], first_rate[i], low[i], stalls[i], skips[i], cost[i], words[i],
+               credit_text(patterns[chosen[i]]), chosen[i] + 1, patterns[chosen[i]].name);
+    first_seed = seed + lowest_start[lowest] / seed_cycles;
+    last_seed = seed + (lowest_start[lowest] + window - 1) / seed_cycles;
+    $display("workload: lowest rate under pattern %0d, %s, %s, seed %0d%s, in the window from cycle %0d to %0d",
+             chosen[lowest] + 1, patterns[chosen[lowest]].name, credit_text(patterns[chosen[lowest]]), first_seed,
+             last_seed == first_seed ? "" : $sformatf(" running into seed %0d", last_seed),
+             lowest_cycle[lowest], lowest_cycle[lowest] + window - 1);
     // The 128-bit limit is sign-off's goal on this figure, not a bench failure.
     $display("FIGURE ingress_bits_per_cycle %0.2f", rate[lowest]);
     $display("FIGURE visit_cost_cycles %0.2f", cost[lowest]);
