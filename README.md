@@ -86,7 +86,7 @@ Open pool work, each in signoff/pending:
 | idle power | at most 15% of the sustained run's | 9.40% over the spine and all eight slices (20.25 mW against 215.38 mW at TT; spine 59.58%, each slice about 0.76%), on the twelfth pool run after its ECO and the ninth slice run, each slice with its own activity from the pool bench's idle and workload windows | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
 | SLVT share | at most 25% of cells | slice 12.49% (tenth run), pool 10.86% (twelfth run after its ECO) | make checks-slvt on each level's final.odb |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.78 mV, tenth run); pool VDD 6.08% (42.5 mV at the channel table's register file) and VSS 4.38%, fed at the bumps (twelfth run; 9.60% and 5.69% in the tenth) | signoff runs of both levels |
-| ingress rate | at least 128 bits a cycle | 101.80 bits a cycle, the lowest over every 12,000-cycle window of sixteen traffic patterns under the interface's traffic rule, three seeds each, with credits returned 1 to 20 cycles after their words (runs of 1 to 5 words on random channels of alternate sides with timing events and OFFSETs, credits after 20 cycles, seed 3; 123.85 at best; 100.30 with `+seeds=8`); a visit costs 18.39 cycles and carries 5.33 words over all patterns (`visit_cost_cycles`, `visit_words`); in_ready stays low for up to 575 cycles | pool bench, run `workload` (rate_bench run at 16e90fd with this bench); signoff/pending |
+| ingress rate | at least 128 bits a cycle | 101.80 bits a cycle, the lowest over every 12,000-cycle window of sixteen traffic patterns under the interface's traffic rule, three seeds each, with credits returned 1 to 20 cycles after their words (runs of 1 to 5 words on random channels of alternate sides with timing events and OFFSETs, credits after 20 cycles, seed 3; 123.85 at best; 100.30 with `+seeds=8`); a visit costs 18.39 cycles and carries 5.33 words over all patterns (`visit_cost_cycles`, `visit_words`); in_ready stays low for up to 575 cycles | pool bench, run `workload` (`signoff run signoff/cwa_pool.toml --only lock,design,bench` at 753755c); signoff/pending |
 | tail latency | at most 100 cycles | 82 cycles | signoff bench check, slice |
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
