@@ -357,8 +357,17 @@ Runs
      - 0
      - 0
      - die 215.892 x 64.8 um (13,989.8 um2)
+   * - pool, seventeenth run (core copy of ENABLE and SIDE, density limit over the channel's mouth)
+     - pool
+     - global route with the hold ECO's cells; detailed route started
+     - -18.9 (global route; -11.9 at placement, -29.6 after the tree)
+     - -56
+     - -5.0 at FF before 148 delay cells (global route)
+     - 0 (global route)
+     - not run
+     - die 543.888 x 279.720 um (152,136.4 um2)
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``, ``pool_grid_study.rst``, ``pool_fourteenth_run.rst``, ``pool_fifteenth_run.rst``, ``slice_tenth_run.rst``, ``pool_sixteenth_run.rst``, ``release_1_0.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``, ``pool_grid_study.rst``, ``pool_fourteenth_run.rst``, ``pool_fifteenth_run.rst``, ``slice_tenth_run.rst``, ``pool_sixteenth_run.rst``, ``pool_seventeenth_run.rst``, ``release_1_0.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.
