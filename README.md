@@ -30,20 +30,18 @@ column beside it.
 from the committed files, gives SIGNOFF PASS (setup +23.8 ps at SS, hold
 +4.3 ps at FF, die 13,989.8 um2; runs/slice_tenth_run.rst).
 
-The pool's RTL now judges a word's channel enable in the cycle in which
-the word is taken and counts a context on its way to park in the START
-balance (specification, RTL changes after the freeze). No routed pool
-database carries this RTL. Its sixteenth run, from synthesis at commit
-6bc1450 with views of the tenth slice run's routed database, reached its
-global route with no overflow (runs/pool_sixteenth_run.rst). There the
-balance trimmed two root-line stages below the AXI registers' tap, which
-left them behind the spine's mean and the channel enables' paths into the
-core at -86.2 ps setup at SS. The balance now moves the tap with the line
-(flow/scripts/cwa_pool/clock_balance.tcl), and the global route run again
-with it ends at -25.1 ps setup at SS (TNS -0.47 ns) by the estimates,
-before 159 delay cells for hold. Its detailed route stood at 711
-violations after sixteen iterations (about 3 hours) when this state was
-written, so no routed database of the present RTL exists.
+The pool's RTL judges a word's channel enable in the cycle in which the
+word is taken, counts a context on its way to its slot in the START
+balance, and reads ``ENABLE`` and ``SIDE`` from a copy on the core clock,
+one core cycle after the AXI registers (specification, RTL changes after the
+freeze). No routed pool database carries this RTL yet. Its seventeenth run,
+from synthesis at commit 16e90fd with views of the tenth slice run's final
+database, reached its global route with no overflow at -18.9 ps setup at SS
+(TNS -0.06 ns) by the estimates, before 148 delay cells for hold
+(runs/pool_seventeenth_run.rst). The copy moved the start of the paths that
+limited the sixteenth run (the channel enables through the arbiter into
+every drain counter) from an AXI register behind the clock divider to a core
+flop. Its detailed route started at 06:46 UTC.
 
 The pool's last sign-off is the twelfth run's, on RTL from before the
 four-state fixes and the two changes above (runs/pool_twelfth_run.rst).
@@ -57,9 +55,10 @@ Every miss stands in signoff/pending with its figure and cause. Release
 
 Open pool work, each in signoff/pending:
 
-- setup into the core from the AXI channel enables, whose clock passes the
-  divider and slows from FF to SS about twice as much as the core's trunks;
-  the global route's rule takes out the hold cells that cost setup at SS
+- setup at SS on the grant paths, from the channel enables' copy through the
+  arbiter's check before the grant into the engines and the channel flags
+  (-18.9 ps at the seventeenth run's global route); the global route's rule
+  takes out the hold cells that cost setup at SS
   (flow/scripts/hold_setup.tcl) and puts delay cells at the pins that miss
   hold where setup has room (eco_hold.tcl and eco_apply.tcl)
 - static IR drop, set by the M8 straps' pitch; the denser grid in
@@ -69,10 +68,8 @@ Open pool work, each in signoff/pending:
   need fewer trunk repeaters on the upper layers (runs/pool_fifteenth_run.rst)
 - the ingress rate, 101.80 against 128 bits a cycle at the lowest 12,000-cycle
   window of the workload run, after three attempts
-- the die area, 151,879.6 against 149,615 um2 (sixteenth run), after the RTL grew
-- the sixteenth run's detailed route, whose markers lie below the payload
-  bank columns, where the placer packs the spine's logic at up to 97%
-  (runs/pool_sixteenth_run.rst)
+- the die area, 152,136.4 against 149,615 um2 (seventeenth run), after the RTL grew
+- the seventeenth run's detailed route, ECO, final stage and sign-off
 
 ## Targets and results
 
@@ -93,7 +90,7 @@ Open pool work, each in signoff/pending:
 | coverage | 90% of lines and branches | slice 99.6% lines, 99.4% branches (tenth run's sign-off); pool 99.05% lines, 98.65% branches (CI on a clean clone at e7c1809); both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
 | mutants | 26 of 30, 14 of 20 in control | slice 96.7%, control 100% (tenth run's sign-off); pool 28 of 30 (93.3%) and 19 of 20 in control (95%) at f3d1d9e (`signoff --only mutants`). The `deadlines` run's own-deadline part catches 13 (the deadline tracker's third-deadline channel compare stuck at 1) by 77 cycles of egress order. Survivors: 3 (the slice's tail phase) and 9 (a slice port's clock-request flop without its reset), for which reasoning, not a proof, finds no input at the pool's ports that changes an output (runs/pool_eleventh_run.rst), and control 98 (a dispatch engine's visit-count flag at an early pick), which changes the cap of a visit only when the pick lands in the one cycle in which the registered count reads 0 while the visit's last read is in flight, with a word of the running channel staged before the park; a west-side handover swept over word counts, arrival times and scan phases did not land the pick in that cycle, so 98 has no test | signoff mutant check of both levels |
 | slice size | about 23,000 cells | 27,834 cells after synthesis, 4,862.6 um2 of cells routed (tenth run) | make slice-synth, signoff run of the slice |
-| spine size | about 60,000 cells (planned), 120,000 at most | 74,381 synthesized cells on the present RTL (sixteenth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
+| spine size | about 60,000 cells (planned), 120,000 at most | 75,370 synthesized cells on the present RTL (seventeenth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
 | slice utilization | 54% at floorplan | die 215.892 x 64.8 um, 13,989.8 um2 against the die-area goal of 14,001 (tenth run, sign-off goals check passes); utilization 53.82% of the scan netlist | make checks-utilization |
 | spine utilization | 56% at floorplan | 56.15% of the scan netlist on the 105.462 um spine (die 544.212 x 279.72 um, 152,227.0 um2 against the die-area goal of 149,615), tenth pool run | make checks-utilization |
 
@@ -156,7 +153,7 @@ runs them on a routed database as a trial outside the rule.
 Not run in this state: a `make signoff` from a clean checkout (a full
 rebuild of both levels takes longer than a session); the pool's sign-off,
 flat timing, scan shift, four-state and idle-power runs on a layout of the
-present RTL; the pool past the global route of its sixteenth run.
+present RTL; the pool past the global route of its seventeenth run.
 `signoff run --release` passes at the slice (tenth run) and was last run
 at the pool on its tenth run (runs/release_1_0.rst).
 
