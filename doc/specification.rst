@@ -1460,7 +1460,7 @@ RTL changes after the freeze
   divider, the channel enables ran through the arbiter's pick into every
   channel's drain counter, 978 ps of logic from the AXI register's clock
   pin in the sixteenth pool run's global route (-25.1 ps at SS). The pool
-  bench passes with the copy, at the same rate figures.
+  bench passes with the copy.
 
 Verification
 ------------
