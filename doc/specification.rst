@@ -982,8 +982,9 @@ Pool, 534.9 um by 279.7 um:
 Slices route on M1 to M5 and keep their supply pins on M5. The top routes
 signals on M1 to M7 and its power on M8 and M9.
 
-The placed figures below come from the flow runs ``slice-place`` and
-``pool-place``. Placement ran with ideal clocks and the SRAM views are typical
+The placed figures below come from the first placement of each level at the
+freeze (runs/slice_first_placement.rst, runs/pool_first_placement.rst); the
+later runs are in runs/runs.rst. Placement ran with ideal clocks and the SRAM views are typical
 only, so every timing figure here is an estimate.
 
 .. list-table::
@@ -1012,9 +1013,8 @@ only, so every timing figure here is an estimate.
      - 62
      - 22,715, over the east bank column
 
-The pool's timing and routability are open, since the placed pool fails setup
-and overflows the global route over the east bank column, even before the
-clock tree adds its skew.
+At that placement the pool failed setup and overflowed the global route over
+the east bank column, even before the clock tree added its skew.
 
 Slice port budgets
 ------------------
@@ -1329,8 +1329,8 @@ RTL changes after the freeze
   slots, one for the running visit's park and one for the new codeword (the
   reason: a review of the handover change showed an early pick of a new
   codeword in a slice holding 15 contexts, whose START then had no slot).
-  The pool bench passes, and the workload figure stays at 122.24 bits a
-  cycle (121.61 over seeds 1 to 4).
+  The pool bench passed, and the workload run of that time gave 122.24 bits
+  a cycle (121.61 over seeds 1 to 4).
 - The AXI divider registers ``axi_clk_sync`` before it acts on it, one core
   cycle later (the reason: the pool's third sign-off run, where the divider
   flop that sampled the port sat at the clock root, 375.2 ps from the mean
