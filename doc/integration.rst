@@ -30,7 +30,7 @@ Outline and pins
      - twelfth pool run
    * - ``cwa_slice``
      - 215.892 x 64.8
-     - ninth slice run
+     - ninth and tenth slice runs
 
 Every signal pin sits on the die edge. The table gives the pins of the
 twelfth pool run's final layout, with their layer and their span along the edge
@@ -354,7 +354,7 @@ of the Izmir-CWA pool*.
 Pending items
 -------------
 
-The slice is signed off (ninth slice run). The pool is not; every miss
+The slice is signed off (tenth slice run). The pool is not; every miss
 stands on the pending list (signoff/pending) with its figure:
 
 .. list-table::
@@ -382,7 +382,9 @@ Flat timing across both levels on the same final files reads setup -45.2 ps
 in func at SS, hold -58.6 ps in func and -38.4 ps in shift at FF, and a
 ``clk`` insertion of 628.3 ps against 595 ps at a flop of slice 4.
 
-The pool's build on the present RTL (sixteenth run, not yet routed in
-detail) has a die of 542.970 x 279.720 um (151,879.6 um2); its pins keep
+The pool's build on the present RTL (seventeenth run, not yet routed in
+detail) has a die of 543.888 x 279.720 um (152,136.4 um2); its pins keep
 their sides, and the figures above stay those of the routed twelfth run
-until a build of the present RTL is routed.
+until a build of the present RTL is routed. Its global route reads -18.9 ps
+setup at SS by the estimates, on the grant paths inside the spine; the
+paths from the AXI channel enables end at the core's copy of ``ENABLE``.
