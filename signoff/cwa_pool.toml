@@ -71,6 +71,12 @@ to = ["u_slice*.scan_in"]
 reason = "scan_in is a test input: in function mode scan_en holds every scan flop on its data input, so the first chain flop inside each slice captures nothing from it (the function SDC false-paths its setup for that reason); the slice is a macro here, so its scan multiplexer is not visible to the search. Its setup is timed in shift mode"
 
 [power]
+# The workload run's first pattern (a word to each channel in turn at the
+# full rate), over its first 12,000 measured cycles: the whole run, sixteen
+# patterns of 64,000 cycles, is too long on the final netlist.
+workload = "test=workload +patterns=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 # Each SRAM at full rate, an estimate (the views carry no power).
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeregfile_64x64 = 2.0
