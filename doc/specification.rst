@@ -1495,7 +1495,9 @@ codeword begun in one slice and finished in another, its parity checked
 against the reference encoder, and new codewords of a side offered while
 three of its slices are held and the fourth holds two parked contexts), ``axi`` and ``handover`` (a
 PARK_RESTORE undisturbed, then with a disable of the picked channel, an AXI reset and a migration request each swept
-across the pick window).
+across the pick window, then an early pick in a west slice while the running channel keeps receiving a word every
+6 cycles, swept over the pick's phase, where every word that the running visit carries must have been taken within
+64 cycles of the next channel's word).
 
 The slice figures come from the slice bench run through sign-off's bench
 check, and the ingress figure from the pool bench. The pool bench prints the
@@ -1539,8 +1541,9 @@ ingress figure and does not fail on it: sign-off's goal holds it to 128.
 
 Sign-off's function checks of the slice measure 99.6% line and 99.4% branch
 coverage, and the slice bench catches 29 of the 30 mutants over all modules
-and all 20 in control logic (tenth slice run). The pool bench catches 28 of
-30 and 19 of 20 in control logic; the survivors are listed in the README.
+and all 20 in control logic (tenth slice run). The pool bench caught 28 of
+30 and 19 of 20 in control logic in its last mutant run; the survivors are
+listed in the README.
 
 The workload run also gives the activity for power, and the idle run gives
 the idle power.

@@ -4181,6 +4181,194 @@ module cwa_pool_tb;
       fail("handover kind 4: no trial parked A before its codeword closed, so the sweep missed the pick");
   endtask
 
+  // HANDOVER ON A WEST SLICE
+  // Channel A, parked in slice 4, is fed one word every 6 cycles, a little
+  // slower than the slice folds, so that the visit reads each word as it
+  // comes and A's area empties for a cycle while the read of the latest word
+  // is still on its way. One word of channel B, also parked in slice 4, makes
+  // the visit ask for B early. Every trial repeats the setup exactly, and the
+  // sweep of A's second word and of B's word moves the pick over the cycles of
+  // one word of A and over two scans of the lone asking slice.
+  //
+  // However the pick lands, the visit takes at most the words that A's area
+  // holds at the pick, and A's later words wait for its next visit. Only slice
+  // 4 asks here, so the pick follows B's word within a scan or two, and every
+  // word of A that leaves before B's first egress word must have been taken
+  // within PICK_BOUND cycles of B's word.
+  localparam int WEST_A          = 44;
+  localparam int WEST_B          = 46;
+  localparam int WEST_SLICE      = 4;
+  localparam int TRICKLE_WORDS   = 24;
+  localparam int TRICKLE_SPACING = 6;
+  localparam int PICK_BOUND      = 64;
+
+  int west_blockers [3] = '{48, 50, 52};
+  int west_trials;
+  int west_cut;                               // trials in which B's visit began while A still had words coming
+  int west_latest;                            // latest word of A carried before B, in cycles after B's word
+
+  // A takes slice 4, the first west slice to ask after the reset, and the
+  // blockers the other three, which are held on their egress.
+  task automatic west_setup();
+    int          waited;
+    logic [63:0] mask;
+
+    restart();
+    start_up();
+    mask = '0;
+    mask[WEST_A] = 1'b1;
+    mask[WEST_B] = 1'b1;
+    foreach (west_blockers[i])
+      mask[west_blockers[i]] = 1'b1;
+    set_sides(mask);
+    set_enables(mask);
+
+    for (int k = WEST_SLICE + 1; k < PORTS; k++)
+      credit_mode[k] = 1;
+    offer_words(WEST_A, 12);
+    foreach (west_blockers[i])
+      offer_words(west_blockers[i], 16);
+    waited = 0;
+    while ((words_out[WEST_A] < 48 || words_out[west_blockers[0]] == 0 || words_out[west_blockers[1]] == 0 ||
+            words_out[west_blockers[2]] == 0) && waited < 1500) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    wait_cycles(60);
+    offer_words(WEST_B, 12);
+    waited = 0;
+    while (words_out[WEST_B] < 48 && waited < 1500) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    wait_cycles(60);
+
+    if (port_of[WEST_A] != WEST_SLICE || port_of[WEST_B] != WEST_SLICE)
+      fail($sformatf("setup of west handover: channels %0d and %0d on ports %0d and %0d, not %0d", WEST_A, WEST_B,
+                     port_of[WEST_A], port_of[WEST_B], WEST_SLICE));
+    foreach (west_blockers[i])
+      if (port_of[west_blockers[i]] <= WEST_SLICE)
+        fail($sformatf("setup of west handover: channel %0d on port %0d", west_blockers[i],
+                       port_of[west_blockers[i]]));
+  endtask
+
+  // payload bits of a channel's stream that have left on egress
+  function automatic longint payload_out(input int c);
+    if (open_busy[c] && !open_retired[c])
+      return longint'(open_index[c]) * PAYLOAD_BITS
+             + ((open_word[c] < TAIL_FIRST) ? 32 * open_word[c] : PAYLOAD_BITS);
+    return longint'(stream_next[c]) * PAYLOAD_BITS;
+  endfunction
+
+  task automatic west_trial(input int second, input int b_offset);
+    int          slots [$];
+    int          first_a;
+    int          first_b;
+    int          b_taken;
+    int          b_first;
+    int          carried;
+    int          allowed;
+    int          waited;
+    int unsigned start;
+    string       what;
+
+    what = $sformatf("west handover, A's second word at %0d, B's word at %0d", second, b_offset);
+    watchdog_cycles = cycle + 12000;
+    west_setup();
+    mark_egress();
+
+    // one ingress entry a cycle, -1 for none
+    for (int i = 0; i < second + TRICKLE_SPACING * (TRICKLE_WORDS - 2) + 1; i++)
+      slots.push_back(-1);
+    slots[0] = WEST_A;
+    for (int n = 1; n < TRICKLE_WORDS; n++)
+      slots[second + TRICKLE_SPACING * (n - 1)] = WEST_A;
+    for (int i = b_offset; i < slots.size(); i++)
+      if (slots[i] < 0) begin
+        slots[i] = WEST_B;
+        break;
+      end
+
+    first_a = stream[WEST_A].size();
+    first_b = stream[WEST_B].size();
+    watch_data.delete();
+    watch_cycle.delete();
+    watch_channel = WEST_A;
+    start = cycle;
+    foreach (slots[i])
+      urgent_plan.push_back(slots[i]);
+
+    // The words of A that left before B's first word are read at the edge of
+    // that word, before A can send again on the same port.
+    b_taken = -1;
+    b_first = -1;
+    carried = -1;
+    waited = 0;
+    while ((b_first < 0 || words_out[WEST_A] < 4 * TRICKLE_WORDS - 4) && waited < 3000) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (b_taken < 0 && stream[WEST_B].size() > first_b)
+        b_taken = int'(cycle) - 1;
+      if (b_first < 0 && first_out[WEST_B] >= 0) begin
+        b_first = first_out[WEST_B];
+        carried = int'((payload_out(WEST_A) - 1) / 128) - first_a;
+      end
+    end
+    watch_channel = -1;
+    west_trials++;
+
+    if (b_first < 0 || b_taken < 0 || carried >= watch_cycle.size()) begin
+      fail($sformatf("%s: channels %0d and %0d sent %0d and %0d words", what, WEST_A, WEST_B, words_out[WEST_A],
+                     words_out[WEST_B]));
+    end else begin
+      allowed = 0;
+      foreach (watch_cycle[i])
+        if (int'(watch_cycle[i]) <= b_taken + PICK_BOUND)
+          allowed = i + 1;
+      if (carried >= 0 && int'(watch_cycle[carried]) - b_taken > west_latest)
+        west_latest = int'(watch_cycle[carried]) - b_taken;
+      if (carried + 1 < TRICKLE_WORDS)
+        west_cut++;
+      $display("%s: B's word taken at %0d and its first egress word at %0d, %0d of A's %0d words before it",
+               what, b_taken - int'(start), b_first - int'(start), carried + 1, TRICKLE_WORDS);
+      if (carried >= allowed)
+        fail($sformatf("%s: A's word %0d, taken %0d cycles after B's word, left before B's first word", what,
+                       carried, int'(watch_cycle[carried]) - b_taken));
+    end
+
+    for (int k = 0; k < PORTS; k++)
+      credit_mode[k] = 0;
+    drain(200, 6000);
+    check_counters(what);
+  endtask
+
+  // A's words come every 6 cycles and the scans every 9, so three values of
+  // A's second word meet every phase between the two, and 18 values of B's
+  // word cover two scans.
+  task automatic test_west_handover();
+    int seconds [$];
+    int offsets [$];
+    west_trials = 0;
+    west_cut = 0;
+    west_latest = -1000;
+    for (int second = 40; second <= 42; second++)
+      for (int offset = 38; offset <= 55; offset++) begin
+        seconds.push_back(second);
+        offsets.push_back(offset);
+      end
+    foreach (seconds[i]) begin
+      west_trial(seconds[i], offsets[i]);
+      if (errors > 0) begin
+        $display("west handover: stopped after the first failing trial");
+        return;
+      end
+    end
+    $display("west handover: B's visit began while A still had words coming in %0d of %0d trials, latest word of A before it taken %0d cycles after B's word",
+             west_cut, west_trials, west_latest);
+    if (west_cut == 0)
+      fail("west handover: no trial picked B while A's visit ran");
+  endtask
+
   // AXI REGISTERS
   task automatic axi_same_cycle(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
     bit aw_done;
@@ -4549,7 +4737,10 @@ module cwa_pool_tb;
         test_start_spread();
       end
       "axi":        test_axi();
-      "handover":   test_handover();
+      "handover": begin
+        test_handover();
+        test_west_handover();
+      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -88,7 +88,7 @@ Open pool work, each in signoff/pending:
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
 | coverage | 90% of lines and branches | slice 99.6% lines, 99.4% branches (tenth run's sign-off); pool 99.05% lines, 98.65% branches (CI on a clean clone at e7c1809); both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
-| mutants | 26 of 30, 14 of 20 in control | slice 96.7%, control 100% (tenth run's sign-off); pool 28 of 30 (93.3%) and 19 of 20 in control (95%) at f3d1d9e (`signoff --only mutants`). The `deadlines` run's own-deadline part catches 13 (the deadline tracker's third-deadline channel compare stuck at 1) by 77 cycles of egress order. Survivors: 3 (the slice's tail phase) and 9 (a slice port's clock-request flop without its reset), for which reasoning, not a proof, finds no input at the pool's ports that changes an output (runs/pool_eleventh_run.rst), and control 98 (a dispatch engine's visit-count flag at an early pick), which changes the cap of a visit only when the pick lands in the one cycle in which the registered count reads 0 while the visit's last read is in flight, with a word of the running channel staged before the park; a west-side handover swept over word counts, arrival times and scan phases did not land the pick in that cycle, so 98 has no test | signoff mutant check of both levels |
+| mutants | 26 of 30, 14 of 20 in control | slice 96.7%, control 100% (tenth run's sign-off); pool 28 of 30 (93.3%) and 19 of 20 in control (95%) at f3d1d9e (`signoff --only mutants`). The `deadlines` run's own-deadline part catches 13 (the deadline tracker's third-deadline channel compare stuck at 1) by 77 cycles of egress order. Survivors: 3 (the slice's tail phase) and 9 (a slice port's clock-request flop without its reset), for which reasoning, not a proof, finds no input at the pool's ports that changes an output (runs/pool_eleventh_run.rst). Control 98 (a dispatch engine's visit-count flag at an early pick) survived that run; the `handover` run's west-slice part (an early pick while the running channel keeps receiving, swept over the pick's phase) now fails on an RTL copy with that mutant (the visit carries 24 words taken up to 134 cycles after the next channel's word, against 64) and passes on the RTL; the full mutant check has not run again | signoff mutant check of both levels |
 | slice size | about 23,000 cells | 27,834 cells after synthesis, 4,862.6 um2 of cells routed (tenth run) | make slice-synth, signoff run of the slice |
 | spine size | about 60,000 cells (planned), 120,000 at most | 75,370 synthesized cells on the present RTL (seventeenth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
 | slice utilization | 54% at floorplan | die 215.892 x 64.8 um, 13,989.8 um2 against the die-area goal of 14,001 (tenth run, sign-off goals check passes); utilization 53.82% of the scan netlist | make checks-utilization |
@@ -162,8 +162,12 @@ at the pool's ports alone, so it places the pick window from the egress of an
 undisturbed trial instead of seeing it, it does not check the order of
 commands and events at a slice or its free slots, and it has not produced a
 cap that reaches past the end of a codeword (Design review of the Izmir-CWA
-plan, Review of the visit handover, items 19, 22 and 24). Control mutant
-98 survives every run (see the mutants row).
+plan, Review of the visit handover, items 19, 22 and 24). The west-slice
+handover part holds the running visit's words to 64 cycles after the next
+channel's word, a margin over the scan and grant times rather than a figure
+of the specification, and its sweep reaches the pick cycle that control
+mutant 98 changes only for the present dispatch and arbiter timing (seen in
+a probe of an RTL copy, not at the ports).
 
 ## What is needed
 
