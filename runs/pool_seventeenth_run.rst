@@ -98,8 +98,32 @@ The hold ECO's sessions read hold at FF -5.0 ps before the delay cells
 setup at SS had no room for one (a payload-store cache register at -17.0
 ps, a channel-table register at 37.6 ps against 40 ps of cells).
 
-The detailed route started at 06:46 UTC from this database
-(``make pool-route``, ten threads).
+Detailed route
+--------------
+
+The detailed route started at 06:46 UTC from this database (``make
+pool-route``, ten threads). At 07:24 the rule's ``timeout`` process was
+stopped, so that the router goes on past the rule's four hours; make
+reported the stage as failed, and the router runs on alone. Violations
+after each iteration, to 09:30 UTC, against the sixteenth run's:
+
+.. code-block:: text
+
+   seventeenth  67050 23870 22580 5863 3253 2344 1896 1741 1316 1195
+                  760   655   623  598  389  373
+   sixteenth    67752 25265 24192 7822 5051 3554 3238 2934 2643 2267
+                 1520  1277  1105 1041  734  711
+
+The report after the tenth iteration (760 markers) places 715 of them at
+y = 80 to 100 um and x = 240 to 320 um, at the lower ends of the bank
+columns and the channel's mouth, as in the sixteenth run: 348 end-of-line
+keep-out, 170 short, 92 metal spacing, 89 end-of-line spacing and 56 cut
+spacing markers, 317 of them on M2, 192 on M3 and 160 on M4. The mouth's
+limit kept cells out of the channel's mouth (32% to 34% at placement) but
+did not move the markers. The banks' 267 signal pins each spread along the
+whole 84 um of their channel edge, so the wires from the logic below run
+down the 20 um channel and turn out of it there; a wider channel
+(``bank_channel``) is the next step that this points to.
 
 Not in this run
 ---------------
