@@ -114,6 +114,8 @@ after each iteration, to 09:30 UTC, against the sixteenth run's:
    sixteenth    67752 25265 24192 7822 5051 3554 3238 2934 2643 2267
                  1520  1277  1105 1041  734  711
 
+The seventeenth iteration read 244 and the eighteenth 1,897 (10:00 UTC).
+
 The report after the tenth iteration (760 markers) places 715 of them at
 y = 80 to 100 um and x = 240 to 320 um, at the lower ends of the bank
 columns and the channel's mouth, as in the sixteenth run: 348 end-of-line
