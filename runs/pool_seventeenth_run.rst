@@ -116,7 +116,7 @@ after each iteration, to 09:30 UTC, against the sixteenth run's:
 
 The seventeenth iteration read 244 and the eighteenth 1,897 (10:00 UTC).
 
-The report after the tenth iteration (760 markers) places 715 of them at
+The router's report of its iteration 10 (760 markers, the eleventh count above) places 715 of them at
 y = 80 to 100 um and x = 240 to 320 um, at the lower ends of the bank
 columns and the channel's mouth, as in the sixteenth run: 348 end-of-line
 keep-out, 170 short, 92 metal spacing, 89 end-of-line spacing and 56 cut

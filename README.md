@@ -42,7 +42,7 @@ database, reached its global route with no overflow at -18.9 ps setup at SS
 limited the sixteenth run (the channel enables through the arbiter into
 every drain counter) from an AXI register behind the clock divider to a core
 flop. Its detailed route started at 06:46 UTC and stood at 1,897 violations
-after nineteen iterations at 10:00 UTC (373 after sixteen; the router's
+after eighteen iterations at 10:00 UTC (373 after sixteen; the router's
 count rises in some of its later iterations), with its markers at the
 lower ends of the bank columns; no routed database of it exists in this
 state, and its ECO, final stage, GDS and sign-off have not run.
