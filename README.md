@@ -91,7 +91,7 @@ Open pool work, each in signoff/pending:
 | tail latency | at most 100 cycles | 82 cycles | signoff bench check, slice |
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
-| coverage | 90% of lines and branches | slice 99.6% lines, 99.4% branches (tenth run's sign-off); pool 99.05% lines, 98.65% branches (CI on a clean clone at e7c1809); both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
+| coverage | 90% of lines and branches | slice 99.6% lines, 99.4% branches (tenth run's sign-off); pool 99.05% lines, 98.87% branches (CI on a clean clone at 35599f6); both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
 | mutants | 26 of 30, 14 of 20 in control | slice 96.7%, control 100% (tenth run's sign-off); pool 28 of 30 (93.3%) and 19 of 20 in control (95%) at f3d1d9e (`signoff --only mutants`). The `deadlines` run's own-deadline part catches 13 (the deadline tracker's third-deadline channel compare stuck at 1) by 77 cycles of egress order. Survivors: 3 (the slice's tail phase) and 9 (a slice port's clock-request flop without its reset), for which reasoning, not a proof, finds no input at the pool's ports that changes an output (runs/pool_eleventh_run.rst). Control 98 (a dispatch engine's visit-count flag at an early pick) survived that run; the `handover` run's west-slice part (an early pick while the running channel keeps receiving, swept over the pick's phase) now fails on an RTL copy with that mutant (the visit carries 24 words taken up to 134 cycles after the next channel's word, against 64) and passes on the RTL; the full mutant check has not run again | signoff mutant check of both levels |
 | slice size | about 23,000 cells | 27,834 cells after synthesis, 4,862.6 um2 of cells routed (tenth run) | make slice-synth, signoff run of the slice |
 | spine size | about 60,000 cells (planned), 120,000 at most | 75,370 synthesized cells on the present RTL (seventeenth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
@@ -200,10 +200,10 @@ tests need pytest.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` of both levels, the pool's idle-power run (`signoff/cwa_pool_idle.toml`) and our own checks (hours); it fails while the pool misses its targets. The pool's third build went from detailed route straight to its final stage (`FLOW_FINAL_SOURCE=route`), without the ECO |
 
 `build/` is scratch and never committed; CI starts with it empty. Its last
-run on a clean clone (`.ci/run`, empty HOME) passed in 543 s at commit
-72fc132, at low priority beside the pool's detailed route, and in 356 s
-at e7c1809 on a machine with the pool's global route alone beside it.
-Earlier runs, with more beside them, took up to 1,188 s.
+run on a clean clone (`.ci/run`, empty HOME) passed in about 8 minutes at
+commit 35599f6, at low priority beside the pool's detailed route, with the
+pool bench's workload run at about 3 minutes of it. Earlier runs, with more
+beside them, took up to 1,188 s.
 
 ## Hand-off
 
