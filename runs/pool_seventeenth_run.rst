@@ -98,6 +98,13 @@ The hold ECO's sessions read hold at FF -5.0 ps before the delay cells
 setup at SS had no room for one (a payload-store cache register at -17.0
 ps, a channel-table register at 37.6 ps against 40 ps of cells).
 
+A timing probe of the global route's final database (with the hold ECO's
+cells, SS alone, routed estimates) reads 27 endpoints under 0, in three
+groups: the payload store's bank address and pop channel from its target
+bank register (-26.1 ps), a slice's drain pulse into a channel's drain
+counter (-22.8 ps), and the enable copy through the check before the grant
+into the dispatch's command offset (-7.1 ps) and the engines (-6.6 ps).
+
 Detailed route
 --------------
 
@@ -136,4 +143,5 @@ before the grant starts beside the arbiter. It passes the pool bench at
 the same figures, and an assertion in the RTL holds the flop equal to the
 copy's bit (it fired in the bench on a copy that skips the lookup of a new
 best channel). It is kept on the branch ``spine-enable-ahead`` and is not
-in this run's netlist.
+in this run's netlist. By the probe above it would reach only the third of
+the three groups of paths that miss setup at global route.
