@@ -121,7 +121,9 @@ after each iteration, to 09:30 UTC, against the sixteenth run's:
    sixteenth    67752 25265 24192 7822 5051 3554 3238 2934 2643 2267
                  1520  1277  1105 1041  734  711
 
-The seventeenth iteration read 244 and the eighteenth 1,897 (10:00 UTC).
+Later counts: 244, 1,897, 1,266, 1,043 and 951 (the twenty-first, at
+11:54 UTC). Iterations then took 20 to 40 minutes, and the session's end
+stops the router before it finishes, so the run has no routed database.
 
 The router's report of its iteration 10 (760 markers, the eleventh count above) places 715 of them at
 y = 80 to 100 um and x = 240 to 320 um, at the lower ends of the bank

@@ -359,7 +359,7 @@ Runs
      - die 215.892 x 64.8 um (13,989.8 um2)
    * - pool, seventeenth run (core copy of ENABLE and SIDE, density limit over the channel's mouth)
      - pool
-     - global route with the hold ECO's cells; detailed route started
+     - global route with the hold ECO's cells; detailed route at 951 violations after twenty-one iterations, not finished
      - -18.9 (global route; -11.9 at placement, -29.6 after the tree)
      - -56
      - -5.0 at FF before 148 delay cells (global route)

@@ -41,11 +41,12 @@ database, reached its global route with no overflow at -18.9 ps setup at SS
 (runs/pool_seventeenth_run.rst). The copy moved the start of the paths that
 limited the sixteenth run (the channel enables through the arbiter into
 every drain counter) from an AXI register behind the clock divider to a core
-flop. Its detailed route started at 06:46 UTC and stood at 1,897 violations
-after eighteen iterations at 10:00 UTC (373 after sixteen; the router's
-count rises in some of its later iterations), with its markers at the
-lower ends of the bank columns; no routed database of it exists in this
-state, and its ECO, final stage, GDS and sign-off have not run.
+flop. Its detailed route started at 06:46 UTC and stood at 951 violations
+after twenty-one iterations at 11:54 UTC (373 after sixteen, 1,897 after
+eighteen), with its markers at the lower ends of the bank columns, and the
+session's end stops it; no routed database of it exists, and its ECO, final
+stage, GDS and sign-off have not run. A wider channel between the bank
+columns is the next floorplan step (runs/pool_seventeenth_run.rst).
 
 The pool's last sign-off is the twelfth run's, on RTL from before the
 four-state fixes and the two changes above (runs/pool_twelfth_run.rst).
