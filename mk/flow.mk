@@ -88,7 +88,12 @@ $(FLOW_BUILD)/%/groute.odb: $(FLOW_BUILD)/%/cts.odb $(FLOW_COMMON) $(FLOW_CORNER
 $(FLOW_BUILD)/%/route.odb: FLOW_TIMEOUT := 10800
 $(FLOW_BUILD)/%/route.odb: FLOW_THREADS := 8
 $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/groute.odb $(FLOW_COMMON) $(FLOW_ROOT)/flow/scripts/route.tcl
-	$(call flow_openroad,$*,route)
+	$(call flow_openroad,$*,route,$(FLOW_ROUTE_ENV))
+# The pool's router cleared all but three markers by its 36th iteration in
+# the eighteenth run and held them, beside the supply's via stacks, through
+# its 53rd, with single iterations of 40 minutes from the 49th: it stops
+# after the 40th.
+$(FLOW_BUILD)/cwa_pool/route.odb: FLOW_ROUTE_ENV := FLOW_ROUTE_END_ITER=40
 # The SPEF written beside final.odb serves the views.
 # The ECO repairs setup on the routed database, against its own extraction,
 # by threshold swaps that leave the wires as they are, and buffers and routes
