@@ -383,9 +383,11 @@ Flat timing across both levels on the same final files reads setup -45.2 ps
 in func at SS, hold -58.6 ps in func and -38.4 ps in shift at FF, and a
 ``clk`` insertion of 628.3 ps against 595 ps at a flop of slice 4.
 
-The pool's build on the present RTL (eighteenth run, in its detailed
-route) has a die of 543.780 x 279.720 um (152,106.1 um2); its pins keep
-their sides, and the figures above stay those of the routed twelfth run
-until a build of the present RTL is routed. Its global route reads -16.4 ps
-setup at SS by the estimates, on the grant paths inside the spine; the
-paths from the AXI channel enables end at the core's copy of ``ENABLE``.
+The pool's eighteenth run, routed from RTL that carries the four-state
+and ingress fixes, has a die of 543.780 x 279.720 um (152,106.1 um2) and
+keeps every pin's side. Its sign-off reads setup -110.6 ps at SS (the
+arbiter's result into the dispatch engines), hold -31.3 ps at FF, IR drop
+2.02% on VDD and 2.13% on VSS, and three router markers, one of them a
+short (runs/pool_eighteenth_run.rst); its views were not written for
+hand-off, so the views and figures above stay those of the twelfth run. The
+committed RTL's nineteenth run has not been routed.

@@ -1187,7 +1187,8 @@ wide, form a pair every 5.4 um, and the spine's M5 straps, 0.216 um wide, a
 pair every 2.7 um: on the twelfth pool run's placement and power the drop
 was spread over the whole pool (2.6% on average) and was set by M8, and this
 grid brings it from 6.08% to 2.08% on VDD and 2.14% on VSS (the grid study,
-runs/pool_grid_study.rst; not yet built). The mesh reaches the spine's own
+runs/pool_grid_study.rst). Built in the eighteenth pool run, it reads 2.02%
+on VDD and 2.13% on VSS at sign-off, still over the 2% of the top. The mesh reaches the spine's own
 grid and each slice's M5 supply pins. A slice has M1 and M2 rails and M4 and M5 straps, and the straps
 also cross the M4 supply pins of its SRAMs.
 

@@ -158,16 +158,121 @@ for more than half an hour at 19:05 UTC, still at 3. The session's end
 stops the router before it ends, so this run has no routed database, and
 its ECO, final stage, GDS and sign-off have not run.
 
+Detailed route, second start (nineteenth session)
+-------------------------------------------------
+
+The rule now ends the pool's router after its 40th iteration
+(``FLOW_ROUTE_END_ITER``, commit 9e0c916), since the first start held the
+same three markers from its 36th iteration to its 53rd. ``make
+pool-route`` ran again from the same global-route database at 19:17 UTC
+(ten threads), with the nineteenth run's placement and tree beside it for
+part of the time. Its first iteration left 69,869 markers, as in the first
+start, and the counts followed the first start's to 3 after the 39th
+iteration; the router ended after its 40th at 22:37 UTC with the same
+three markers as before (two M3 spacings between signal wires and the via
+stacks of the VDD and VSS straps on M5 at x = 239.1 and 241.5 um, one M2
+short at x = 240.6 um, y = 84.9 to 86.7 um), after 3 h 16 min of router
+time, 1,091,740 um of wire and 1,284,887 vias, peak memory 39.3 GB. The
+cells around them are the engines' visit-count selection: OA22x2 and
+AND4x1 cells packed between the two straps.
+
+ECO, final stage and GDS
+------------------------
+
+``make pool-gds SLICE_ABSTRACT_SOURCE=final`` from the routed database
+(22:38 to 22:48 UTC). The ECO's first round, threshold swaps alone against
+the routed layout's own extraction at SS (``FLOW_ECO_CORNERS=slow``,
+``FLOW_ECO_NO_ROUTE=1``), read setup -113.1 ps (TNS -51.85 ns) and made 379
+swaps for setup and 22 for slew, which left -110.6 ps (TNS -35.33 ns); its
+second round made 2 more. It left out 18 nets over the slew limit whose
+drivers are SLVT already (each needs a buffer and new wires) and the six
+nets of the router's markers, as the rule's ECO keeps every wire. The
+global route's probe had read -16.4 ps on the same paths' estimates.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/cwa_pool.toml`` on the final files (mutants left
+out; they read the RTL alone). A first start with twelve jobs, beside the
+nineteenth run's global route and ``make checks-flat-timing``, was stopped
+by the kernel's out-of-memory killer after eight minutes (the sign-off's own
+process held 15 GB); the second ran alone with ten jobs, at commit 9e0c916.
+
+Result, at 00:07 UTC::
+
+    SIGNOFF FAIL cwa_pool (not signed off): 21 passed; failed: routing,
+      lvs, clocks, electrical, record; open: ir, slack, goals; not
+      applicable: frozen, antenna, rebuilt, faults; not run: mutants
+    figures: setup_slack_ns=-0.11056 hold_slack_ns=-0.03134
+      cell_area_um2=12756 power_mw=300.24 ir_drop_pct=2.13
+      wire_length_um=1091740 drc_violations=0 router_violations=3
+
+- Passed: design, bench (101.80 bits a cycle), coverage (99.06% of lines,
+  98.88% of branches), gatesim, equiv, rtl, size, structure, crossings,
+  placement, macros, grid, power, parasitics, corners, sdc, constrained,
+  exceptions, levels, lock, and drc, whose deck ran on 319 of the die's
+  1,595 windows, none of them holding the router's markers.
+- routing: the router's three markers (two M3 spacings to the supply, one
+  M2 short); lvs: that short, between ``net20366`` and ``net21377``.
+- slack (open): setup -110.6 ps at SS in func (1,311 of 28,433 endpoints,
+  TNS -35.26 ns), ``scan_out[0]`` -22.6 ps; hold -31.3 ps at FF in func
+  (70) and shift (68), -11.5 ps at TT (4), output hold -0.8 ps.
+- electrical: slew over the 320 ps limit at 74 pins at SS (worst 513.6
+  ps), 45 at TT, 39 at FF; the ECO left 18 of those nets, whose drivers are
+  SLVT already, without the buffer they need.
+- clocks: port registers up to 50.8 ps from their clock's mean at SS
+  against 48.8 ps (``u_ingress.entry_data[101]``, 3 of 432; 5 at TT and
+  FF); clock slew 105.2 ps at TT against 60 at five payload-store
+  ``bank_output`` registers.
+- ir (open): VDD 2.02% (14.1 mV at the channel table's register file),
+  VSS 2.13% (14.9 mV in slice 4), against 2%, with the denser grid.
+- goals (open): the ingress rate (101.80 against 128 in the bench's own
+  run) and the die area (152,106 um2 against 149,615).
+- record: runs/signoff.csv held the twelfth run's figures; its pool rows
+  were then written from this run's report.json.
+
+signoff/pending now lists routing, lvs, clocks and electrical with these
+figures.
+
+The worst setup path at SS (-110.6 ps) runs from the arbiter's
+``result_channel[0]`` through an INVx4 that drives 37 pins (50.4 fF, 127 ps
+of slew) and 15 more cells into a dispatch engine's ``next_slot``. Its launching
+flop sits behind a clock gate at 534.9 ps and the capturing flop at 413.1
+ps: the global route's balance had taken two stages out of the spine's
+root line for one late flop (see above), so the engines' flops stand about
+120 ps ahead of the arbiter's result register. With the routed wire the
+broadcast net's gates are slower than the global route's estimate gave.
+
+Our own checks on the final files, with the tenth slice run's (the scan
+shift, four-state and idle-power runs were not run on them):
+
+- ``make checks-flat-timing FLAT_REQUIRE_FINAL=1`` (run beside the first
+  sign-off start): FAIL. Func setup at SS -110.6 ps (1,336 endpoints, TNS
+  -35.99 ns; -42.8 ps across the block boundary on 7 of 16 sides); func
+  hold at FF -31.3 ps (78 endpoints), at SS +0.9 ps; shift hold at FF -62.2
+  ps (115), at SS -1.3 ps (2).
+- ``make checks-flat-clock FLAT_REQUIRE_FINAL=1``: FAIL. ``clk`` insertion
+  up to 641.1 ps against 595 (a slice port's ``pl_data`` register in the
+  spine); spine flops 94.5 to 641.1 ps, mean 507.2 ps; slice flops 552.1
+  to 629.2 ps, each slice within 56.7 ps; ``axi_clk`` up to 485.1 ps with
+  31.9 ps of skew, which passes.
+- ``make checks-hold``, ``checks-slvt``, ``checks-utilization`` with
+  ``TARGET_LEVEL=cwa_pool``: PASS. Hold buffers 4,152 cells, 410.8 um2 of
+  12,755.5 um2 (3.22%); SLVT 9,688 of 87,089 cells (11.12%); utilization
+  56.15%.
+
 Next steps
 ----------
 
-- The visit-count selection: each engine could take its channel's count
-  once at the visit's start, through one selection shared by the engines,
-  and then follow the words written to and read from that channel, which
-  removes the eight 64:1 multiplexers that crowd the spine below the banks.
-- The global route's balance: judge the root line's trim by the spine's
-  mean against the slices' flops as well as by its latest flop, or lift
-  the late leaf instead of trimming the whole line.
-- The last violations: a routed round on the nets that the router names
-  (eco_apply.tcl, entries of kind ``drc``), if the router ends with any.
+The nineteenth run (runs/pool_nineteenth_run.rst) carries the first two:
 
+- the visit-count selection, counted in each engine from one shared
+  selection and the payload store's writes and pops, which removes the
+  cells around this run's markers;
+- the global route's balance judged by the spine's mean against the
+  slices' flops as well as by its latest flop, with late leaves lifted.
+
+Open: a margin at global route, or a routed repair, for the about 95 ps
+that the routed extraction reads over the global route's estimate on the
+engines' paths; buffers for the nets over the slew limit, which the rule's
+ECO leaves out.

@@ -368,15 +368,24 @@ Runs
      - die 543.888 x 279.720 um (152,136.4 um2)
    * - pool, eighteenth run (enable looked up ahead, density limit on the band below the bank columns)
      - pool
-     - detailed route: 3 violations from its thirty-sixth iteration to its fifty-third, stopped by the session's end
-     - -16.4 (global route by a probe; +0.1 at placement, -74.5 after the tree)
-     - -156 (global route)
-     - -12.2 at FF after 340 delay cells (global route, by a probe)
+     - GDS and sign-off (FAIL): detailed route ended after its 40th iteration at 3 violations, ECO of 381 threshold swaps
+     - -110.6 (sign-off; -16.4 at global route by a probe, +0.1 at placement, -74.5 after the tree)
+     - -35,260 (sign-off)
+     - -31.3 at FF (sign-off), after 340 delay cells
      - 0 (global route)
-     - not run
+     - 3 router markers (one M2 short)
      - die 543.780 x 279.720 um (152,106.1 um2)
+   * - pool, nineteenth run (counted staged words, clock balance by the slices' mean)
+     - pool
+     - tree; global route's first repair (stopped for memory in its first start)
+     - -60.2 (global route before its repair; +0.0 at placement, -53.1 after the tree)
+     - -1,242 (global route before its repair)
+     - +2.8 after the tree's repair
+     - not known
+     - not run
+     - die 543.078 x 279.720 um (151,909.8 um2)
 
 Records: ``slice_trial_synthesis.rst``, ``slice_clock_tree.rst``, ``spine_area.rst``, ``slice_first_placement.rst``,
 ``pool_first_placement.rst``, ``pool_second_placement.rst``, ``pool_bench.rst``, ``slice_route.rst``,
-``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``, ``pool_grid_study.rst``, ``pool_fourteenth_run.rst``, ``pool_fifteenth_run.rst``, ``slice_tenth_run.rst``, ``pool_sixteenth_run.rst``, ``pool_seventeenth_run.rst``, ``pool_ingress_seeds.rst``, ``pool_eighteenth_run.rst``, ``release_1_0.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
+``pool_clock_and_route.rst``, ``slice_signoff.rst``, ``pool_clock_tree_second.rst``, ``slice_sixth_run.rst``, ``pool_third_build.rst``, ``pool_fourth_build.rst``, ``slice_clock_trials.rst``, ``slice_seventh_run.rst``, ``slice_eighth_run.rst``, ``pool_seventh_to_ninth_runs.rst``, ``pool_tenth_run.rst``, ``slice_ninth_run.rst``, ``pool_eleventh_run.rst``, ``pool_twelfth_run.rst``, ``pool_thirteenth_run.rst``, ``pool_grid_study.rst``, ``pool_fourteenth_run.rst``, ``pool_fifteenth_run.rst``, ``slice_tenth_run.rst``, ``pool_sixteenth_run.rst``, ``pool_seventeenth_run.rst``, ``pool_ingress_seeds.rst``, ``pool_eighteenth_run.rst``, ``pool_nineteenth_run.rst``, ``release_1_0.rst``. Sign-off's own figures are in ``signoff.csv``. Timing figures come from
 placement with ideal clocks and typical-only SRAM views, and are estimates.

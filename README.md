@@ -21,8 +21,9 @@ between them.
 
 ![routed pool](runs/pool_routed.png)
 
-The routed pool (twelfth run after its ECO, 542.9 x 279.7 um): four slices
-on each side, the west ones mirrored, around the 104.5 um spine with its
+The routed pool (eighteenth run after its ECO, 543.8 x 279.7 um, three
+router markers left): four slices on each side, the west ones mirrored,
+around the 105.5 um spine with its
 payload banks and channel table, and each slice's port registers in a
 column beside it.
 
@@ -30,78 +31,91 @@ column beside it.
 from the committed files, gives SIGNOFF PASS (setup +23.8 ps at SS, hold
 +4.3 ps at FF, die 13,989.8 um2; runs/slice_tenth_run.rst).
 
-The pool's RTL judges a word's channel enable in the cycle in which the
-word is taken, counts a context on its way to its slot in the START
-balance, reads ``ENABLE`` and ``SIDE`` from a copy on the core clock, one
-core cycle after the AXI registers, and looks up the held best channel's
-enable a cycle ahead (specification, RTL changes after the freeze). No
-routed pool database carries this RTL yet. Its eighteenth run, from
-synthesis at commit fc17d4b with views of the tenth slice run's final
-database, reached its global route with no overflow; a probe of that
-database reads setup -16.4 ps at SS (78 endpoints) and hold -12.2 ps at FF,
-ten of its 13 endpoints scan inputs, after 340 delay cells for hold
-(runs/pool_eighteenth_run.rst). The seventeenth run's detailed route had
-stalled under the east bank column, in the engines' visit-count
-multiplexers; the eighteenth holds the band below both bank columns to 50%
-of its area. Its detailed route, started again at 14:45 UTC after the
-kernel's out-of-memory killer stopped the first, stood at 3 violations
-from its thirty-sixth iteration on (the seventeenth run's at 598 after
-fourteen, and 951 after twenty-one) and was in its fifty-third at 19:05
-UTC, past its four-hour time-out, which was lifted; the session's end stops
-it, so no routed database of it exists, and its ECO, final stage, GDS and
-sign-off have not run.
+The pool's RTL at commit 9e0c916 judges a word's channel enable in the
+cycle in which the word is taken, counts a context on its way to its slot in
+the START balance, reads ``ENABLE`` and ``SIDE`` from a copy on the core
+clock, one core cycle after the AXI registers, and looks up the held best
+channel's enable a cycle ahead (specification, RTL changes after the
+freeze). Its eighteenth run, from synthesis at commit fc17d4b with views of
+the tenth slice run's final database, is the pool's latest routed database
+(runs/pool_eighteenth_run.rst). Its detailed route ends after the rule's
+40th iteration with three markers between the VDD and VSS straps' via
+stacks, in the engines' visit-count selection; its ECO keeps every wire.
+Its sign-off fails: setup -110.6 ps at SS (1,311 endpoints), hold -31.3 ps
+at FF, 74 pins over the slew limit, the router's M2 short in LVS and its
+three markers in the routing check, port skew 50.8 ps against 48.8
+and five clock pins at 105 ps of slew at TT. Static IR drop reads 2.02% on
+VDD and 2.13% on VSS against 2% with the denser grid (6.08% and 4.38% in
+the twelfth run). The global route's clock balance had taken two stages out
+of the spine's root line for one late flop and left the spine's flops
+about 100 ps ahead of the slices'; the worst setup path runs from the
+arbiter's result register, behind a clock gate at 535 ps, into engine flops
+at 413 ps.
 
-The pool's last sign-off is the twelfth run's, on RTL from before the
-four-state fixes and the changes above (runs/pool_twelfth_run.rst).
-It passed 24 checks, routing, DRC, LVS, gatesim and mutants among them, and
-was open on slack (setup -45.2 ps at SS on the AXI channel enables into the
-core; hold -58.6 ps at FF in function, -33.0 ps in shift), static IR drop
-(VDD 6.08%, VSS 4.38% against 2%) and the goals (ingress rate, die area).
-The pool's table figures below are that run's unless a row names another.
-Every miss stands in signoff/pending with its figure and cause. Release
-1.0 is not declared (runs/release_1_0.rst).
+The committed RTL goes one step further: the dispatch engines count the
+staged words of their visit's and next grant's channels from one shared
+selection and the payload store's writes and pops, instead of eight
+selections out of the 64 counts (the cells around the eighteenth run's
+markers); the pool bench's logs are the same line for line. With it, and
+with a clock balance that keeps the spine's mean within 30 ps of the
+slices' flops, the nineteenth run (runs/pool_nineteenth_run.rst) reads
+setup -60.2 ps at SS at its global route before repair (eighteenth run
+-123.4 ps), with the spine's flops at a mean of 541.0 ps and the slices'
+at 573.8 to 590.2 ps. NINETEENTH_GROUTE_PLACEHOLDER
+
+The pool's sign-off figures in the table below are the eighteenth run's
+unless a row names another; the twelfth run's sign-off (at commit 0260bf0,
+on RTL from before the four-state fixes) read setup -45.2 ps and hold -58.6
+ps, static IR drop 6.08%, and passed routing, DRC and LVS
+(runs/pool_twelfth_run.rst). Every miss stands in signoff/pending with its
+figure and cause. Release 1.0 is not declared (runs/release_1_0.rst).
 
 Open pool work, each in signoff/pending:
 
-- setup at SS on the grant paths, from the channel enables' copy through the
-  arbiter's check before the grant into the engines and the channel flags
-  (-16.4 ps at the eighteenth run's global route, by a probe); the global route's rule
-  takes out the hold cells that cost setup at SS
-  (flow/scripts/hold_setup.tcl) and puts delay cells at the pins that miss
-  hold where setup has room (eco_hold.tcl and eco_apply.tcl)
-- static IR drop, set by the M8 straps' pitch; the denser grid in
-  flow/cwa_pool.tcl brings it to 2.08% on VDD and 2.14% on VSS on the
-  twelfth run's placement and power (runs/pool_grid_study.rst)
-- the flat clock targets (slice flops up to 628.3 ps against 595), which
-  need fewer trunk repeaters on the upper layers (runs/pool_fifteenth_run.rst)
+- setup and hold at the routed pool: the eighteenth run's sign-off reads
+  setup -110.6 ps at SS on the arbiter's result into the engines, where the
+  routed wire and the trimmed root line cost about 95 ps over the global
+  route's estimate; the nineteenth run keeps the root line and starts its
+  global-route repair from -60.2 ps, and needs a margin at global route
+  that covers the routed wire, or a routed repair
+- the router's three markers (routing, DRC and LVS checks) among the
+  visit-count cells, which the committed RTL removes
+- the slew limit at 74 pins (the rule's ECO keeps every wire, so 18 nets
+  whose drivers are SLVT already keep their slew), port skew (50.8 ps
+  against 48.8) and clock slew at TT (105 ps against 60 at five registers)
+- static IR drop, 2.02% on VDD and 2.13% on VSS against 2% (eighteenth run)
+- the flat clock targets (insertion up to 641.1 ps against 595, eighteenth
+  run), which need fewer trunk repeaters on the upper layers
+  (runs/pool_fifteenth_run.rst)
 - the ingress rate, 96.55 against 128 bits a cycle at the lowest 12,000-cycle
   window found over 1,024 seeds of the lowest traffic pattern, after three
   attempts
-- the die area, 152,106.1 against 149,615 um2 (eighteenth run), after the RTL grew
-- the eighteenth run's detailed route, ECO, final stage and sign-off
+- the die area, 152,106.1 against 149,615 um2 (eighteenth run); the
+  nineteenth run's outline is 151,909.8 um2, and two smaller outlines
+  (61%, and 58.2% with narrower edge strips) failed at placement
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +23.8 ps (tenth run, sign-off); pool -45.2 ps in mode func, 145 of 28,189 endpoints, TNS -1.86 ns (twelfth run after its ECO, sign-off; -83.6 ps in the tenth run), the AXI channel enables into the core; flat across both levels -45.2 ps func (150 endpoints), -23.6 ps across the slice boundary on 2 of 16 sides (twelfth pool run, ninth slice run) | signoff runs of both levels, make checks-flat-timing |
-| hold at FF and SS with OCV | slack >= 0 | slice +4.3 ps at FF and +38.8 ps at SS (tenth run, sign-off); pool (twelfth run after its ECO, sign-off): func -58.6 ps at FF (18 endpoints, channel enables into core scan inputs) and -22.6 ps at SS (2), shift -33.0 ps at FF (8); flat at FF -58.6 ps func (60), -38.4 ps shift (87), -1.9 ps across the slice boundary, not yet judged at SS (the flat check judges hold at SS and FF now, and has not run since) | signoff runs of both levels, make checks-flat-timing (setup at SS, hold at SS and FF, over the whole design and at each slice boundary) |
-| insertion delay | 595 ps (clk), 714 ps (axi_clk) | flat across both levels on the twelfth pool run after its ECO and the ninth slice run: slice flops 548.4 to 628.3 ps, over the limit, slice clock pins 314.3 to 338.5 ps; spine flops up to 602.9 ps; axi_clk up to 509.8 ps (doc/clock_plan.rst) | make checks-flat-clock, make clock-table |
-| skew | 80 ps in a level, 100 ps across | same flat run: each slice 55.9 ps, spine 519.4 ps as the check counts it with the divider flop at 83.5 ps, across the levels 544.8 ps, axi_clk 32.5 ps; port registers within 53.3 ps of their mean at 6 of 430 against 48.8 ps (tenth run's sign-off) | make checks-flat-clock, signoff clocks check |
-| hold buffers | under 10% of cell area | slice 1.68% (799 cells, 81.5 um2, tenth run); pool 2.18% (2,644 cells, 269.7 um2 of 12,386.1 um2, twelfth run after its ECO) | make checks-hold on each level's final.odb, counting repair_timing's `holdN` cells and the ECO's `eco_hold_N` delay cells (the figures here are from the earlier count, which left the `eco_hold_N` cells out) |
+| core clock, setup at SS | 976.6 ps, slack >= 0 | slice +23.8 ps (tenth run, sign-off); pool -110.6 ps in mode func, 1,311 of 28,433 endpoints, TNS -35.26 ns (eighteenth run after its ECO, sign-off), the arbiter's result register into the dispatch engines; twelfth run -45.2 ps; flat across both levels -110.6 ps func (1,336 endpoints), -42.8 ps across the slice boundary on 7 of 16 sides (eighteenth pool run, tenth slice run) | signoff runs of both levels, make checks-flat-timing |
+| hold at FF and SS with OCV | slack >= 0 | slice +4.3 ps at FF and +38.8 ps at SS (tenth run, sign-off); pool (eighteenth run after its ECO, sign-off): func -31.3 ps at FF (70 endpoints, engine scan inputs) and -11.5 ps at TT (4), shift -31.3 ps at FF (68), output hold -0.8 ps; flat: func hold at FF -31.3 ps (78), at SS +0.9 ps; shift hold at FF -62.2 ps (115), at SS -1.3 ps (2) | signoff runs of both levels, make checks-flat-timing (setup at SS, hold at SS and FF, over the whole design and at each slice boundary) |
+| insertion delay | 595 ps (clk), 714 ps (axi_clk) | flat across both levels on the eighteenth pool run after its ECO and the tenth slice run: up to 641.1 ps at a slice port's `pl_data` register in the spine, over the limit; slice flops 552.1 to 629.2 ps; spine flops 94.5 to 641.1 ps, mean 507.2 ps; axi_clk up to 485.1 ps (doc/clock_plan.rst) | make checks-flat-clock, make clock-table |
+| skew | 80 ps in a level, 100 ps across | same flat run: each slice within 56.7 ps, spine 546.6 ps as the check counts it with the divider flop at 94.5 ps, across the levels 546.6 ps, axi_clk 31.9 ps; port registers within 50.8 ps of their mean at 3 of 432 against 48.8 ps at SS (eighteenth run's sign-off) | make checks-flat-clock, signoff clocks check |
+| hold buffers | under 10% of cell area | slice 1.68% (799 cells, 81.5 um2, tenth run); pool 3.22% (4,152 cells, 410.8 um2 of 12,755.5 um2, eighteenth run after its ECO) | make checks-hold on each level's final.odb, counting repair_timing's `holdN` cells and the ECO's `eco_hold_N` delay cells |
 | idle power | at most 15% of the sustained run's | 9.40% over the spine and all eight slices (20.25 mW against 215.38 mW at TT; spine 59.58%, each slice about 0.76%), on the twelfth pool run after its ECO and the ninth slice run, each slice with its own activity from the pool bench's idle and workload windows | make checks-idle-power (gate-level runs of both routed netlists, SAIF, OpenSTA at TT) |
-| SLVT share | at most 25% of cells | slice 12.49% (tenth run), pool 10.86% (twelfth run after its ECO) | make checks-slvt on each level's final.odb |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.78 mV, tenth run); pool VDD 6.08% (42.5 mV at the channel table's register file) and VSS 4.38%, fed at the bumps (twelfth run; 9.60% and 5.69% in the tenth) | signoff runs of both levels |
+| SLVT share | at most 25% of cells | slice 12.49% (tenth run), pool 11.12% (9,688 of 87,089 cells, eighteenth run after its ECO) | make checks-slvt on each level's final.odb |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.54% (3.78 mV, tenth run); pool VDD 2.02% (14.1 mV at the channel table's register file) and VSS 2.13% (14.9 mV in slice 4), fed at the bumps (eighteenth run, with the denser grid; 6.08% and 4.38% in the twelfth) | signoff runs of both levels |
 | ingress rate | at least 128 bits a cycle | 96.55 bits a cycle, the lowest 12,000-cycle window found under the interface's traffic rule: runs of 1 to 5 words on random channels of alternate sides, an event every 7 cycles up to 3,000 ticks ahead, OFFSETs up to 4,095, every credit returned 20 cycles after its word (workload pattern 16, seed 237, from a core reset). Found over 1,024 seeds of that pattern, of the next lowest (pattern 13, 97.51) and of pattern 10, 256 to 512 of four more and 64 of each other; the lowest stood unchanged from 256 to 1,024 seeds. A visit costs 18.39 cycles and carries 5.33 words over all patterns (`visit_cost_cycles`, `visit_words`); in_ready stays low for up to 665 cycles | `tests/bench/workload_seeds.py` on the pool bench built at a253804 (runs/pool_ingress_seeds.rst, runs/workload_seeds.txt); sign-off's goal check reads the bench's own workload run, three seeds of each pattern (101.80); signoff/pending |
 | tail latency | at most 100 cycles | 82 cycles | signoff bench check, slice |
 | park and restore | at most 20 cycles | 13 cycles | signoff bench check, slice |
 | codeword period | at most 675 cycles | 668 cycles | signoff bench check, slice |
-| coverage | 90% of lines and branches | slice 99.6% lines, 99.4% branches (tenth run's sign-off); pool 99.05% lines, 98.87% branches (CI on a clean clone at 35599f6); both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
+| coverage | 90% of lines and branches | slice 99.6% lines, 99.4% branches (tenth run's sign-off); pool 99.06% lines, 98.88% branches (eighteenth run's sign-off); both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
 | mutants | 26 of 30, 14 of 20 in control | slice 96.7%, control 100% (tenth run's sign-off); pool 28 of 30 (93.3%) and 19 of 20 in control (95%) at f3d1d9e (`signoff --only mutants`). The `deadlines` run's own-deadline part catches 13 (the deadline tracker's third-deadline channel compare stuck at 1) by 77 cycles of egress order. Survivors: 3 (the slice's tail phase) and 9 (a slice port's clock-request flop without its reset), for which reasoning, not a proof, finds no input at the pool's ports that changes an output (runs/pool_eleventh_run.rst). Control 98 (a dispatch engine's visit-count flag at an early pick) survived that run; the `handover` run's west-slice part (an early pick while the running channel keeps receiving, swept over the pick's phase) now fails on an RTL copy with that mutant (the visit carries 24 words taken up to 134 cycles after the next channel's word, against 64) and passes on the RTL; the full mutant check has not run again | signoff mutant check of both levels |
 | slice size | about 23,000 cells | 27,834 cells after synthesis, 4,862.6 um2 of cells routed (tenth run) | make slice-synth, signoff run of the slice |
-| spine size | about 60,000 cells (planned), 120,000 at most | 74,969 synthesized cells on the present RTL (eighteenth run; 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
+| spine size | about 60,000 cells (planned), 120,000 at most | 74,002 synthesized cells on the committed RTL (nineteenth run; 74,969 in the eighteenth, 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
 | slice utilization | 54% at floorplan | die 215.892 x 64.8 um, 13,989.8 um2 against the die-area goal of 14,001 (tenth run, sign-off goals check passes); utilization 53.82% of the scan netlist | make checks-utilization |
-| spine utilization | 56% at floorplan | 56.15% of the scan netlist on the 105.462 um spine (die 544.212 x 279.72 um, 152,227.0 um2 against the die-area goal of 149,615), tenth pool run | make checks-utilization |
+| spine utilization | 56% at floorplan | 56.15% of the scan netlist on the 105.462 um spine (die 543.780 x 279.720 um, 152,106.1 um2 against the die-area goal of 149,615), eighteenth pool run | make checks-utilization |
 
 The SRAM views are typical-only abstracts, so every timing and power figure
 that involves an SRAM is an estimate.
@@ -125,24 +139,27 @@ included), SLVT 12.49% of cells, utilization 53.82% at floorplan.
 
 ### Pool sign-off
 
-`signoff run signoff/cwa_pool.toml -j 8` on the twelfth pool run after its
-ECO, with the ninth slice run's abstract, views and GDS, started at commit
-0260bf0 (runs/pool_twelfth_run.rst):
+`signoff run signoff/cwa_pool.toml -j 10` (every check but mutants) on the
+eighteenth pool run after its ECO, with the tenth slice run's abstract,
+views and GDS, at commit 9e0c916 (runs/pool_eighteenth_run.rst):
 
-    SIGNOFF FAIL cwa_pool (not signed off): 24 passed; failed: clocks,
-      electrical, record; open: ir, slack, goals
-    figures: setup_slack_ns=-0.045171 hold_slack_ns=-0.058569
-      cell_area_um2=12386 power_mw=300.19 ir_drop_pct=6.08 drc_violations=0
+    SIGNOFF FAIL cwa_pool (not signed off): 21 passed; failed: routing,
+      lvs, clocks, electrical, record; open: ir, slack, goals; not
+      applicable: frozen, antenna, rebuilt, faults; not run: mutants
+    figures: setup_slack_ns=-0.11056 hold_slack_ns=-0.03134
+      cell_area_um2=12756 power_mw=300.24 ir_drop_pct=2.13
+      drc_violations=0 router_violations=3
 
-clocks and electrical failed only because nothing failed under their
-pending rows any more, which were then removed, and record because
-runs/signoff.csv held an older run's figures. Our own checks on the same
-files: scan shift (ten chains, 59,244 flops), hold-buffer and SLVT shares,
-utilization and idle power (9.40%) pass; flat timing and the flat clock
-targets fail as the table gives; the four-state run passes on the slice's
-netlist and failed on the pool's, which led to the reset fixes in the RTL.
-On the resynthesized spine it fails only on the slices' `scan_out`, the
-output of an unreset flop at the end of each slice chain.
+routing and lvs fail on the router's three markers (DRC passed, since its
+deck ran on 319 of 1,595 windows and none held them), clocks on port skew
+and clock slew, electrical on slew at 74 pins, and record because
+runs/signoff.csv held the twelfth run's figures; its pool rows were then
+written from this run's report.json, and signoff/pending now lists the
+other four with their figures. Our own checks on the same files: flat
+timing and the flat clock targets fail as the table gives; hold-buffer
+and SLVT shares and utilization pass. The scan shift, four-state and
+idle-power runs last ran on the twelfth run's files, where scan shift
+(ten chains, 59,244 flops) and idle power (9.40%) passed.
 
 ### Status
 
@@ -160,11 +177,12 @@ route, on its estimates, before any wire is drawn; `make pool-eco-hold`
 runs them on a routed database as a trial outside the rule.
 
 Not run in this state: a `make signoff` from a clean checkout (a full
-rebuild of both levels takes longer than a session); the pool's sign-off,
-flat timing, scan shift, four-state and idle-power runs on a layout of the
-present RTL; the pool past the detailed route of its eighteenth run.
-`signoff run --release` passes at the slice (tenth run) and was last run
-at the pool on its tenth run (runs/release_1_0.rst).
+rebuild of both levels takes longer than a session); the pool's mutant
+check on the committed RTL (last run at f3d1d9e); the pool's scan shift,
+four-state and idle-power runs on the eighteenth run's files; the
+nineteenth run past its global route. `signoff run --release` passes at
+the slice (tenth run) and was last run at the pool on its tenth run
+(runs/release_1_0.rst).
 
 Known weaknesses of the benches: the pool bench judges the visit handover
 at the pool's ports alone, so it places the pick window from the egress of an
@@ -178,13 +196,13 @@ of the specification, and its sweep reaches the pick cycle that control
 mutant 98 changes only for the present dispatch and arbiter timing (seen in
 a probe of an RTL copy, not at the ports).
 
-Known weaknesses of the pool's flow, seen in its eighteenth run
-(runs/pool_eighteenth_run.rst): the global route's clock balance trims the
-spine's root line by its latest flop alone, so that one late leaf (608.7 ps)
-moved the spine's mean about 90 ps ahead of the slices' flops; and the
-engines' visit-count selection, eight 64:1 AND-OR multiplexers of the
-staged-word counts, is the spine's routing hotspot, which density limits in
-the floorplan only move.
+Known weaknesses of the pool's flow: the global route's estimates read
+setup about 95 ps better than the routed extraction on the eighteenth run
+(-16.4 against -110.6 ps on the same paths, part of it the root-line trim
+that the nineteenth run's balance no longer makes), and the rule's ECO keeps
+every wire, so neither a buffer for slew nor a routed repair of setup or of
+the router's last markers is in the rule; at the pool's size a routed round
+routes the whole block again (about three hours).
 
 ## What is needed
 
