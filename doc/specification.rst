@@ -569,6 +569,14 @@ hold:
 - the registered count is at most 2 words
 - those words do not complete the codeword
 
+The copy is counted, not looked up: dispatch selects the staged count of
+the channel granted in the previous cycle once for all eight engines, and an
+engine then follows the payload store's writes and pops of its next grant's
+channel and of its visit's channel, as the store counts them, and clears the
+copy while the channel is disabled. The visit takes the next grant's copy
+with the grant. Assertions hold each copy equal to the store's count of its
+channel in every cycle.
+
 The grant that answers this request is the early pick. A slice that asks
 while its visit runs (early, at PARK or in the tail) takes a new codeword
 only when no slice of its side is idle, so that a channel waiting for its
@@ -1344,8 +1352,9 @@ RTL changes after the freeze
   worst setup path, -338.4 ps, ran from the ingress head's slot through 24
   cells into the enable of the clock gate of that register).
 - The dispatch engines keep one-hot copies of their visit and next channels,
-  written with the binary registers, and look up the channel enables, the
-  staged-word flags and the visit's staged count through them. The visit's
+  written with the binary registers, and look up the channel enables
+  through them; the staged counts of the visit's and the next grant's
+  channels are counted copies (Visit handover). The visit's
   codeword-end test, the closing visit's zero count and the staged count's
   bounds are flags written together with the registers they test, and a
   read's pop is decided for both candidates before the choice (the reason:

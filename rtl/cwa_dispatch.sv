@@ -9,6 +9,10 @@ module cwa_dispatch
   // CHANNEL INPUTS
   input  logic [CHANNELS-1:0]     ch_enable,
   input  logic [CHANNELS*5-1:0]   staged_words,
+  input  logic                    count_write_valid,
+  input  logic [5:0]              count_write_channel,
+  input  logic [3:0]              count_pop_valid,
+  input  logic [23:0]             count_pop_channel,
 
   // CHANNEL FLAGS FOR THE ARBITER
   output logic [CHANNELS-1:0]     busy,
@@ -134,6 +138,18 @@ module cwa_dispatch
   // The granted channel is decoded once here for the flags and all eight engines.
   assign result_onehot = CHANNELS'(1) << result_channel;
 
+  // The staged count of the channel granted in the previous cycle, the one
+  // selection of the 64 counts for all eight engines: each engine counts the
+  // changes from there.
+  logic [5:0] grant_channel_q;
+  logic [4:0] grant_count;
+
+  always_ff @(posedge clk) begin
+    grant_channel_q <= result_channel;
+  end
+
+  assign grant_count = staged_words[grant_channel_q*5 +: 5];
+
   cwa_channel_flags u_flags (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -207,6 +223,11 @@ module cwa_dispatch
       .ch_enable           (ch_enable),
       .has_word            (has_word),
       .staged_words        (staged_words),
+      .count_write_valid   (count_write_valid),
+      .count_write_channel (count_write_channel),
+      .count_pop_valid     (count_pop_valid),
+      .count_pop_channel   (count_pop_channel),
+      .grant_count         (grant_count),
       .want                (want_normal[s]),
       .strict_only         (strict_only[s]),
       .early               (early[s]),

@@ -40,7 +40,14 @@ module cwa_dispatch_slice
   // CHANNEL STATE
   input  logic [CHANNELS-1:0]  ch_enable,
   input  logic [CHANNELS-1:0]  has_word,
-  input  logic [CHANNELS*5-1:0] staged_words,
+  input  logic [CHANNELS*5-1:0] staged_words,     // read by the checks only
+  // The payload store's count changes, as it counts them: a write of
+  // count_write_channel and a pop of each count_pop_channel.
+  input  logic                 count_write_valid,
+  input  logic [5:0]           count_write_channel,
+  input  logic [3:0]           count_pop_valid,
+  input  logic [23:0]          count_pop_channel,
+  input  logic [4:0]           grant_count,      // staged count of the channel granted in the previous cycle
 
   // ARBITER
   output logic                 want,
@@ -236,8 +243,10 @@ module cwa_dispatch_slice
   // comes at least three cycles after an ack, by when staged_words shows the
   // pop (two cycles in the payload store).
   assign watch_visit    = visit_active && !visit_parking && !visit_complete && !visit_capped;
-  assign visit_has_word = |(has_word & visit_onehot);
-  assign next_has_word  = |(has_word & next_onehot);
+  assign visit_has_word = visit_count != 5'd0;
+  // The next grant's flag is read only from its table entry's return on,
+  // two cycles after the grant at the earliest (check grant_not_requested).
+  assign next_has_word  = next_count != 5'd0;
   assign own_slot_free  = ({1'b0, slot_count} + 6'(visit_parking)) < 6'd16;
 
   // EARLY PICK
@@ -254,10 +263,49 @@ module cwa_dispatch_slice
   logic [4:0] visit_cap;
   logic       pick_closes;
 
+  // The engine keeps its own copies of the staged counts of its visit's and
+  // its next grant's channels, counted as the payload store counts them, so
+  // that no selection of the 64 counts lies in any engine. The next grant's
+  // copy starts from grant_count in the cycle after the grant, and the visit
+  // takes the next grant's copy with the grant. Each copy equals the store's
+  // count of its channel (checks visit_count_copied, next_count_copied).
+  logic [4:0] next_count;              // the next grant's channel's count, from the second cycle of the grant
+  logic [4:0] next_count_now;          // the same from the grant's first cycle
+  logic [4:0] visit_count_next;
+  logic [4:0] next_count_next;
+  logic       grant_q;
+  logic       take_next;
+  logic       visit_written;
+  logic       visit_popped;
+  logic       next_written;
+  logic       next_popped;
+
   always_comb begin
-    visit_count = '0;
-    for (int c = 0; c < CHANNELS; c++)
-      visit_count = visit_count | (staged_words[c*5 +: 5] & {5{visit_onehot[c]}});
+    visit_written = count_write_valid && count_write_channel == visit_channel;
+    next_written  = count_write_valid && count_write_channel == next_channel;
+    visit_popped  = 1'b0;
+    next_popped   = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      visit_popped = visit_popped | (count_pop_valid[b] && count_pop_channel[b*6 +: 6] == visit_channel);
+      next_popped  = next_popped  | (count_pop_valid[b] && count_pop_channel[b*6 +: 6] == next_channel);
+    end
+  end
+
+  assign next_count_now   = grant_q ? grant_count : next_count;
+  assign visit_count_next = visit_enabled ? visit_count + 5'(visit_written) - 5'(visit_popped) : 5'd0;
+  assign next_count_next  = (next_valid && next_enabled) ? next_count_now + 5'(next_written) - 5'(next_popped)
+                                                         : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q     <= 1'b0;
+      visit_count <= '0;
+      next_count  <= '0;
+    end else begin
+      grant_q     <= grant_valid;
+      visit_count <= take_next ? next_count_next : visit_count_next;
+      next_count  <= next_count_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -302,7 +350,6 @@ module cwa_dispatch_slice
   // One command at a time. The slice's own visit comes first, then context moves
   // and discards.
   logic issue_next;
-  logic take_next;
   logic park_ready;
   logic visit_words_out;
   logic issue_migrate_in;
@@ -948,6 +995,29 @@ module cwa_dispatch_slice
     !(visit_closing && visit_left_zero != (visit_left == 5'd0)));
   visit_count_flags_exact: assert property (@(posedge clk) disable iff (!rst_n)
     !(visit_count_zero != (visit_count_q == 5'd0) || visit_count_low != (visit_count_q <= 5'd2)));
+
+  // The count copies against the store's counts, read here by a selection
+  // that synthesis drops with the checks.
+  logic [4:0] visit_count_selected;
+  logic [4:0] next_count_selected;
+  always_comb begin
+    visit_count_selected = '0;
+    next_count_selected  = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      visit_count_selected = visit_count_selected | (staged_words[c*5 +: 5] & {5{visit_onehot[c]}});
+      next_count_selected  = next_count_selected  | (staged_words[c*5 +: 5] & {5{next_onehot[c]}});
+    end
+  end
+  visit_count_copied: assert property (@(posedge clk) disable iff (!rst_n)
+    !(visit_count != visit_count_selected));
+  next_count_copied: assert property (@(posedge clk) disable iff (!rst_n)
+    !(next_valid && next_count_now != next_count_selected));
+  visit_has_word_copied: assert property (@(posedge clk) disable iff (!rst_n)
+    !(visit_has_word != |(has_word & visit_onehot)));
+  next_has_word_copied: assert property (@(posedge clk) disable iff (!rst_n)
+    !(next_valid && !grant_q && next_has_word != |(has_word & next_onehot)));
+  grant_not_requested: assert property (@(posedge clk) disable iff (!rst_n)
+    !(grant_q && request_next_case));
 
   // The late terms are used in reduced form where the state makes them equal.
   park_ready_watched: assert property (@(posedge clk) disable iff (!rst_n)

@@ -12,6 +12,11 @@ module cwa_payload_store
   input  logic [127:0]          wr_data,
 
   output logic [CHANNELS*5-1:0] staged_words,
+  // The changes of the counts, in the cycle in which they are counted.
+  output logic                  count_write_valid,
+  output logic [5:0]            count_write_channel,
+  output logic [3:0]            count_pop_valid,
+  output logic [23:0]           count_pop_channel,
 
   // READS FOR THE SLICES
   input  logic [SLICES-1:0]     rd_req,
@@ -374,6 +379,13 @@ module cwa_payload_store
       for (int b = 0; b < BANKS; b++)
         rd_data[s*128 +: 128] = rd_data[s*128 +: 128] | (read_select[s][b] ? bank_output[b] : 128'd0);
     end
+  end
+
+  assign count_write_valid   = incoming_valid;
+  assign count_write_channel = incoming_channel;
+  for (genvar b = 0; b < BANKS; b++) begin : g_count_pop
+    assign count_pop_valid[b]           = pop_valid[b];
+    assign count_pop_channel[b*6 +: 6]  = pop_channel[b];
   end
 
   // POINTERS AND COUNTS

@@ -193,6 +193,10 @@ module cwa_pool
 
   // INGRESS AND PAYLOAD STORE
   logic [CHANNELS*5-1:0] staged_words;
+  logic                  count_write_valid;
+  logic [5:0]            count_write_channel;
+  logic [3:0]            count_pop_valid;
+  logic [23:0]           count_pop_channel;
   logic [SLICES-1:0]     rd_req;
   logic [SLICES*6-1:0]   rd_channel;
   logic [SLICES-1:0]     rd_pop;
@@ -229,6 +233,10 @@ module cwa_pool
     .wr_channel          (wr_channel),
     .wr_data             (wr_data),
     .staged_words        (staged_words),
+    .count_write_valid   (count_write_valid),
+    .count_write_channel (count_write_channel),
+    .count_pop_valid     (count_pop_valid),
+    .count_pop_channel   (count_pop_channel),
     .rd_req              (rd_req),
     .rd_channel          (rd_channel),
     .rd_pop              (rd_pop),
@@ -478,6 +486,10 @@ module cwa_pool
     .core_ready          (core_ready),
     .ch_enable           (ch_enable),
     .staged_words        (staged_words),
+    .count_write_valid   (count_write_valid),
+    .count_write_channel (count_write_channel),
+    .count_pop_valid     (count_pop_valid),
+    .count_pop_channel   (count_pop_channel),
     .busy                (busy),
     .parked              (parked),
     .home                (home),
