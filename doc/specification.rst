@@ -575,7 +575,7 @@ engine then follows the payload store's writes and pops of its next grant's
 channel and of its visit's channel, as the store counts them, and clears the
 copy while the channel is disabled. The visit takes the next grant's copy
 with the grant. Assertions hold each copy equal to the store's count of its
-channel in every cycle.
+channel in every cycle in which the engine reads it.
 
 The grant that answers this request is the early pick. A slice that asks
 while its visit runs (early, at PARK or in the tail) takes a new codeword
@@ -1472,6 +1472,16 @@ RTL changes after the freeze
   channel's drain counter, 978 ps of logic from the AXI register's clock
   pin in the sixteenth pool run's global route (-25.1 ps at SS). The pool
   bench passes with the copy.
+- The dispatch engines count the staged words of their visit's and next
+  grant's channels instead of selecting them out of the 64 counts: dispatch
+  selects the count of the channel granted in the previous cycle once, and
+  each engine follows the payload store's writes and pops of its two
+  channels from there (Visit handover). Eight selections of one 5-bit count
+  and eight of one staged-word flag out of 64, all fed by the same 320 bits,
+  were the densest logic of the spine: the seventeenth and eighteenth pool
+  runs' detailed routes kept their last markers among their AND-OR cells
+  below the bank columns. The spine synthesizes to 74,002 cells (74,969
+  before); the pool bench's run logs are the same, line for line.
 
 Verification
 ------------

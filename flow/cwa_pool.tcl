@@ -280,6 +280,13 @@ set balance_insertion_margin 30.0   ;# ps at SS
 set balance_line_trim_limit 3
 set balance_leaf_buffer BUFx4_ASAP7_75t_L
 set balance_late_tolerance 40.0     ;# ps at SS
+# A stage comes out of the root line only while the spine's mean stays within
+# this much ahead of the slice flops' (clock_balance.tcl): in the eighteenth
+# run one flop at 608.7 ps took two stages out and left the spine's flops
+# about 100 ps ahead of the slices', with larger hold misses at both corners.
+# Leaves whose latest flop stands over the limit less its margin move up one
+# buffer instead.
+set balance_mean_lead 30.0          ;# ps at SS
 # Leaves with registers on port paths move up once their latest one stands
 # this far after the mean; the ports named here start no port path.
 set port_late_tolerance 15.0        ;# ps at SS

@@ -1,8 +1,9 @@
 # SPINE TREE BALANCE
 # Run on the finished tree, once its trunks and SRAM clocks are on, and again
 # at global route. Stages of the spine's root line come out while the latest
-# spine flop stands over the insertion limit less balance_insertion_margin,
-# each leaf net whose flops come out more than leaf_tolerance ahead of the
+# spine flop stands over the insertion limit less balance_insertion_margin
+# and the spine's mean stays within balance_mean_lead ahead of the slice
+# flops', each leaf net whose flops come out more than leaf_tolerance ahead of the
 # spine's mean gets a delay buffer, and those more than
 # balance_late_tolerance behind it move up their branch. The caller
 # legalizes, and at global route routes again.
@@ -131,6 +132,14 @@ proc balance_spine_tree {report_file prefix estimate} {
   puts $file [format "before: AXI flops %.1f to %.1f ps, mean %.1f ps at SS" [tcl::mathfunc::min {*}$axi_values] \
     [tcl::mathfunc::max {*}$axi_values] [mean $axi_values]]
 
+  # The slice flops are judged from the longest slice pin and the slice
+  # view's own latency, as in the tree stage.
+  set pins {}
+  foreach slice [masters_of cwa_slice] {
+    lappend pins [latency [$slice getName]/$::slice_clock_pin]
+  }
+  set slice_mean [expr {[tcl::mathfunc::max {*}$pins] + $::slice_internal_latency - $::slice_flop_spread / 2.0}]
+
   # Root line trim
   set stages 0
   while {[$block findInst clk_delay_[expr {$stages + 1}]] ne "NULL"} {
@@ -152,7 +161,8 @@ proc balance_spine_tree {report_file prefix estimate} {
     set step [expr {[latency clk_delay_$stages/Y] - [latency $before]}]
     puts $file [format "root line: %d stages, %.1f ps a stage" $stages $step]
     set allowed [expr {$insertion_limit - $balance_insertion_margin}]
-    while {$removed < $balance_line_trim_limit && $stages - $removed > 0 && $latest - $removed * $step > $allowed} {
+    while {$removed < $balance_line_trim_limit && $stages - $removed > 0 && $latest - $removed * $step > $allowed
+           && $spine_mean - ($removed + 1) * $step >= $slice_mean - $::balance_mean_lead} {
       set buffer [$block findInst clk_delay_[expr {$stages - $removed}]]
       set input [[$buffer findITerm A] getNet]
       set output [[$buffer findITerm Y] getNet]
@@ -164,23 +174,16 @@ proc balance_spine_tree {report_file prefix estimate} {
       odb::dbNet_destroy $output
       incr removed
     }
-    puts $file [format "root line: %d stages removed, latest expected at %.1f ps against %.1f ps" \
-      $removed [expr {$latest - $removed * $step}] $allowed]
+    puts $file [format "root line: %d stages removed, latest expected at %.1f ps against %.1f ps, spine mean %.1f ps against slice flops %.1f ps" \
+      $removed [expr {$latest - $removed * $step}] $allowed [expr {$spine_mean - $removed * $step}] $slice_mean]
     set spine_mean [expr {$spine_mean - $removed * $step}]
   }
 
   # Root line stages added
   # Where the spine stands ahead of the slice flops' window and its latest
-  # flop has room under the limit, stages go in at the end of the line. The
-  # slice flops are judged from the longest slice pin and the slice view's
-  # own latency, as in the tree stage.
+  # flop has room under the limit, stages go in at the end of the line.
   set added 0
   if {$removed == 0} {
-    set pins {}
-    foreach slice [masters_of cwa_slice] {
-      lappend pins [latency [$slice getName]/$::slice_clock_pin]
-    }
-    set slice_mean [expr {[tcl::mathfunc::max {*}$pins] + $::slice_internal_latency - $::slice_flop_spread / 2.0}]
     set allowed [expr {$insertion_limit - $balance_insertion_margin}]
     set tap [expr {$stages > 0 ? "clk_delay_$stages" : "clk_spine_root"}]
     set tap_net [[[$block findInst $tap] findITerm Y] getNet]
@@ -327,7 +330,14 @@ proc balance_spine_tree {report_file prefix estimate} {
       set limit [expr {[dict get $means $clock] + $::balance_late_tolerance}]
     }
     set value [expr {$value + $shift}]
-    if {$value <= $limit} continue
+    # A leaf over the insertion limit less its margin moves up as well.
+    set over 0
+    set judged_max [leaf_latency $pins max]
+    if {$judged_max ne ""} {
+      lassign $judged_max max_clock max_value
+      set over [expr {$max_clock eq "clk" && $max_value > $::insertion_limit - $balance_insertion_margin}]
+    }
+    if {$value <= $limit && !$over} continue
     set driver [clock_driver_of $net]
     set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
     set up [clock_driver_of [$pin getNet]]
