@@ -243,10 +243,6 @@ module cwa_dispatch_slice
   // comes at least three cycles after an ack, by when staged_words shows the
   // pop (two cycles in the payload store).
   assign watch_visit    = visit_active && !visit_parking && !visit_complete && !visit_capped;
-  assign visit_has_word = visit_count != 5'd0;
-  // The next grant's flag is read only from its table entry's return on,
-  // two cycles after the grant at the earliest (check grant_not_requested).
-  assign next_has_word  = next_count != 5'd0;
   assign own_slot_free  = ({1'b0, slot_count} + 6'(visit_parking)) < 6'd16;
 
   // EARLY PICK
@@ -307,6 +303,13 @@ module cwa_dispatch_slice
       next_count  <= next_count_next;
     end
   end
+
+  // The staged-word flags of the visit and the next grant come from the
+  // copies. The next grant's flag is read only from its table entry's
+  // return on, two cycles after the grant at the earliest (check
+  // grant_not_requested).
+  assign visit_has_word = visit_count != 5'd0;
+  assign next_has_word  = next_count != 5'd0;
 
   always_ff @(posedge clk) begin
     visit_count_q    <= visit_count;
