@@ -102,11 +102,44 @@ After the global route's balance the spine's flops stand at a mean of
 541.0 ps and at most 589.7 ps, and the slices' flops at 573.8 to 590.2 ps
 (their clock pins at 262.0 to 278.3 ps plus the view's latency).
 
-The global route's stage (``make pool-groute``) started at 22:38 UTC,
-beside the eighteenth run's ECO and final stage and then its sign-off. At
-22:56 UTC, in the repair after the first global route, the machine's free
-memory fell under 3 GB and the stage was stopped so that the sign-off
-could go on; the kernel's out-of-memory killer stopped the sign-off's own
-process as well, which then ran again alone. The stage has not run again:
-this run has no global-route database, and its overflow, repaired slack
-and hold are not known.
+The global route's stage (``make pool-groute``) first started at 22:38
+UTC, beside the eighteenth run's ECO and final stage and then its
+sign-off. At 22:56 UTC, in the repair after the first global route, the
+machine's free memory fell under 3 GB and the stage was stopped so that the
+sign-off could go on; the kernel's out-of-memory killer stopped the
+sign-off's own process as well, which then ran again alone. The stage
+started again at 23:52 UTC, beside the rest of that sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - eighteenth run
+     - nineteenth run
+   * - overflow, share of the resources
+     - 0, 19.80%
+     - 0, 17.47%
+   * - setup at SS before and after its repair
+     - -123.4, -45.3 ps
+     - -60.2, -39.4 ps (TNS -0.26 ns)
+   * - hold at FF before and after its repair
+     - -70.7, -22.7 ps
+     - -21.1, +1.0 ps
+   * - setup at SS after the hold repairs
+     - -124.8 ps
+     - -88.0 ps
+   * - setup at SS after the removal of the hold cells that cost it, and
+       the repair that follows
+     - -145.2 ps (26 cells), -18.8 ps
+     - -33.1 ps (1 cell), -27.2 ps (TNS -0.04 ns)
+
+Before the hold ECO the estimates read hold -15.1 ps at FF (112 endpoints
+under 10 ps) and -19.3 ps at SS (3), and 2 shift endpoints under 10 ps
+(eighteenth run: -97.9 and -108.4 ps); it placed 115 delay cells (113 in
+function, 2 in shift; eighteenth run 341) and routed them globally. The
+stage ended at 00:41 UTC with ``groute.odb``. No probe of that database,
+no detailed route and no sign-off of this run have run.
+
+The RTL's staged-word flags were later moved below the count copies in the
+source, as Icarus needs a signal declared before it is read; the logic is
+the same.

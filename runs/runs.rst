@@ -377,11 +377,11 @@ Runs
      - die 543.780 x 279.720 um (152,106.1 um2)
    * - pool, nineteenth run (counted staged words, clock balance by the slices' mean)
      - pool
-     - tree; global route's first repair (stopped for memory in its first start)
-     - -60.2 (global route before its repair; +0.0 at placement, -53.1 after the tree)
-     - -1,242 (global route before its repair)
-     - +2.8 after the tree's repair
-     - not known
+     - global route with the hold ECO's 115 cells (second start; the first stopped for memory)
+     - -27.2 (global route after its repairs; -60.2 before them, +0.0 at placement, -53.1 after the tree)
+     - -44 (global route)
+     - -15.1 at FF before 115 delay cells (global route)
+     - 0 (global route, 17.47%)
      - not run
      - die 543.078 x 279.720 um (151,909.8 um2)
 

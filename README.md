@@ -61,7 +61,11 @@ with a clock balance that keeps the spine's mean within 30 ps of the
 slices' flops, the nineteenth run (runs/pool_nineteenth_run.rst) reads
 setup -60.2 ps at SS at its global route before repair (eighteenth run
 -123.4 ps), with the spine's flops at a mean of 541.0 ps and the slices'
-at 573.8 to 590.2 ps. NINETEENTH_GROUTE_PLACEHOLDER
+at 573.8 to 590.2 ps.
+Its global route has no overflow at 17.47% of the resources (eighteenth run
+19.80%), ends its setup repairs at -27.2 ps at SS (TNS -0.04 ns) and needed
+115 delay cells for hold against the eighteenth run's 341; it has not been
+routed in detail.
 
 The pool's sign-off figures in the table below are the eighteenth run's
 unless a row names another; the twelfth run's sign-off (at commit 0260bf0,
@@ -231,10 +235,11 @@ tests need pytest.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` of both levels, the pool's idle-power run (`signoff/cwa_pool_idle.toml`) and our own checks (hours); it fails while the pool misses its targets. The pool's third build went from detailed route straight to its final stage (`FLOW_FINAL_SOURCE=route`), without the ECO |
 
 `build/` is scratch and never committed; CI starts with it empty. Its last
-run on a clean clone (`.ci/run`, empty HOME) passed in about 8 minutes at
-commit 35599f6, at low priority beside the pool's detailed route, with the
-pool bench's workload run at about 3 minutes of it. Earlier runs, with more
-beside them, took up to 1,188 s.
+run on a clean clone (`.ci/run`, empty HOME) passed in 11 min 36 s at
+commit e16b738, beside the nineteenth pool run's global route; the run
+before it, at the merge of the counted staged words, failed in the pool's
+four-state check, whose Icarus build needs a signal declared before it is
+read. Earlier runs, with more beside them, took up to 1,188 s.
 
 ## Hand-off
 
