@@ -173,6 +173,12 @@ and each is listed with its reason in the specification. The
 function-mode SDC of the pool holds no setup check on `scan_in`, with its
 reason.
 
+The pool's detailed route ends after its 40th iteration
+(`FLOW_ROUTE_END_ITER`, mk/flow.mk): in the eighteenth run the router held
+the same three markers from its 36th iteration to its 53rd, with single
+iterations of 40 minutes. Markers that remain reach the ECO's report and
+the sign-off's routing check.
+
 The pool's ECO loads the slow corner alone (`FLOW_ECO_CORNERS = slow`) and
 keeps every wire (`FLOW_ECO_NO_ROUTE = 1`): at the pool's size a routed
 repair routes the whole block again. The delay cells for hold
