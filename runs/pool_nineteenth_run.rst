@@ -141,5 +141,9 @@ stage ended at 00:41 UTC with ``groute.odb``. No probe of that database,
 no detailed route and no sign-off of this run have run.
 
 The RTL's staged-word flags were later moved below the count copies in the
-source, as Icarus needs a signal declared before it is read; the logic is
-the same.
+source (commit e16b738), as Icarus needs a signal declared before it is
+read. The logic is the same and the pool bench prints the same figures,
+but synthesis of the moved source gives 74,049 cells and 15,476.6 um2, a
+different netlist from this run's 74,002: this run's databases belong to
+commit ca933da, and a run of the committed RTL starts again from
+synthesis.

@@ -65,7 +65,9 @@ at 573.8 to 590.2 ps.
 Its global route has no overflow at 17.47% of the resources (eighteenth run
 19.80%), ends its setup repairs at -27.2 ps at SS (TNS -0.04 ns) and needed
 115 delay cells for hold against the eighteenth run's 341; it has not been
-routed in detail.
+routed in detail. It was built at commit ca933da; the committed source,
+whose flags were then moved for Icarus, synthesizes to another netlist
+(74,049 cells), so the next run starts again from synthesis.
 
 The pool's sign-off figures in the table below are the eighteenth run's
 unless a row names another; the twelfth run's sign-off (at commit 0260bf0,
@@ -117,7 +119,7 @@ Open pool work, each in signoff/pending:
 | coverage | 90% of lines and branches | slice 99.6% lines, 99.4% branches (tenth run's sign-off); pool 99.06% lines, 98.88% branches (eighteenth run's sign-off); both run in CI | signoff coverage check of both levels (CI run on a clean clone of the frozen RTL) |
 | mutants | 26 of 30, 14 of 20 in control | slice 96.7%, control 100% (tenth run's sign-off); pool 28 of 30 (93.3%) and 19 of 20 in control (95%) at f3d1d9e (`signoff --only mutants`). The `deadlines` run's own-deadline part catches 13 (the deadline tracker's third-deadline channel compare stuck at 1) by 77 cycles of egress order. Survivors: 3 (the slice's tail phase) and 9 (a slice port's clock-request flop without its reset), for which reasoning, not a proof, finds no input at the pool's ports that changes an output (runs/pool_eleventh_run.rst). Control 98 (a dispatch engine's visit-count flag at an early pick) survived that run; the `handover` run's west-slice part (an early pick while the running channel keeps receiving, swept over the pick's phase) now fails on an RTL copy with that mutant (the visit carries 24 words taken up to 134 cycles after the next channel's word, against 64) and passes on the RTL; the full mutant check has not run again | signoff mutant check of both levels |
 | slice size | about 23,000 cells | 27,834 cells after synthesis, 4,862.6 um2 of cells routed (tenth run) | make slice-synth, signoff run of the slice |
-| spine size | about 60,000 cells (planned), 120,000 at most | 74,002 synthesized cells on the committed RTL (nineteenth run; 74,969 in the eighteenth, 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
+| spine size | about 60,000 cells (planned), 120,000 at most | 74,049 synthesized cells on the committed RTL (74,002 in the nineteenth run at ca933da, 74,969 in the eighteenth, 64,234 at freeze); the pool comes to about 290,000 placed cells | make pool-synth |
 | slice utilization | 54% at floorplan | die 215.892 x 64.8 um, 13,989.8 um2 against the die-area goal of 14,001 (tenth run, sign-off goals check passes); utilization 53.82% of the scan netlist | make checks-utilization |
 | spine utilization | 56% at floorplan | 56.15% of the scan netlist on the 105.462 um spine (die 543.780 x 279.720 um, 152,106.1 um2 against the die-area goal of 149,615), eighteenth pool run | make checks-utilization |
 
