@@ -1481,7 +1481,7 @@ RTL changes after the freeze
   and eight of one staged-word flag out of 64, all fed by the same 320 bits,
   were the densest logic of the spine: the seventeenth and eighteenth pool
   runs' detailed routes kept their last markers among their AND-OR cells
-  below the bank columns. The spine synthesizes to 74,002 cells (74,969
+  below the bank columns. The spine synthesizes to 74,049 cells (74,969
   before); the pool bench's run logs are the same, line for line.
 
 Verification
